@@ -1,0 +1,422 @@
+Richmond-RZE design plan
+========================
+
+Richmond-RZE is the raw-domain zoom engine of the ISP. It takes a Bayer stripe
+of up to 2,048 input pixels per line and resamples it by a zoom factor from 1.0
+to 2.0 into a new Bayer mosaic, at two output pixels per cycle of a 1.0625 GHz
+core clock (941 ps), which is 2.1 Gpixel/s. Three copies sit in the ISP, one
+for each camera pipe, and each abuts the stream switch on its south edge.
+
+The block is built flat as one level, ``rze``, on ASAP7 with fourteen
+``fakeram_256x64`` macros. At about 48,000 placed cells a partition would add
+views, budgets and a second sign-off without any capacity need, so there is
+none, and flat timing across levels does not apply.
+
+This document is the specification of the function, the structure, the
+floorplan and the clocking. What is seen at the ports and registers is given in
+the interface specification (doc/interface.rst). The reference model in
+model/ is bit exact to the rules below.
+
+Function
+--------
+
+The engine reconstructs the missing colours of the input mosaic at the input
+sites around each output position and then interpolates each output pixel from
+the plane of its own output colour. The reconstruction follows the directional
+interpolation of *Development of an 8K UHD TV Demosaicing Processor Using
+Adaptive Interpolation Based on Local Edge Magnitude* (Steps 1 to 4) with the
+local majority direction choice of *Green Edge Directed Demosaicing Algorithm*
+(section V). We keep the structure of both and fix our own integer widths,
+supports and quantization so that every support fits into six rows.
+
+Notation
+~~~~~~~~
+
+A stripe has ``W`` input columns (IN_WIDTH) and ``H`` input rows (IN_HEIGHT).
+``P(q, c)`` is the stored 14-bit pixel of row ``q`` and column ``c``, counted
+from zero within the stripe. Every formula reads pixels through the border map
+``R(q, c) = P(Mr(q), Mc(c))``:
+
+* ``Mc(c) = -c`` for ``c < 0``, ``2(W-1) - c`` for ``c > W-1``, else ``c``.
+* ``Mr(q)`` first takes ``q1 = |q|``. Rows up to the last stored row ``h``
+  are read as they are. For a complete stripe (``h = H-1``) a row beyond it
+  reads ``2(H-1) - q1``. For a stripe that ended early (``h < H-1``, see
+  malformed input) a row beyond ``h`` reads ``h - ((q1 - h) mod 2)``, which
+  keeps the colour phase, and row 0 when ``h = 0``.
+
+Mirroring about the edge pixel without repeating it keeps the colour phase.
+Where a stripe edge is not an edge of the crop, the switch sends overlap
+columns and the commit refuses a geometry whose supports would need a column
+outside the stripe, so the map never acts there.
+
+The input colour of position ``(q, c)`` follows IN_CFA = ``{cy, cx}``: with
+``py = (q + cy) mod 2`` and ``px = (c + cx) mod 2`` the site is red for
+``py = px = 0``, blue for ``py = px = 1``, and green otherwise. The colour is
+that of the position asked for, before the border map. The output colour of
+output pixel ``i`` on output line ``j`` follows OUT_CFA in the same way.
+
+``>>`` is an arithmetic shift (rounding towards minus infinity), and
+``clamp14`` limits a value to 0 to 16,383.
+
+Geometry
+~~~~~~~~
+
+Output pixel ``i`` of output line ``j`` lies at ``x_i = X_START + i * STEP``
+and ``y_j = Y_START + j * STEP``, in unsigned fixed point with 16 fraction
+bits. STEP is ``1/zoom`` from 0x08000 to 0x10000. The phases ``fx`` and
+``fy`` are fraction bits 15 to 10 of ``x`` and ``y``.
+
+Outputs are issued in pairs ``(2p, 2p+1)``. For a pair, ``b = floor(x_2p)``,
+``k1 = floor(x_2p+1) - b`` (0 or 1), and for its line ``r0 = floor(y_j)``.
+The six sites of the pair are rows ``r0`` and ``r0+1`` by columns ``b`` to
+``b+2``. They are exactly the bilinear neighbours of both outputs, since the
+output pitch is at most one input pixel.
+
+Filters
+~~~~~~~
+
+For any position ``(r, c)``:
+
+===========  ===================================================
+name         value
+===========  ===================================================
+``Hl``       ``R(r,c-1) + R(r,c+1)``
+``Vl``       ``R(r-1,c) + R(r+1,c)``
+``Hh``       ``2R(r,c) - R(r,c-2) - R(r,c+2)``
+``Vh``       ``2R(r,c) - R(r-2,c) - R(r+2,c)``
+===========  ===================================================
+
+Direction estimates
+~~~~~~~~~~~~~~~~~~~
+
+Direction is estimated on the 4 x 5 grid of rows ``r0-1`` to ``r0+2`` and
+columns ``b-1`` to ``b+3``. The first scale spans three pixels and the second
+four, as the anisotropy features of the 8K paper (Step 1):
+
+* ``gh1 = |R(r,c-1) - R(r,c+1)| + |R(r+1,c-1) - R(r+1,c+1)|``
+* ``gv1 = |R(r-1,c) - R(r+1,c)| + |R(r-1,c+1) - R(r+1,c+1)|``
+* ``gh2 = |R(r,c-2) + R(r,c-1) - R(r,c+1) - R(r,c+2)|`` plus the same on row ``r+1``
+* ``gv2 = |R(r-2,c) + R(r-1,c) - R(r+1,c) - R(r+2,c)|`` plus the same on column ``c+1``
+
+On the inner rows ``r0`` and ``r0+1`` the gradients are ``DH = 2 gh1 + gh2``
+and ``DV = 2 gv1 + gv2``. On the vote's outer rows ``r0-1`` and ``r0+2`` the
+second scale would need a seventh row, so they use the first scale alone,
+``DH = 4 gh1`` and ``DV = 4 gv1``. Both are at most 131,064 (17 bits).
+
+Each estimate gets a class: horizontal (H) if ``3 DH < DV``, vertical (V) if
+``3 DV < DH``, and none otherwise.
+
+Green
+~~~~~
+
+At each of the six sites:
+
+* The balance is quantized to a weight in eighths,
+  ``w0 = #{k in 1..8 : (2k-1)(DH + DV + 2) < 16 (DV + 1)}``. It is 4 for a
+  flat area, 8 for a pure vertical edge and 0 for a pure horizontal one.
+* The 3 x 3 vote counts the classes ``nH`` and ``nV`` of the estimates at rows
+  ``r-1`` to ``r+1`` and columns ``c-1`` to ``c+1``. The weight is ``w = 8``
+  if ``nH >= 5``, ``w = 0`` if ``nV >= 5``, and ``w0`` otherwise.
+* The high-frequency weight, in quarters, is ``q = min(4, max(DH, DV) >> 12)``.
+  As in Step 2 of the 8K paper, flat areas get little of the high-pass term
+  and strong edges all of it.
+* A green site keeps its sample, ``G = R(r,c)``. Elsewhere
+  ``G = clamp14((8 (w Hl + (8-w) Vl) + q (w Hh + (8-w) Vh) + 64) >> 7)``.
+
+Colour differences
+~~~~~~~~~~~~~~~~~~
+
+An output line carries green and one other colour ``T`` (red on lines with
+OUT_CFA row phase 0, blue otherwise), so only the difference ``D = T - G`` is
+formed. Around each site it uses a low-pass green without the high-pass term
+at the neighbouring ``T`` sites, which all lie on the 4 x 5 grid:
+
+* ``GL(n) = (Hl(n) + Vl(n) + 2) >> 2`` and ``DL(n) = R(n) - GL(n)``.
+* A ``T`` site: ``D = R(s) - G(s)``, with the reconstructed green there.
+* A green site on a row that holds ``T``: ``D = (DL(r,c-1) + DL(r,c+1) + 1) >> 1``.
+* A green site on the other row: ``D = (DL(r-1,c) + DL(r+1,c) + 1) >> 1``.
+* A site of the third colour: the four diagonal ``DL`` summed, plus 2, ``>> 2``.
+
+This is Step 4 of the 8K paper with the green sites taken from their two
+``T`` neighbours directly, which keeps every support inside the window.
+
+Output
+~~~~~~
+
+The plane value of a site is ``G`` for a green output and
+``clamp14(G + D)`` for a ``T`` output. Output ``k`` of the pair (``k = 0`` for
+``2p``, ``k = 1`` for ``2p+1``) uses columns ``b + ik`` and ``b + ik + 1``,
+with ``i0 = 0`` and ``i1 = k1``:
+
+* ``top = V(r0, b+ik) (64 - fx) + V(r0, b+ik+1) fx``, and ``bot`` likewise on row ``r0+1``
+* ``out = clamp14((top (64 - fy) + bot fy + 2048) >> 12)``
+
+The value of every output pixel depends only on its position, so a frame cut
+into stripes with overlap gives the same pixels as the whole frame.
+
+Supports
+~~~~~~~~
+
+Every formula reads rows ``r0-2`` to ``r0+3`` and columns ``b-3`` to ``b+5``,
+which is the register window. The second scale of the vertical gradient and
+the vertical high-pass filter set the row span, and the second scale of the
+horizontal gradient sets the column span.
+
+Sites per cycle
+~~~~~~~~~~~~~~~
+
+The RTL and the model share one parameter, ``SITES``, with the legal values 6
+and 4. Six sites always serve a pair. With four sites (columns ``b`` and
+``b+1``), a pair is issued only when every neighbour with a non-zero weight
+lies in those two columns. Otherwise the first output is issued alone and the
+next issue starts at the second. The output values are the same, but the
+output rate drops. At zoom 1.0 with an integer start every pair fits, and at
+most other zooms most pairs do not. The RTL is built with six, and the model
+counts the issues for both.
+
+Structure
+---------
+
+Data flow
+~~~~~~~~~
+
+The stripe writer packs two input beats into a word of four pixels and writes
+it into one of seven line buffers. Each line buffer is a pair of macros,
+``lo`` for words 0 to 255 and ``hi`` for words 256 to 511. The window
+reads the six rows ``r0-2`` to ``r0+3`` in lockstep and shifts them into a
+register window of nine columns, which is the snapshot for one issue. The
+direction estimator, the reconstructor and the two phase interpolators
+compute a pair of output pixels from each snapshot, which enters the output
+FIFO.
+
+============================  ==========================================================  ========
+unit                          job                                                          cells
+============================  ==========================================================  ========
+``rze_stripe_writer``         input beats to words, line and stripe markers, error flags   1,200
+``rze_stripe_ctrl``           command receiver, stripe queue, line sequencing, row map,    800
+                              buffer bookkeeping, write bus
+``rze_linebuf``               seven buffer pairs, BIST multiplexer, pair input registers,  3,500
+                              read data registers
+``rze_mbist``                 March C- controller and fourteen comparators                 1,800
+``rze_window``                read scheduling, staging, border map, phase loop, credits,   5,000
+                              snapshot registers
+``rze_direction``             gradients, classes, vote, weights ``w`` and ``q``            12,000
+``rze_recon``                 ``SITES`` lanes of green and colour difference               12,000
+``rze_phase_interp`` (two)    plane values and bilinear interpolation                      4,000
+``rze_out_fifo``              16-entry output FIFO and markers                             1,500
+``rze_ring_node``             ring protocol, registers, geometry check, handshakes         1,500
+wrappers                      ``rze_sram``, ``rze_icg``, ``rze_sync``, ``rze_reset_sync``,
+                              ``rze_clock_mux``
+============================  ==========================================================  ========
+
+The sum is near 43,000 before the clock tree, scan, hold and repair buffers.
+Cells are counted at the first synthesis and the first placement, and
+``SITES`` takes the legal value nearest 48,000 placed cells.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the pair input register beside the macros, which holds the read
+address. The depth from there to the ``out_data`` register, counted without
+stalls, must be at most 15 cycles, because the ISP's metadata path is matched
+to it. We use 14.
+
+=======  ==============================================================
+cycle    stage
+=======  ==============================================================
+0        pair input register (address, enables, write data)
+1        the macro samples the address (218 ps access)
+2        read data register beside each macro
+3        window: pair select, row map and shift, snapshot registers
+4        gradient, low-pass, high-pass and edge sums
+5        gradients DH and DV, classes, balance quantization
+6        3 x 3 vote, weights ``w`` and ``q``, neighbour differences
+7        blend products
+8        green, clamp
+9        colour differences
+10       plane values at the four neighbours of each output
+11       horizontal interpolation
+12       vertical interpolation
+13       round, clamp
+14       output FIFO entry, which is the ``out_data`` register when the FIFO is empty
+=======  ==============================================================
+
+The datapath from cycle 4 to the FIFO never stalls. The window issues a
+snapshot only when the FIFO has a free entry for every snapshot in flight,
+so ``out_ready`` reaches only the FIFO's read side.
+
+The phase loop
+~~~~~~~~~~~~~~
+
+Each issue adds ``2 STEP`` to ``x``, and the window shifts by
+``a = floor(x + 2 STEP) - floor(x)``, which is 1 or 2. The issue decision and
+``a`` for the next cycle are computed from registered state (accumulator,
+staging fill, credit count), registered, and fanned out from six replicated
+copies, one for each window row, so that no adder or port lies in front of the
+window registers. The loop stays one cycle. Vertically, ``y`` advances by
+``STEP`` for each output line, and ``r0`` by 0 or 1.
+
+At zoom 1.0 the throughput goal of 2,100 Mpixel/s leaves at most 12 cycles
+between the last issue of a 2,048-pixel output line and the first issue of
+the next, so the next line's first words are read while the current line
+ends. A stripe boundary costs about one line, because the last line of a
+stripe still holds four buffers by mirroring.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each buffer holds one input row of up to 2,048 pixels as 512 words of four
+pixels in bits 55:0, pixel 0 in bits 13:0. Bits 63:56 are written as zero and
+exercised by the BIST. Row ``q`` of a stripe is held in buffer
+``(base + q) mod 7``, where ``base`` follows the last row that the previous
+stripe stored. The writer fills a buffer only when no present or later line
+of the stripe being read needs the row that it holds, so the writer and the
+window never address the same macro, and at most seven macros are enabled in
+a cycle (six reads and one write). A row that the window reads twice through
+the border map costs one read.
+
+The write bus (from the stripe controller) and the read bus (from the window)
+are merged with the BIST bus in the pair input registers. The long wires from
+the controllers are thus a whole cycle, and the macro pins see only a short
+local path. Chip enables are held off while ``scan_en`` is high.
+
+Memory BIST
+~~~~~~~~~~~
+
+``rze_mbist`` runs March C- with ten operations per address,
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, once with
+a solid background (0 is all zeros) and once with a checkerboard (0 is
+``0x5555_5555_5555_5555`` on even addresses and its inverse on odd ones), on
+all fourteen macros at once. That is 2 x 10 x 256 = 5,120 cycles plus the
+pipeline fill, against the limit of 12,000. Each macro has a comparator and a
+sticky fail flag. Done, pass and the fail flags are read on the ring, with
+macro ``m`` at bit ``m`` of BIST_FAIL, ``m = 2 x pair + 1`` for a ``hi``
+macro and ``2 x pair`` for a ``lo`` one.
+
+The BIST select is a named flop (``u_mbist.bist_sel_q``). The ``mbist``
+constraints hold it at 1 by case analysis, so only the BIST drives the macros
+there. The ``func`` constraints leave it free, so its own switching and every
+path through the multiplexer are timed at the core clock.
+
+Clocks, resets and test
+-----------------------
+
+* ``clk_core`` drives everything but the ring node. ``clk_ring`` drives the
+  ring node and the pending configuration registers.
+* ``test_mode`` switches the ring node's clock to ``clk_core`` through
+  ``rze_clock_mux``, so that in ``shift`` one clock shifts every flop and
+  chains need no lockup latch.
+* Each reset pin is synchronized in its own domain by ``rze_reset_sync``
+  and used synchronously, because ASAP7 scan flops have no asynchronous
+  reset. A second synchronizer brings ``rst_ring_n`` into the core domain, and
+  the flops that must survive a core reset alone are cleared only when both
+  resets are asserted.
+* Clock gates (``rze_icg``): the BIST engine outside a test, the datapath
+  when no snapshot is in flight, and the writer when neither a beat nor a
+  packed word or marker is pending. Every functional gate is open while its
+  domain is in reset, so that synchronous resets act at power-up. Their test
+  enable is ``scan_en``.
+* Configuration crosses into the core by a four-phase request and
+  acknowledge handshake, and status crosses back the same way. Both are
+  described in the interface specification.
+* Sixteen scan chains are stitched by location after the first global
+  placement, the longest within 10% of the shortest, and no chain ends on a
+  synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out``
+  tied low until stitching.
+
+Unit interfaces
+---------------
+
+The units meet at registered boundaries. These are the internal signals that
+the units' owners agree on. ``cfg_t`` is the packed configuration of
+``rze_pkg``.
+
+Stripe controller and writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  =====  ===========================================================
+signal                            dir    meaning
+================================  =====  ===========================================================
+``wr_cfg``, ``wr_cfg_valid``      ctrl   the queue entry that the writer takes next
+``wr_cfg_take``                   wr     the writer takes its copy at its stripe start
+``wr_row_req``                    wr     the writer wants to start a new row
+``wr_row_grant``                  ctrl   a free buffer is assigned to the writer's new row
+``wr_word_valid``, ``wr_word``,   wr     one word of the current row (56 bits, word index 0 to 511)
+``wr_word_data``
+``wr_row_done``                   wr     the current row is complete, padding included
+``wr_stripe_end``                 wr     the writer has ended the stripe (after its last row_done)
+``bist_hold``                     ctrl   the writer accepts no beat (BIST pending or running)
+``writer_idle``                   wr     no stripe is partly received
+================================  =====  ===========================================================
+
+Stripe controller and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``line_valid`` and ``line_ready`` hand the window one output line at a
+time, with ``line_buf[6]`` (buffer of each window row ``r0-2`` to ``r0+3``),
+``line_fy``, ``line_row_phase`` (input row phase of ``r0``), ``line_t_blue``,
+``line_out0_t`` (output 0 has colour ``T``), ``line_last`` (last line of the
+stripe) and ``line_frame_end``. The stripe's geometry (``cfg_t``) stays
+stable while its lines run. ``line_done`` from the window reports that every
+issue of the line has left.
+
+Window, datapath and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot is ``snap_pix[6][9]`` (rows ``r0-2`` to ``r0+3``, columns
+``b-3`` to ``b+5``) with ``snap_valid``, ``snap_k1``, ``snap_fx0``,
+``snap_fx1``, ``snap_fy``, ``snap_row_phase``, ``snap_col_phase``,
+``snap_t_blue``, ``snap_out0_t``, ``snap_eol``, ``snap_eos`` and
+``snap_eof``. The datapath returns ``pair_valid``, ``pair_pix0``,
+``pair_pix1`` and the three markers eleven cycles later. The FIFO reports
+its registered free count, ``fifo_free``.
+
+Floorplan
+---------
+
+* The outline is fixed at RTL freeze from 52% utilization, counting standard
+  cells and macros over the core. With about 7,200 um2 of cells and 9,830 um2
+  of macros the core is near 33,000 um2, about 286 um by 114 um at 2.5:1,
+  with the long edge south.
+* The macros (16.72 um by 42 um) sit along the north edge as seven facing
+  pairs in buffer order from west to east. The ``lo`` macro is mirrored
+  (pins east) and the ``hi`` macro is not (pins west), and the channel
+  between them, at least 7 um wide, holds the pair's input registers, read
+  data registers, comparators and hold cells. Seven pairs of 2 x 16.72 um
+  with 7.4 um channels take 286 um. Adjacent pairs sit back to back.
+* Below the macro row, from north to south, lie the window (centred), the
+  direction estimator and reconstructor lanes, and the phase interpolators
+  with the output FIFO beside the ``out_*`` pins. The writer sits by the
+  ``in_*`` pins, the ring node by the ring pins, and the BIST controller under
+  the centre of the macro row.
+* Every signal pin is on the south edge, on vertical layers, in the stream
+  switch's port order from west to east: ring group with ``clk_ring`` and
+  ``rst_ring_n``, input stream, ``clk_core`` and ``rst_core_n``, output
+  stream, test group. The pin plan (flow/pin_plan.csv) is a hand-off file.
+* Power: M1 rails, M5 and M6 straps over the logic and a macro grid over each
+  macro's M4 pins, M7 straps spaced to leave signal tracks, and M8 and M9
+  straps for power alone, with the supply pins on M9. Signals route on M1 to
+  M7.
+* ``clk_core`` enters at the south centre and is built as one tree. The
+  macros' clock pins hang on the register tree at a planned offset ahead of
+  their pair registers, so that the read path and the input hold are both
+  designed.
+
+Budgets
+-------
+
+* Macro read: 218 ps access, plus 10% derate for the typical-only view, a few
+  microns to the read data register, setup and 30 ps uncertainty, about 330 ps
+  of 941. Every path into and out of a macro keeps 40 ps of setup slack at SS
+  in ``func`` and ``mbist``.
+* Ports: inputs from the switch 375 ps, outputs into the switch 420 ps, ring
+  and scan 4.5 ns, against the mean clock arrival. The switch registers every
+  input behind its crossbar and drives every output from a register, so
+  ``in_ready`` takes the 420 ps output budget and ``out_ready`` the 375 ps
+  input budget. Every stream port is registered next to its pin.
+* Macro input hold: 50 ps at every corner against pair registers a few
+  microns away. The macro clock pins are tapped ahead of the pair registers'
+  clock, and delay cells cover what remains at the fast corner.
+* Cells: 48,000 placed, tracked by our own count. SLVT at most 25% of cells.
+* IR drop: 3% per rail, with every macro counted at 2.0 mW, fed from the M9
+  pins.
