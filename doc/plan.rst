@@ -113,7 +113,8 @@ At each of the six sites:
 
 * The balance is quantized to a weight in eighths,
   ``w0 = #{k in 1..8 : (2k-1)(DH + DV + 2) < 16 (DV + 1)}``. It is 4 for a
-  flat area, 8 for a pure vertical edge and 0 for a pure horizontal one.
+  flat area, 8 where the image changes only from row to row (an edge along
+  the rows) and 0 where it changes only along the rows.
 * The 3 x 3 vote counts the classes ``nH`` and ``nV`` of the estimates at rows
   ``r-1`` to ``r+1`` and columns ``c-1`` to ``c+1``. The weight is ``w = 8``
   if ``nH >= 5``, ``w = 0`` if ``nV >= 5``, and ``w0`` otherwise.
@@ -168,9 +169,8 @@ Sites per cycle
 The RTL and the model share one parameter, ``SITES``, with the legal values 6
 and 4. Six sites always serve a pair. With four sites (columns ``b`` and
 ``b+1``), a pair is issued only when every neighbour with a non-zero weight
-lies in those two columns. Otherwise the first output is issued alone and the
-next issue starts at the second. The output values are the same, but the
-output rate drops. At zoom 1.0 with an integer start every pair fits, and at
+lies in those two columns. Otherwise the pair is issued as two single
+outputs. The output values are the same, but the output rate drops. At zoom 1.0 with an integer start every pair fits, and at
 most other zooms most pairs do not. The RTL is built with six, and the model
 counts the issues for both.
 

@@ -1,0 +1,175 @@
+Richmond-RZE design review
+==========================
+
+The plan was reviewed against the requirements and the locked limits before
+the RTL was written, and a second reading of the plan added the cases S1 to
+S6. Each row gives the failing case, its severity, what the specification now
+says, and the test or run in this repository that covers it. Bench runs are
+named by their plusargs (``test=NAME``) in design.json.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 3,072-wide frame as stripes of 2,048 and 1,024 at zoom 1.0. One
+       active configuration would change the window's width for the last four
+       lines of the first stripe, or check the second stripe's markers against
+       2,048.
+     - serious
+     - A two-entry stripe queue. The writer takes its copy at its stripe start
+       and the output side at its own. A commit waits while the queue is full.
+     - ``test=backtoback``: 2,048 wide at zoom 1.0, then 952 wide at zoom 1.5,
+       bit exact, with the next commit made in mid-stripe.
+   * - R2
+     - The pipeline table put ``out_data`` at 14 cycles when it was 15, the
+       limit with no spare.
+     - serious
+     - The table counts the macro's edge, the window stage takes pair select,
+       row map and shift in one cycle, and the depth is 14.
+     - ``scripts/check_depth.py`` on the synthesized netlist.
+   * - R3
+     - The low-pass green at a neighbour on row ``r0-1`` reads row ``r0-3``,
+       and the second-scale gradient on the vote's outer rows spans seven rows,
+       on every line.
+     - serious
+     - Every support is stated in the plan and fits rows ``r0-2`` to
+       ``r0+3``. The outer vote rows use the first scale only, and the colour
+       differences at green sites use their two direct neighbours.
+     - ``test=outer``: edges and saturated colour, where R and B outputs
+       depend on the outer rows (the case generator shows the dependence).
+   * - R4
+     - With four sites, a pair at zoom 1.0 counted as spanning three columns
+       halves the rate.
+     - serious
+     - The span counts only neighbours with a non-zero weight. ``SITES`` is
+       set from the placed cell count.
+     - ``model/test_model.py``: four sites at zoom 1.0 with an integer start
+       issue one pair per cycle. The workload run at six sites.
+   * - R5
+     - Stripes of 2,048 and 1,952 from a 4,000-wide crop. Mirroring at an
+       interior edge changes three to four columns on each side of the seam.
+     - serious
+     - A start position and two crop-edge flags for each stripe. The border
+       map mirrors only at crop edges, and the commit refuses a geometry whose
+       supports would leave an interior edge.
+     - ``test=frame``: two overlapping stripes against the whole frame.
+   * - R6
+     - A core reset after beat 300 of 1,024 on line 57. Taking the next beat
+       as a stripe start shifts every later line and stripe.
+     - serious
+     - The writer ends a stripe at ``in_eos``, completes short lines with
+       zeros, drops excess beats and lines, and sets sticky flags. After a core
+       reset alone with a stripe open, it drops beats through ``in_eos``.
+     - ``test=malformed`` and ``test=core_reset``, each followed by a bit-exact
+       stripe.
+   * - R7
+     - A BIST start judged only at the writer overwrites rows that the window
+       still reads, and drops FIFO beats.
+     - serious
+     - The test starts once every received stripe has been output and its
+       last beat taken.
+     - ``test=mbist``: a request in mid-stripe. The stripe completes bit
+       exact, the test passes, and the next stripe is bit exact.
+   * - R8
+     - The macros' 50 ps input hold against pair registers a few microns away
+       needs about five buffers an input, 2,700 cells.
+     - serious
+     - The macro clock pins are tapped ahead of the pair registers by a
+       planned offset, and delay cells cover the rest at the fast corner. The
+       channel is at least 7 um.
+     - The trial placement record in runs/ counts the hold cells and the
+       placed cells.
+   * - R9
+     - A throughput measured from the first input beat reaches 2,100 Mpixel/s
+       only after 338 lines.
+     - minor
+     - ``FIGURE throughput_mpps`` counts from the first to the last output
+       beat of a 2,048-wide stripe at zoom 1.0.
+     - ``test=workload``.
+   * - R10
+     - The sign-off size check allows 1.5 times the ``cells`` bar of 96,000.
+     - minor
+     - No change. The bar is a ceiling, and the target of 48,000 placed cells
+       is tracked by our own count.
+     - The runs table and the README.
+   * - R11
+     - Skew and insertion delay were to be measured twice.
+     - minor
+     - Sign-off's figures are used, with no script of our own.
+     - Sign-off's clocks check.
+   * - R12
+     - No budget was stated for ``in_ready`` and ``out_ready``.
+     - minor
+     - ``in_ready`` takes the 420 ps output budget and ``out_ready`` the
+       375 ps input budget, because the switch registers its inputs and drives
+       its outputs from registers.
+     - Sign-off's sdc check against the locked limits.
+   * - R13
+     - Gating the writer's clock when no beat arrives stops it before the
+       last packed word of a frame is written.
+     - minor
+     - The writer's gate stays open while a beat, a packed word or a marker
+       is pending.
+     - ``test=frameend``: a frame end followed by idle input.
+   * - R14
+     - With the BIST select held by case analysis in both modes, no mode
+       times its own paths.
+     - minor
+     - ``func`` leaves the select free and only ``mbist`` holds it at 1.
+     - Sign-off timing in ``func``.
+   * - S1
+     - Gated clocks are off during reset, so synchronously reset flops keep
+       random valid bits at power-up, and a first stripe or BIST run starts
+       from a random state.
+     - serious
+     - Every functional clock gate is open while its domain is in reset, and
+       each reset pin must be low for at least 8 cycles of its clock.
+     - A four-state simulation from unknown flops through a first stripe and
+       a first BIST run.
+   * - S2
+     - A BIST request before any image traffic waits for an ``in_eos`` that
+       never comes.
+     - serious
+     - With no stripe partly received, the input stops at once and the test
+       starts when the received stripes are out.
+     - ``test=mbist``: a request on an idle engine.
+   * - S3
+     - After a core reset alone the writer cannot tell the rest of a broken
+       stripe from a new stripe.
+     - serious
+     - A stripe-open flag that only a reset of both domains clears. When it
+       is set after a core reset, beats are dropped through ``in_eos``.
+     - ``test=core_reset``.
+   * - S4
+     - A core reset leaves the switch's output stripe open, and the next
+       stripe is appended to it.
+     - serious
+     - An output-open flag that survives a core reset alone. A closing beat
+       with ``out_eol`` and ``out_eos`` (and ``out_eof`` for a frame's last
+       stripe) is sent before any new stripe.
+     - ``test=core_reset``.
+   * - S5
+     - A ring reset changes the pending registers while the core can still
+       copy them.
+     - serious
+     - The request falls in the first reset cycle, and the pending registers
+       take their defaults two cycles later.
+     - ``test=ring_reset``: a reset in mid-handshake, after which the queue
+       holds the whole configuration or none.
+   * - S6
+     - A stripe that ends at row 99 of 1,000 needs mirror rows that seven
+       buffers no longer hold.
+     - serious
+     - Rows after the last stored row ``h`` read ``h`` or ``h-1`` by colour
+       phase, and those two buffers are held to the end of the stripe.
+     - ``test=malformed``: a stripe that ends at row 5 of 12 while the output
+       reaches its last row.
