@@ -1,0 +1,69 @@
+// Bilinear interpolation of one output pixel from its four plane values.
+module rze_phase_interp
+  import rze_pkg::*;
+(
+  input  logic                          clk,
+
+  // from the reconstructor, cycle 8
+  input  logic [1:0][1:0][PIX_W-1:0]    plane,     // [row r0+i][column]
+  input  logic [5:0]                    fx,
+  input  logic [5:0]                    fy,
+
+  // output pixel, cycle 13
+  output logic [PIX_W-1:0]              pix
+);
+
+  // Each weighted pair a (64 - f) + b f is formed as 64 a + f (b - a).
+
+  // CYCLE 9: HORIZONTAL DIFFERENCES
+  logic [PIX_W-1:0]    left_q [2];
+  logic signed [14:0]  step_q [2];
+  logic [5:0]          fx_q;
+  logic [5:0]          fy_q [9:11];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      left_q[i] <= plane[i][0];
+      step_q[i] <= 15'(plane[i][1]) - 15'(plane[i][0]);
+    end
+    fx_q <= fx;
+    fy_q[9] <= fy;
+  end
+
+  // CYCLE 10: HORIZONTAL INTERPOLATION
+  logic signed [21:0]  row_q [2];                // top and bottom, 0 to 64 x 16383
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      row_q[i] <= 22'({left_q[i], 6'd0}) + 22'(step_q[i] * $signed({1'b0, fx_q}));
+    end
+    fy_q[10] <= fy_q[9];
+  end
+
+  // CYCLE 11: VERTICAL DIFFERENCE
+  logic signed [21:0]  top_q;
+  logic signed [22:0]  rise_q;
+
+  always_ff @(posedge clk) begin
+    top_q <= row_q[0];
+    rise_q <= 23'(row_q[1]) - 23'(row_q[0]);
+    fy_q[11] <= fy_q[10];
+  end
+
+  // CYCLE 12: VERTICAL INTERPOLATION
+  logic [25:11]        area_q;                   // bits of 0 to 4096 x 16383 that the rounding keeps
+
+  always_ff @(posedge clk) begin
+    logic [25:0] sum;
+    sum = 26'({top_q, 6'd0}) + 26'(rise_q * $signed({1'b0, fy_q[11]}));
+    area_q <= 15'(sum >> 11);
+  end
+
+  // CYCLE 13: ROUND
+  // The weights sum to 4096 and no plane value exceeds 16383, so the rounded
+  // result stays within 14 bits and needs no clamp.
+  always_ff @(posedge clk) begin
+    pix <= area_q[25:12] + PIX_W'(area_q[11]);
+  end
+
+endmodule
