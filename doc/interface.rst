@@ -61,8 +61,8 @@ at the first beat of the stripe. Beat ``k`` of a line holds pixels ``2k``
 and ``2k+1``.
 
 ``in_eof`` must come with ``in_eos`` on the last stripe of a frame, which
-FLAGS.LAST marks. A mismatch sets CORE_ERRORS.FRAME_MARKER and changes
-nothing else.
+FLAGS.LAST marks, and on no other beat. A mismatch sets
+CORE_ERRORS.FRAME_MARKER and changes nothing else.
 
 Output
 ~~~~~~
@@ -87,6 +87,7 @@ later one:
   is read through the row map of the plan, which repeats the last two stored
   rows with their colour phase.
 * ``in_eos`` without ``in_eol`` ends the line as well.
+* The line flags are set by dropped lines too.
 
 The output of such a stripe has its configured size and defined contents,
 and the next stripe is bit exact.
@@ -143,7 +144,7 @@ addr     register        bits  meaning
 0x0B     X_START         7:0   first output column, 12.16 (0x0C to 0x0E up to bit 27)
 0x0F     Y_START         7:0   first output line, 14.16 (0x10 to 0x12 up to bit 29)
 0x13     FLAGS           6:0   0 LEFT, 1 RIGHT, 3:2 IN_CFA, 5:4 OUT_CFA, 6 LAST
-0x20     COMMAND         2:0   write only: 0 COMMIT, 1 BIST_START, 2 CLEAR
+0x20     COMMAND         2:0   0 COMMIT, 1 BIST_START, 2 CLEAR; reads zero
 0x21     STATUS          6:0   read only: 0 OPEN, 1 BIST_BUSY, 2 BIST_DONE, 3 BIST_PASS,
                                5:4 QUEUED, 6 ACTIVE
 0x22     RING_ERRORS     3:0   0 WRITE_REFUSED, 1 GEOMETRY, 2 BAD_COMMAND, 3 BAD_ADDRESS;
@@ -174,9 +175,11 @@ register resets to zero.
 Commands
 ~~~~~~~~
 
-A write to COMMAND opens a command. COMMIT first checks the geometry. The
-configuration is refused (RING_ERRORS.GEOMETRY, and no handshake) unless
-every rule holds:
+A write to COMMAND opens a command, and its write status is 0x00 once the
+value is one known bit. COMMIT first checks the geometry, which takes up to
+50 ``clk_ring`` cycles with STATUS.OPEN high. The configuration is refused
+unless every rule holds. A refused commit sets RING_ERRORS.GEOMETRY when
+STATUS.OPEN falls and opens no handshake. The rules:
 
 * IN_WIDTH, IN_HEIGHT, OUT_WIDTH, OUT_HEIGHT and STEP lie in their ranges.
 * ``floor(X_START + (OUT_WIDTH-1) STEP) <= IN_WIDTH - 1`` and
@@ -219,11 +222,13 @@ Clocks and resets
 -----------------
 
 Each reset pin must be held low for at least 8 cycles of its clock, with the
-clock running. A reset takes effect at the second rising edge of its clock
-after the pin falls and ends at the second rising edge after the pin rises,
-because the pin is synchronized. A transfer offered in the cycle after that
-is taken. At power-up both resets must be low together for at least 8
-``clk_ring`` cycles.
+clock running. Each pin passes a two-flop synchronizer, so the reset acts on
+the logic from the third rising edge of its clock after the pin falls, and
+its last action is at the second rising edge after the pin rises. The ring
+node takes a byte presented for the third edge after the pin rises. On the
+streams the handshake rules, and ``in_ready`` can rise from that edge on. At
+power-up both resets must be low together for at least 8 ``clk_ring``
+cycles.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -228,16 +228,16 @@ cycle    stage
 1        the macro samples the address (218 ps access)
 2        read data register beside each macro
 3        window: pair select, row map and shift, snapshot registers
-4        gradient, low-pass, high-pass and edge sums
-5        gradients DH and DV, classes, balance quantization
-6        3 x 3 vote, weights ``w`` and ``q``, neighbour differences
-7        blend products
-8        green, clamp
-9        colour differences
-10       plane values at the four neighbours of each output
-11       horizontal interpolation
-12       vertical interpolation
-13       round, clamp
+4        absolute differences, low-pass and high-pass sums, neighbour differences
+5        gradients DH and DV, classes, weight ``q``, T-plane values at green sites
+6        3 x 3 vote, balance quantization, weight ``w``, blend products
+7        green, clamp
+8        plane values at the four neighbours of each output
+9        horizontal interpolation, difference
+10       horizontal interpolation, product
+11       vertical interpolation, difference
+12       vertical interpolation, product
+13       round
 14       output FIFO entry, which is the ``out_data`` register when the FIFO is empty
 =======  ==============================================================
 
@@ -367,9 +367,10 @@ The snapshot is ``snap_pix[6][9]`` (rows ``r0-2`` to ``r0+3``, columns
 ``b-3`` to ``b+5``) with ``snap_valid``, ``snap_k1``, ``snap_fx0``,
 ``snap_fx1``, ``snap_fy``, ``snap_row_phase``, ``snap_col_phase``,
 ``snap_t_blue``, ``snap_out0_t``, ``snap_eol``, ``snap_eos`` and
-``snap_eof``. The datapath returns ``pair_valid``, ``pair_pix0``,
-``pair_pix1`` and the three markers eleven cycles later. The FIFO reports
-its registered free count, ``fifo_free``.
+``snap_eof``, and ``snap_last`` (FLAGS.LAST of the snapshot's stripe). The
+datapath returns ``pair_valid``, ``pair_pix0``, ``pair_pix1``, the three
+markers and ``pair_last`` from registers of cycle 13, ten stages later. The
+FIFO reports its registered free count, ``fifo_free``.
 
 Floorplan
 ---------
