@@ -1,0 +1,96 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := ci
+
+TOP := rze
+BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
+
+# build may be a link into the machine's cache, whose folder a fresh machine lacks.
+$(shell mkdir -p "$$(readlink -m $(BUILD))")
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/func.sdc
+SDC_MBIST := constraints/mbist.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/rze.toml
+
+# RESULTS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQ_DIR := $(BUILD)/eq
+
+# A stamp is rewritten only when the md5 of its inputs or the given text
+# changes, so stages follow content and not file dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+include flow/flow.mk
+
+# The layout flow names its last netlist and its placed DEF. Without them,
+# equivalence and the early check take the synthesized netlist.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+SIGNOFF_INPUTS ?= $(BUILD)/pnr/final.def $(BUILD)/pnr/final.gds
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+$(EQ_DIR)/inputs.md5: $(EQ_NETLIST) $(SYNTH_NETLIST)
+
+.PHONY: synth eq bench early ci signoff clean model-test check-depth check-depth-fault check-vt check-vt-fault FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+
+eq: $(EQ_DIR)/pass
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+# CI
+# Every step runs even after one fails, so a landing shows all its faults.
+CI_STEPS := bench model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# OWN CHECKS
+# Each check has a small bad input in tests/cases on which it must fail.
+model-test:
+	python3 model/test_model.py
+
+check-depth: $(SYNTH_NETLIST)
+	python3 scripts/check_depth.py $(SYNTH_NETLIST)
+
+check-depth-fault:
+	python3 scripts/check_depth.py tests/cases/depth_long.v > $(BUILD)/depth_fault.txt || true
+	grep -q 'depth check: FAIL, 16 cycles' $(BUILD)/depth_fault.txt
+
+check-vt: $(EQ_NETLIST)
+	python3 scripts/check_vt.py $(EQ_NETLIST)
+
+check-vt-fault:
+	python3 scripts/check_vt.py tests/cases/slvt_heavy.v > $(BUILD)/vt_fault.txt || true
+	grep -q 'vt check: FAIL, SLVT share 75.0%' $(BUILD)/vt_fault.txt
+
+# SIGN-OFF
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

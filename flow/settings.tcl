@@ -1,0 +1,76 @@
+set_thread_count 4
+
+set platform $::env(PLATFORM_DIR)
+set pnr_dir $::env(PNR_DIR)
+set macro_master fakeram_256x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# LIBRARIES
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L SL} {
+    foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+                      OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+                      SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  # The macro has a typical view only, so both corners read it and the
+  # constraints derate it.
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+
+# Repair keeps to LVT cells, so that the SLVT share stays what synthesis made it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL}
+
+# WIRES
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# CONSTRAINT CHECKS
+proc read_constraints {sdc} {
+  utl::redirectStringBegin
+  read_sdc $sdc
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  if {[llength $unmatched]} {
+    error "$sdc names objects that do not exist:\n[join $unmatched \n]"
+  }
+}
+
+# An endpoint that only a set_max_delay times (the reset synchronizers'
+# first stages) counts as constrained, as it does at sign-off.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  set faults {}
+  set listing ""
+  foreach line [split $messages \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb listing]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {$listing eq "unconstrained endpoints" || $listing eq "unconstrained endpoint"} {
+      set pins [get_pins -quiet $item]
+      if {![llength $pins]} {
+        set pins [get_ports -quiet $item]
+      }
+      set paths [find_timing_paths -to $pins -path_delay max]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e30} {
+        continue
+      }
+    }
+    lappend faults "$listing: $item"
+  }
+  if {[llength $faults]} {
+    error "check_setup found gaps in the constraints:\n[join $faults \n]"
+  }
+}
