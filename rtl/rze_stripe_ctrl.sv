@@ -501,8 +501,6 @@ module rze_stripe_ctrl
         R_DRAIN:
           if (rd_final && free_row_q == rd_rows_q)
             rd_state_q <= R_IDLE;
-        default:
-          rd_state_q <= R_IDLE;
       endcase
     end
   end
@@ -555,8 +553,6 @@ module rze_stripe_ctrl
         B_RUN:
           if (!bist_busy)
             bist_state_q <= B_IDLE;
-        default:
-          bist_state_q <= B_IDLE;
       endcase
     end
   end

@@ -204,7 +204,7 @@ module rze_stripe_writer
         beat_d = '0;
         line_full_d = 1'b0;
         if (!cur_row_drop) begin
-          rows_left_d = start ? wr_cfg.in_height - 2'd2 : rows_left_q - 1'b1;
+          rows_left_d = start ? wr_cfg.in_height - 14'd2 : rows_left_q - 1'b1;
           row_drop_d = next_row_drop;
         end
       end else begin
