@@ -161,10 +161,17 @@ register resets to zero.
   crop, where the border map mirrors. IN_CFA and OUT_CFA are ``{cy, cx}``, the
   phases of the input and output mosaics at the stripe's first pixel, with 0
   for RGGB. LAST marks the last stripe of a frame.
-* STATUS.OPEN is high from a COMMAND write until its handshake has closed.
-  QUEUED counts the configurations committed and not yet started by the
-  output side (0 to 2). ACTIVE is high while a stripe is being received or
-  output.
+* STATUS.OPEN is high from a COMMAND write until its handshake has closed,
+  and after a ring reset until the core's acknowledge is seen low. QUEUED
+  counts the configurations committed and not yet started by the output side
+  (0 to 2). The output side starts a stripe only after the writer has taken
+  it. ACTIVE is high while a stripe is open at the writer, a received stripe
+  waits for or is in the output side, the window holds a line, or the FIFO
+  holds a beat. BIST_BUSY is high while the test waits and while it runs.
+* WRITE_REFUSED is set by every write refused with status 0x01. COMMAND
+  must be exactly 0x01, 0x02 or 0x04, and an open command is checked first.
+* RESYNC is set with each beat dropped after a core reset, and LONG_STRIPE
+  when a dropped line ends.
 * STATUS, CORE_ERRORS and BIST_FAIL are copies of core state that the status
   handshake refreshes every few ring cycles. They read zero after a ring
   reset until the first refresh.
@@ -212,7 +219,9 @@ Memory test
 A BIST_START with no stripe partly received stops the input at once. One
 that arrives in the middle of a stripe lets that stripe be received through
 its ``in_eos`` and then stops the input. The test starts once every received
-stripe has been output and its last beat taken. While it waits and runs,
+stripe has been output and its last beat taken, which is when the writer
+is idle, no taken stripe waits for the output side, the window is idle and
+the FIFO is empty. While it waits and runs,
 ``in_ready`` is low, and ``out_valid`` is low while it runs. Then
 BIST_DONE rises, BIST_PASS tells whether every macro passed, and BIST_FAIL
 names the failing ones. These hold until the next test or core reset.

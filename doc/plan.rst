@@ -259,8 +259,12 @@ window registers. The loop stays one cycle. Vertically, ``y`` advances by
 At zoom 1.0 the throughput goal of 2,100 Mpixel/s leaves at most 12 cycles
 between the last issue of a 2,048-pixel output line and the first issue of
 the next, so the next line's first words are read while the current line
-ends. A stripe boundary costs about one line, because the last line of a
-stripe still holds four buffers by mirroring.
+ends. At a stripe boundary the last lines of a stripe still hold four or
+more buffers by mirroring, so the writer can store only two or three rows of
+the next stripe before its first line starts, and the boundary costs the
+time to write the rest of the rows that the first line needs. That is about
+one line for a Y_START below 1 and about four lines for Y_START 2.0 (4,110
+idle cycles at zoom 1.0 in a unit run), or 0.3% of a 1,536-line stripe.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -375,16 +379,37 @@ FIFO reports its registered free count, ``fifo_free``.
 Floorplan
 ---------
 
-* The outline is fixed at RTL freeze from 52% utilization, counting standard
-  cells and macros over the core. With about 7,200 um2 of cells and 9,830 um2
-  of macros the core is near 33,000 um2, about 286 um by 114 um at 2.5:1,
-  with the long edge south.
+The outline is fixed at RTL freeze from 52% utilization, counting standard
+cells and macros over the core, at about 2.5:1 with the long edge south. The
+plan's estimate of 7,200 um2 of cells and 9,830 um2 of macros gave a core near
+33,000 um2, about 286 um by 114 um.
+
+Outline
+~~~~~~~
+
+The trial outline follows from the first synthesis (flow/outline.py writes
+flow/outline.tcl). The netlist held 41,136 standard cells of 6,144 um2, and
+the fourteen macros take 9,831 um2, so 52% utilization asks for a core of
+30,722 um2. At 2.5:1 that core would be 277 um wide, which leaves 6.1 um for
+each of the seven channels. We keep the 7 um channel and let the core grow
+wider and lower instead: 402 rows (108.54 um) give a width of 283.122 um, a
+channel of 7.006 um and an aspect of 2.61. The script stops at 2.65, beyond
+which the end pairs would move below the macro row.
+
+The core is a whole number of 0.054 um sites, and the macro row fills it
+exactly. The core top lies on the M4 track grid, so that the macros flush
+with it have their pins on track, which puts the south margin at 1.62 um. The
+die is 285.336 um by 111.24 um. The outline is derived again at RTL freeze.
+
+Placement
+~~~~~~~~~
+
 * The macros (16.72 um by 42 um) sit along the north edge as seven facing
   pairs in buffer order from west to east. The ``lo`` macro is mirrored
   (pins east) and the ``hi`` macro is not (pins west), and the channel
   between them, at least 7 um wide, holds the pair's input registers, read
   data registers, comparators and hold cells. Seven pairs of 2 x 16.72 um
-  with 7.4 um channels take 286 um. Adjacent pairs sit back to back.
+  with 7 um channels take 283 um. Adjacent pairs sit back to back.
 * Below the macro row, from north to south, lie the window (centred), the
   direction estimator and reconstructor lanes, and the phase interpolators
   with the output FIFO beside the ``out_*`` pins. The writer sits by the
