@@ -32,13 +32,15 @@ define content_stamp
 endef
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # The layout flow names its last netlist and its placed DEF. Without them,
 # equivalence and the early check take the synthesized netlist.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(SYNTH_NETLIST)
-SIGNOFF_INPUTS ?= $(BUILD)/pnr/final.def $(BUILD)/pnr/final.gds
+SIGNOFF_INPUTS ?= $(foreach view,def gds v spef,$(BUILD)/pnr/final.$(view))
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 $(EQ_DIR)/inputs.md5: $(EQ_NETLIST) $(SYNTH_NETLIST)
@@ -58,7 +60,7 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := bench model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault
+CI_STEPS := bench model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -89,8 +91,19 @@ check-vt-fault:
 	grep -q 'vt check: FAIL, SLVT share 75.0%' $(BUILD)/vt_fault.txt
 
 # SIGN-OFF
+# The layout is rebuilt through the ECO and streamed, the command judges every
+# group, and the own checks then run on the final DEF and netlist. All of them
+# run even after one fails.
+SIGNOFF_CHECKS := check-floorplan check-depth check-vt check-scan check-macro-slack
+
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step CHECK_DEF=$(BUILD)/pnr/final.def EQ_NETLIST=$(BUILD)/pnr/final.v || \
+	    { status=1; echo "signoff: $$step failed"; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

@@ -1,0 +1,68 @@
+# OWN SIGN-OFF CHECKS
+CHECKS_DIR := $(BUILD)/checks
+
+# The final file of the given suffix, else that of the furthest stage built
+latest_stage = $(or $(wildcard $(PNR_DIR)/final.$(1)),$(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.$(1)))))
+
+.PHONY: check-scan check-scan-fault check-macro-slack check-macro-slack-fault
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(call latest_stage,v)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+SCAN_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py prepare --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
+	  --models $(SCAN_MODELS) --work $(CHECKS_DIR)/scan
+	$(call simulate_netlist,$(CHECKS_DIR)/scan,scan_tb)
+	$(PYTHON) scripts/scan_shift.py judge --work $(CHECKS_DIR)/scan
+
+# Stage 100 of chains 3 and 9 trade their scan inputs. Both chains keep their
+# lengths, so only the bit sequences show the fault.
+check-scan-fault:
+	$(PYTHON) scripts/swap_scan_links.py --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
+	  --output $(CHECKS_DIR)/scan_fault/swapped.v 3:100 9:100
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_fault/swapped.v --chains $(SCAN_CHAINS) \
+	  --models $(SCAN_MODELS) --work $(CHECKS_DIR)/scan_fault
+	$(call simulate_netlist,$(CHECKS_DIR)/scan_fault,scan_tb)
+	$(PYTHON) scripts/scan_shift.py judge --work $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault.txt || true
+	cat $(CHECKS_DIR)/scan_fault.txt
+	grep -q '^scan shift check: FAIL' $(CHECKS_DIR)/scan_fault.txt
+	grep -q '^scan shift: chain 3: .* differ' $(CHECKS_DIR)/scan_fault.txt
+	grep -q '^scan shift: chain 9: .* differ' $(CHECKS_DIR)/scan_fault.txt
+
+# MACRO SLACK
+# The SPEF beside the DEF is read when there is one, else the placement
+# estimate stands in.
+MACRO_SLACK_DEF ?= $(call latest_stage,def)
+MACRO_SLACK_SPEF ?= $(wildcard $(basename $(MACRO_SLACK_DEF)).spef)
+MACRO_SLACK_MODES := func mbist
+
+# Runs the timer for $$mode with $$sdc and sets failed. Only the PASS line
+# passes, so a run that stops early fails with a line of its own.
+MACRO_SLACK_RUN = \
+	log=$(CHECKS_DIR)/macro_slack_$$mode.log; status=0; \
+	MODE=$$mode SDC=$$sdc DEF="$(MACRO_SLACK_DEF)" SPEF="$(MACRO_SLACK_SPEF)" $(PNR_ENV) \
+	  $(PNR) scripts/macro_slack.tcl > $$log 2>&1 || status=$$?; \
+	grep -E '^(clocks|parasitics|macros|worst path|macro_slack_|macro slack check|\[ERROR|Error)' $$log || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^macro slack check $$mode: PASS" $$log; then \
+	  failed=1; \
+	  grep -q "^macro slack check $$mode: FAIL" $$log || \
+	    echo "macro slack check $$mode: FAIL, the timer stopped with status $$status, see $$log"; \
+	fi
+
+check-macro-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for mode in $(MACRO_SLACK_MODES); do \
+	  sdc=constraints/$$mode.sdc; \
+	  $(MACRO_SLACK_RUN); \
+	done; \
+	test $$failed -eq 0
+
+check-macro-slack-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; mode=tight; sdc=tests/cases/macro_slack_tight.sdc; \
+	$(MACRO_SLACK_RUN); \
+	test $$failed -eq 1
+	grep -q '^macro slack check tight: FAIL, .* below 40 ps' $(CHECKS_DIR)/macro_slack_tight.log
