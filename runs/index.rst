@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS for setup
+and at FF for hold, in ps, with 5% OCV and the SDC's uncertainty. Area is
+standard cells and taps in um2, macros not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - 324514b
+     - synthesis, floorplan
+     - +2 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,139
+     - `01_first_synthesis.rst`
+   * - 2
+     - before the first commit of the flow
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,144
+     - `02_power_grid_pitch.rst`
+   * - 3
+     - before the first commit of the flow
+     - global placement, scan stitched
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,144
+     - `03_chain_ends.rst`
+   * - 4
+     - 324514b
+     - detailed placement, trial global route
+     - +62.5
+     - 0
+     - -13.6
+     - 0
+     - n/a
+     - 7,967
+     - `04_trial_placement.rst`
