@@ -56,5 +56,5 @@ standard cells and taps in um2, macros not counted.
      - -13.6
      - 0
      - n/a
-     - 7,967
+     - 7,959
      - `04_trial_placement.rst`
