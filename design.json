@@ -67,7 +67,8 @@
       "+test=ring_reset",
       "+test=mbist",
       "+test=frameend",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

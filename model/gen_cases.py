@@ -409,6 +409,77 @@ def case_frameend():
     assert join_columns(first, output[len(first):], frame_cfg.out_height) == [b.data for b in whole]
 
 
+def case_firstbeat():
+    """Stripes whose first line ends on its first beat."""
+    width = 64
+    case = Case("firstbeat")
+
+    def first_cfg(height, zoom, y_start, in_cfa, last=False):
+        return legal(Config(in_width=width, in_height=height, out_width=2, out_height=1,
+                            step=step_for(zoom), x_start=0x02400, y_start=y_start,
+                            in_cfa=in_cfa, out_cfa=3 - in_cfa, last=last))
+
+    def rows_of(cfg, seed, rows):
+        return mosaic(scene_natural(width, rows, seed), cfg.in_cfa)
+
+    # first line of one beat
+    cfg = first_cfg(8, 1250, 0x08000, 0)
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 131, 8)):
+        beats += line_beats(row[:2] if r == 0 else row, eos=r == 7)
+    case.add(cfg, beats)
+
+    # a stripe of one beat
+    cfg = first_cfg(9, 1500, 0x04000, 1)
+    case.add(cfg, line_beats(rows_of(cfg, 132, 9)[0][:2], eos=True))
+
+    # first line of one beat and one line too many
+    cfg = first_cfg(8, 1000, 0x10000, 2)
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 133, 9)):
+        beats += line_beats(row[:2] if r == 0 else row, eos=r == 8)
+    case.add(cfg, beats)
+
+    # good stripe
+    cfg = first_cfg(8, 1370, 0x06000, 3, last=True)
+    case.add_image(cfg, rows_of(cfg, 134, 8))
+
+    _, errors = case.write()
+    assert errors == [{model.SHORT_LINE}, {model.SHORT_LINE, model.SHORT_STRIPE},
+                      {model.SHORT_LINE, model.LONG_STRIPE}, set()], errors
+
+
+def case_tall():
+    """Tall stripes in which the writer runs ahead of the window into the last free buffer."""
+    case = Case("tall")
+    stripes = [
+        dict(height=40, zoom=1950, x_start=0x03000, y_start=0xB4000, in_cfa=0, out_cfa=0),
+        dict(height=32, zoom=1000, x_start=0x00000, y_start=0x98000, in_cfa=1, out_cfa=2),
+        dict(height=28, zoom=1990, x_start=0x08000, y_start=0x02000, in_cfa=2, out_cfa=1),
+    ]
+    for seed, spec in enumerate(stripes, start=91):
+        cfg = legal(Config(in_width=64, in_height=spec["height"], out_width=2, out_height=1,
+                           step=step_for(spec["zoom"]), x_start=spec["x_start"],
+                           y_start=spec["y_start"], in_cfa=spec["in_cfa"], out_cfa=spec["out_cfa"],
+                           last=seed == 93))
+        case.add_image(cfg, mosaic(scene_natural(64, spec["height"], seed), cfg.in_cfa))
+    case.write()
+
+
+def case_switch():
+    """Short stripes whose STEP, X_START, widths and phases change at every stripe."""
+    case = Case("switch")
+    zooms = [1000, 1990, 1370, 1500]
+    for index in range(12):
+        width = 32 + 16 * (index % 3)
+        cfg = legal(Config(in_width=width, in_height=8, out_width=2, out_height=1,
+                           step=step_for(zooms[index % 4]), x_start=0x1000 * index + 0x800,
+                           y_start=0x4000 * (index % 3), in_cfa=index % 4, out_cfa=3 * index % 4,
+                           last=index == 11))
+        case.add_image(cfg, mosaic(scene_natural(width, 8, seed=101 + index), cfg.in_cfa))
+    case.write()
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     case_workload()
@@ -419,6 +490,9 @@ def main():
     case_malformed()
     case_small()
     case_frameend()
+    case_firstbeat()
+    case_tall()
+    case_switch()
     return 0
 
 

@@ -86,6 +86,14 @@ module rze_tb;
     .scan_out       (scan_out)
   );
 
+  // In test mode the ring node runs on clk_core, and the bench serves the ring on the same edges.
+  logic ring_clock;
+  assign ring_clock = test_mode ? clk_core : clk_ring;
+
+  function automatic real ring_period_ns();
+    return test_mode ? core_period_ns : RING_PERIOD_NS;
+  endfunction
+
   // VERDICT
   string test_name = "workload";
   int errors = 0;
@@ -170,6 +178,7 @@ module rze_tb;
   int core_high_edges = 0;
   longint core_reset_end_cycle = -1;
   bit core_judged = 1'b0;
+  bit core_unknown_seen = 1'b0;  // reported once
 
   function automatic bit core_in_reset();
     return core_low_edges >= 4 && core_high_edges <= 2;
@@ -250,8 +259,11 @@ module rze_tb;
     if (core_in_reset()) begin
       if (in_ready !== 1'b0) fail("in_ready is not low while the core is in reset");
       if (out_valid !== 1'b0) fail("out_valid is not low while the core is in reset");
-    end else if (core_judged && rst_core_n) begin
-      if ($isunknown({in_ready, out_valid})) fail("in_ready or out_valid is unknown");
+    end
+    if (core_judged && !core_unknown_seen && $isunknown({in_ready, out_valid, out_eol, out_eos, out_eof})) begin
+      core_unknown_seen = 1'b1;
+      fail($sformatf("unknown stream control after reset: in_ready %b out_valid %b out_eol %b out_eos %b out_eof %b",
+                     in_ready, out_valid, out_eol, out_eos, out_eof));
     end
 
     // input beats
@@ -311,6 +323,8 @@ module rze_tb;
   // RING RESET WINDOW
   int ring_low_edges = 0;
   int ring_high_edges = 0;
+  bit ring_judged = 1'b0;
+  bit ring_unknown_seen = 1'b0;  // reported once
 
   // RING MONITOR
   // Every byte leaves one cycle after it arrives. The bench predicts it, except the result byte of a
@@ -327,7 +341,7 @@ module rze_tb;
   bit ring_predicted_data_known = 1'b0;
   bit ring_must_be_quiet = 1'b0;
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     bit in_reset;
     ring_cycle++;
 
@@ -341,6 +355,11 @@ module rze_tb;
     in_reset = ring_low_edges >= 3 && ring_high_edges <= 2;
 
     // this edge's output
+    if (rst_ring_n && ring_high_edges >= 3) ring_judged = 1'b1;
+    if (ring_judged && !ring_unknown_seen && $isunknown({ring_out_valid, ring_out_sop})) begin
+      ring_unknown_seen = 1'b1;
+      fail($sformatf("unknown ring control after reset: ring_out_valid %b ring_out_sop %b", ring_out_valid, ring_out_sop));
+    end
     if (ring_must_be_quiet && ring_out_valid !== 1'b0) fail("ring_out_valid is not low while the ring node is in reset");
     if (ring_predicted) begin
       if (ring_out_valid !== ring_predicted_valid) begin
@@ -378,20 +397,20 @@ module rze_tb;
   end
 
   // RING ACCESS
-  // The test drives the ring on falling edges of clk_ring and reads what the monitor gathered there.
+  // The test drives the ring on falling edges of its clock and reads what the monitor gathered there.
   logic [7:0] pending [CONFIG_BYTES];
 
   task automatic ring_byte(logic [7:0] data, bit sop);
     ring_in_data = data;
     ring_in_valid = 1'b1;
     ring_in_sop = sop;
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_in_valid = 1'b0;
     ring_in_sop = 1'b0;
   endtask
 
   task automatic ring_idle(int cycles);
-    repeat (cycles) @(negedge clk_ring);
+    repeat (cycles) @(negedge ring_clock);
   endtask
 
   task automatic ring_clear();
@@ -400,7 +419,7 @@ module rze_tb;
   endtask
 
   task automatic ring_collect(int bytes);
-    for (int i = 0; i < 4 && ring_rx_data.size() < bytes; i++) @(negedge clk_ring);
+    for (int i = 0; i < 4 && ring_rx_data.size() < bytes; i++) @(negedge ring_clock);
   endtask
 
   // One process serves every request, and the register service below does the same for register
@@ -417,7 +436,7 @@ module rze_tb;
   initial begin
     forever begin
       wait (ring_job);
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       ring_clear();
       ring_byte({ring_job_op, 6'd0}, 1'b1);
       ring_idle(ring_job_gap);
@@ -706,8 +725,8 @@ module rze_tb;
   endtask
 
   task automatic ring_reset_assert();
-    @(negedge clk_ring);
-    #(RING_PERIOD_NS / 7.0);
+    @(negedge ring_clock);
+    #(ring_period_ns() / 7.0);
     rst_ring_n = 1'b0;
     for (int a = 0; a < CONFIG_BYTES; a++) pending[a] = 8'h00;
   endtask
@@ -715,12 +734,12 @@ module rze_tb;
   // Returns at the falling edge after the second rising edge after the pin rises, so that a byte
   // driven now is sampled in the first cycle after the reset.
   task automatic ring_reset_release();
-    @(negedge clk_ring);
-    #(RING_PERIOD_NS / 3.0);
+    @(negedge ring_clock);
+    #(ring_period_ns() / 3.0);
     rst_ring_n = 1'b1;
-    @(posedge clk_ring);
-    @(posedge clk_ring);
-    @(negedge clk_ring);
+    @(posedge ring_clock);
+    @(posedge ring_clock);
+    @(negedge ring_clock);
   endtask
 
   task automatic power_up();
@@ -899,14 +918,20 @@ module rze_tb;
     in_limit = 1 << 30;
     await_streams(stream_cycles(), "backtoback");
     check_idle(8'h00, "backtoback");
+
+    note("tall stripes, input at full rate and output held back");
+    run_case("tall", 0, 50, 1'b0);
+
+    note("short stripes that change STEP and X_START");
+    run_case("switch", 0, 20, 1'b0);
   endtask
 
-  task automatic test_malformed();
+  task automatic test_malformed(string name);
     int first;
     int stripes;
     logic [7:0] value;
     logic [7:0] care;
-    load_case("malformed", first, stripes);
+    load_case(name, first, stripes);
     stream_settings(5, 10, 1'b0);
     for (int s = first; s < first + stripes; s++) begin
       input_errors(s, value, care);
@@ -922,7 +947,7 @@ module rze_tb;
       await_closed(2000, "clear");
       await_reg(REG_CORE_ERRORS, 8'hFF, 8'h00, 2000, "CORE_ERRORS after CLEAR");
     end
-    check_idle(8'h00, "malformed");
+    check_idle(8'h00, name);
   endtask
 
   task automatic test_core_reset();
@@ -1173,6 +1198,26 @@ module rze_tb;
     done_ns = ring_in_last_ns;
   endtask
 
+  // one test with at most one failing macro
+  task automatic bist_check(string what, int macro);
+    real start_ns;
+    real done_ns;
+    logic [7:0] status;
+    logic [7:0] low;
+    logic [7:0] high;
+    run_bist(what, start_ns, done_ns, status);
+    reg_read(REG_BIST_FAIL_LOW, low);
+    reg_read(REG_BIST_FAIL_HIGH, high);
+    if (status[STATUS_BIST_PASS] !== (macro < 0)) fail($sformatf("%s: STATUS %02h", what, status));
+    if ({high, low} !== (macro < 0 ? 16'h0000 : 16'(1 << macro))) fail($sformatf("%s: BIST_FAIL %02h%02h", what, high, low));
+  endtask
+
+  task automatic bist_cleared(string what);
+    await_reg(REG_STATUS, 8'h0E, 8'h00, 2000.0, {what, ": BIST flags"});
+    expect_reg(REG_BIST_FAIL_LOW, 8'h00);
+    expect_reg(REG_BIST_FAIL_HIGH, 8'h00);
+  endtask
+
   task automatic test_mbist();
     int x;
     int y;
@@ -1189,6 +1234,28 @@ module rze_tb;
     stream_settings(0, 0, 1'b0);
     if (macro_models != 14 || macros_seen != 32'h3FFF)
       fail($sformatf("%0d macro models found, index mask %04h", macro_models, macros_seen));
+
+    // A test that started in a later March element would pass some faulty macros.
+    note("first memory test after power-up, with a stuck bit in macro 5");
+    fault_macro = 5;
+    fault_bit = 17;
+    fault_value = 1'b1;
+    fault_address = -1;
+    bist_check("first test after power-up", 5);
+
+    note("first memory test after a core reset, with a stuck bit in macro 10");
+    core_reset_pulse();
+    await_core_reset_end();
+    bist_cleared("after a core reset");
+    fault_macro = 10;
+    fault_bit = 42;
+    fault_value = 1'b0;
+    fault_address = 200;
+    bist_check("first test after a core reset", 10);
+    fault_macro = -1;
+    core_reset_pulse();
+    await_core_reset_end();
+    bist_cleared("after a second core reset");
 
     note("memory test on an idle engine with a stripe queued");
     commit(stripe_config[x]);
@@ -1264,6 +1331,12 @@ module rze_tb;
                      in_watch_cycle - out_watch_cycle));
     await_streams(stream_cycles(), "stripes around the memory test");
     if (in_watch_cycle < 0) fail("stripe Y was never taken");
+
+    note("memory test right after a core reset, with image rows in the macros");
+    core_reset_pulse();
+    await_core_reset_end();
+    bist_cleared("after a core reset");
+    bist_check("clean test after a core reset", -1);
     check_idle(8'h00, "mbist");
   endtask
 
@@ -1297,7 +1370,7 @@ module rze_tb;
 
     note("packets for other nodes and responses");
     foreach (hops[i]) begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       ring_byte({OP_WRITE, 6'(hops[i])}, 1'b1);
       ring_byte(REG_IN_WIDTH, 1'b0);
       ring_byte(8'h77, 1'b0);
@@ -1448,6 +1521,51 @@ module rze_tb;
     check_idle(8'h00, "ring");
   endtask
 
+  // The ring node runs on clk_core. clk_ring keeps running, so that a clock mux that lets it through
+  // is seen.
+  task automatic test_test_mode();
+    int x;
+    int y;
+    int stripes;
+    logic [7:0] status;
+    load_case("small", x, stripes);
+    load_case("small2", y, stripes);
+    stream_settings(10, 10, 1'b0);
+
+    note("register access on clk_core");
+    check_pending("pending registers after power-up");
+    await_reg(REG_STATUS, 8'hFF, 8'h00, 2000.0, "STATUS after power-up");
+    for (int a = 0; a < CONFIG_BYTES; a++) reg_write(8'(a), 8'hA5 ^ 8'(29 * a));
+    check_pending("read-back");
+    reg_write(REG_CORE_ERRORS, 8'hFF, STATUS_BAD_ADDRESS);
+    expect_reg(REG_RING_ERRORS, BAD_ADDRESS);
+    reg_write(REG_RING_ERRORS, BAD_ADDRESS);
+    expect_reg(REG_RING_ERRORS, 8'h00);
+
+    note("packets for other nodes");
+    @(negedge ring_clock);
+    ring_byte({OP_WRITE, 6'd3}, 1'b1);
+    ring_byte(REG_IN_WIDTH, 1'b0);
+    ring_byte(8'h77, 1'b0);
+    ring_byte({OP_READ_RESPONSE, 6'd0}, 1'b1);
+    ring_byte(REG_FLAGS, 1'b0);
+    ring_byte(8'hC3, 1'b0);
+    ring_idle(2);
+    check_pending("registers after packets for other nodes");
+
+    note("two stripes committed on clk_core");
+    expect_stripe(x);
+    expect_stripe(y);
+    send_stripe(x);
+    send_stripe(y);
+    commit(stripe_config[x]);
+    commit(stripe_config[y]);
+    read_status(status);
+    if (status[STATUS_OPEN] || (queued(status) == 0 && !status[STATUS_ACTIVE])) fail($sformatf("STATUS %02h after two commits", status));
+    await_streams(stream_cycles(), "stripes in test mode");
+    check_idle(8'h00, "test_mode");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -1459,6 +1577,7 @@ module rze_tb;
     random_state = xorshift(32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B));
     if (random_state == 0) random_state = 32'h2545_F491;
     note($sformatf("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns));
+    test_mode = test_name == "test_mode";
     power_up();
     case (test_name)
       "workload": begin
@@ -1483,7 +1602,8 @@ module rze_tb;
       end
       "malformed": begin
         watchdog_ns = 300000.0;
-        test_malformed();
+        test_malformed("malformed");
+        test_malformed("firstbeat");
       end
       "core_reset": begin
         watchdog_ns = 200000.0;
@@ -1504,6 +1624,10 @@ module rze_tb;
       "ring": begin
         watchdog_ns = 300000.0;
         test_ring();
+      end
+      "test_mode": begin
+        watchdog_ns = 100000.0;
+        test_test_mode();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
