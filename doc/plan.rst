@@ -189,25 +189,45 @@ direction estimator, the reconstructor and the two phase interpolators
 compute a pair of output pixels from each snapshot, which enters the output
 FIFO.
 
-============================  ==========================================================  ========
-unit                          job                                                          cells
-============================  ==========================================================  ========
-``rze_stripe_writer``         input beats to words, line and stripe markers, error flags   1,200
-``rze_stripe_ctrl``           command receiver, stripe queue, line sequencing, row map,    800
-                              buffer bookkeeping, write bus
-``rze_linebuf``               seven buffer pairs, BIST multiplexer, pair input registers,  3,500
-                              read data registers
-``rze_mbist``                 March C- controller and fourteen comparators                 1,800
-``rze_window``                read scheduling, staging, border map, phase loop, credits,   5,000
-                              snapshot registers
-``rze_direction``             gradients, classes, vote, weights ``w`` and ``q``            12,000
-``rze_recon``                 ``SITES`` lanes of green and colour difference               12,000
-``rze_phase_interp`` (two)    plane values and bilinear interpolation                      4,000
-``rze_out_fifo``              16-entry output FIFO and markers                             1,500
-``rze_ring_node``             ring protocol, registers, geometry check, handshakes         1,500
-wrappers                      ``rze_sram``, ``rze_icg``, ``rze_sync``, ``rze_reset_sync``,
-                              ``rze_clock_mux``
-============================  ==========================================================  ========
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - planned cells
+   * - ``rze_stripe_writer``
+     - input beats to words, line and stripe markers, error flags
+     - 1,200
+   * - ``rze_stripe_ctrl``
+     - command receiver, stripe queue, line sequencing, row map, buffer bookkeeping, write bus
+     - 800
+   * - ``rze_linebuf``
+     - seven buffer pairs, BIST multiplexer, pair input registers, read data registers
+     - 3,500
+   * - ``rze_mbist``
+     - March C- controller and fourteen comparators
+     - 1,800
+   * - ``rze_window``
+     - read scheduling, staging, border map, phase loop, credits, snapshot registers
+     - 5,000
+   * - ``rze_direction``
+     - gradients, classes, vote, weights ``w`` and ``q``
+     - 12,000
+   * - ``rze_recon``
+     - ``SITES`` lanes of green and colour difference
+     - 12,000
+   * - ``rze_phase_interp`` (two)
+     - plane values and bilinear interpolation
+     - 4,000
+   * - ``rze_out_fifo``
+     - 16-entry output FIFO and markers
+     - 1,500
+   * - ``rze_ring_node``
+     - ring protocol, registers, geometry check, handshakes
+     - 1,500
+   * - wrappers
+     - ``rze_sram``, ``rze_icg``, ``rze_sync``, ``rze_reset_sync``, ``rze_clock_mux``
+     - 
 
 The sum is near 43,000 before the clock tree, scan, hold and repair buffers.
 Cells are counted at the first synthesis and the first placement, and
