@@ -199,9 +199,13 @@ def check_outline(design, outline, report):
 
 
 def check_utilization(design, masters, core, report):
+    # Fill cells only close the rows after routing and take no logic.
     area = 0.0
     for component in design["components"].values():
-        width, height = masters.get(component["master"], {"size": (0, 0)})["size"]
+        master = masters.get(component["master"], {"size": (0, 0), "class": None})
+        if master["class"] == "CORE SPACER":
+            continue
+        width, height = master["size"]
         area += width * height
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     report.figure("placed_utilization_pct", f"{100 * utilization:.1f}")

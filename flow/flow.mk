@@ -1,4 +1,4 @@
-# PHYSICAL FLOW THROUGH PLACEMENT
+# PHYSICAL FLOW
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST      ?= build/synth/rze.v
@@ -6,6 +6,10 @@ FLOW_SDC     ?= constraints/func.sdc
 PNR_DIR      ?= build/pnr
 PYTHON       ?= python3
 OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+# The ECO reads the parasitics of the last sign-off run when this names their
+# folder, and extracts its own otherwise.
+ECO_SPEF_DIR ?=
 
 # CI places through global placement and checks that database.
 EQ_NETLIST  = $(PNR_DIR)/5_global_place.v
@@ -13,7 +17,7 @@ EARLY_INPUT = $(PNR_DIR)/5_global_place.def
 CHECK_DEF  ?= $(PNR_DIR)/5_global_place.def
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
-          FLOW_SDC=$(FLOW_SDC) PYTHON=$(PYTHON)
+          FLOW_SDC=$(FLOW_SDC) PYTHON=$(PYTHON) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # Each stage runs in a session of its own, reads the database of the stage
 # before it and leaves a database and a DEF, so that any stage can be rerun.
@@ -48,6 +52,16 @@ $(PNR_DIR)/5_global_place.md5: $(PNR_DIR)/4_scan.md5 FORCE
 $(PNR_DIR)/6_place.md5: $(PNR_DIR)/5_global_place.md5 FORCE
 	$(call content_stamp,$< flow/place.tcl $(STAGE_DEPS),)
 
+# Stages after the tree read the shift constraints too, for its hold repair.
+$(PNR_DIR)/7_cts.md5: $(PNR_DIR)/6_place.md5 FORCE
+	$(call content_stamp,$< flow/cts.tcl constraints/shift.sdc $(STAGE_DEPS),)
+
+$(PNR_DIR)/8_route.md5: $(PNR_DIR)/7_cts.md5 FORCE
+	$(call content_stamp,$< flow/route.tcl $(STAGE_DEPS),)
+
+$(PNR_DIR)/9_eco.md5: $(PNR_DIR)/8_route.md5 FORCE
+	$(call content_stamp,$< flow/eco.tcl constraints/shift.sdc $(STAGE_DEPS) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
+
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan,floorplan.tcl)
 
@@ -71,8 +85,30 @@ $(PNR_DIR)/5_global_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_DIR)/5_global_place.m
 $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_global_place.odb $(PNR_DIR)/6_place.md5
 	$(call run_stage,6_place,place.tcl)
 
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb $(PNR_DIR)/7_cts.md5
+	$(call run_stage,7_cts,cts.tcl)
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb $(PNR_DIR)/8_route.md5
+	$(call run_stage,8_route,route.tcl)
+
+# A round mends one mode after the other and routes again, which can move the
+# first mode's slack, so rounds repeat until one finds nothing to mend.
+ECO_ROUNDS := 1 2 3
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.md5
+	@rm -f $(PNR_DIR)/9_eco_*.figures
+	@for round in $(ECO_ROUNDS); do \
+	  echo "9_eco round $$round: log in $(PNR_DIR)/9_eco_$$round.log"; \
+	  ECO_ROUND=$$round $(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/9_eco_$$round.log 2>&1 || \
+	    { tail -n 40 $(PNR_DIR)/9_eco_$$round.log; exit 1; }; \
+	  grep -q '^eco_changed_cells 0$$' $(PNR_DIR)/9_eco_$$round.figures && break; \
+	done
+	@for figures in $(PNR_DIR)/9_eco_[0-9].figures; do \
+	  sed "s/^/round$$(basename $$figures .figures | cut -d_ -f3) /" $$figures; \
+	done > $(PNR_DIR)/9_eco.figures
+
 .PHONY: outline pin-plan floorplan pins pdn scan global-place place place-ci pnr \
-        check-floorplan check-floorplan-faults congestion layout-image
+        check-floorplan check-floorplan-faults congestion layout-image cts route eco views
 
 # Run once at RTL freeze: both files are committed.
 outline: $(NETLIST)
@@ -91,12 +127,29 @@ scan: $(PNR_DIR)/4_scan.odb
 global-place: $(PNR_DIR)/5_global_place.odb
 place: $(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place_mbist.figures
 
+cts: $(PNR_DIR)/7_cts.modes
+route: $(PNR_DIR)/8_route.modes
+eco: $(PNR_DIR)/9_eco.modes
+
 # The placed design is timed in mbist too, with the BIST select held.
 $(PNR_DIR)/6_place_mbist.figures: $(PNR_DIR)/6_place.odb flow/report_mode.tcl constraints/mbist.sdc
 	@echo "6_place_mbist: log in $(PNR_DIR)/6_place_mbist.log"
-	@MODE=mbist $(PNR_ENV) $(PNR) flow/report_mode.tcl > $(PNR_DIR)/6_place_mbist.log 2>&1 || \
+	@STAGE=6_place MODE=mbist $(PNR_ENV) $(PNR) flow/report_mode.tcl > $(PNR_DIR)/6_place_mbist.log 2>&1 || \
 	  { tail -n 40 $(PNR_DIR)/6_place_mbist.log; exit 1; }
 	@cat $@
+
+# From the tree on, every mode of a stage is timed, each in a session of its
+# own, because one mode's constraints replace another's.
+MODES := func mbist shift
+
+$(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+	@for mode in $(MODES); do \
+	  echo "$*_$$mode: log in $(PNR_DIR)/$*_$$mode.log"; \
+	  STAGE=$* MODE=$$mode $(PNR_ENV) $(PNR) flow/report_mode.tcl > $(PNR_DIR)/$*_$$mode.log 2>&1 || \
+	    { tail -n 40 $(PNR_DIR)/$*_$$mode.log; exit 1; }; \
+	done
+	@for mode in $(MODES); do sed "s/^/$$mode /" $(PNR_DIR)/$*_$$mode.figures; done > $@
+	@cat $(PNR_DIR)/$*.figures $@
 
 # A trial global route, only to judge congestion.
 congestion: $(PNR_DIR)/6_place.odb
@@ -125,6 +178,35 @@ $(PNR_DIR)/6_place.def: $(PNR_DIR)/6_place.odb
 
 pnr: $(PNR_DIR)/6_place.odb
 	$(CHECK_FLOORPLAN) --settings $(FLOW_SCRIPTS) --def $(PNR_DIR)/6_place.def
+
+# HAND-OFF VIEWS
+FINAL := $(PNR_DIR)/final
+VIEW_CORNERS := slow fast
+
+views: $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).lef $(FINAL).spef \
+       $(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).lib)
+
+$(FINAL).def $(FINAL).v $(FINAL).lef $(FINAL).spef &: $(PNR_DIR)/9_eco.odb flow/views.tcl
+	$(call run_stage,views,views.tcl)
+
+# Each corner's timing view is written in a session that loads that corner
+# alone, from the functional constraints without the port drivers, which the
+# level above sets for itself.
+$(PNR_DIR)/views/func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(FINAL)_%.lib: $(PNR_DIR)/9_eco.odb $(FINAL).spef $(PNR_DIR)/views/func.sdc flow/timing_view.tcl
+	@echo "timing view $*: log in $(PNR_DIR)/views/$*.log"
+	@CORNERS=$* VIEW_SDC=$(PNR_DIR)/views/func.sdc $(PNR_ENV) $(PNR) flow/timing_view.tcl \
+	  > $(PNR_DIR)/views/$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/$*.log; exit 1; }
+
+# The layout is streamed with the platform's layer map, with the cells'
+# layouts merged in and the macros left as empty cells.
+$(FINAL).gds: $(FINAL).def flow/stream_gds.py
+	@echo "gds: log in $(PNR_DIR)/gds.log"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FINAL).def \
+	  -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 LAYOUT_DEF ?= $(PNR_DIR)/6_place.def
 

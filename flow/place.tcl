@@ -3,6 +3,11 @@ source flow/settings.tcl
 set_routing_layers -signal M2-M7
 read_constraints $::env(FLOW_SDC)
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own rather than logic, and
+# the buffer stands by its pin.
+buffer_ports -inputs -outputs
+
 # TIMING REPAIR
 # Hold waits for the clock tree, because the macro clocks are tapped ahead
 # of their pair registers and the padding is not known before.
@@ -19,26 +24,8 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 check_constraints
-set block [ord::get_db_block]
 set figures [open $pnr_dir/6_place.figures w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $figures [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
-  puts $figures [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
-  puts $figures [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
-set cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
-    incr cells
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-}
-set core [$block getCoreArea]
-puts $figures "placed_cells $cells"
-puts $figures "utilization_pct [format %.1f [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]]"
+puts $figures [join [concat [timing_figures] [cell_figures]] \n]
 
 # Static drop at the slow corner with default activities, fed over the M9
 # straps. This is an estimate until sign-off reads the workload.

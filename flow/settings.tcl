@@ -7,8 +7,17 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # LIBRARIES
-define_corners slow fast
+# A hand-off timing view is written in a session of one corner, which
+# CORNERS names.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach vt {L SL} {
     foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
                       OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
@@ -28,6 +37,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL}
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# The extraction rules hold no via resistance, so the cuts get the platform's
+# values in ohms, as at sign-off, before any extraction.
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $cut] setResistance $ohms
+  }
+}
 
 # CONSTRAINT CHECKS
 proc read_constraints {sdc} {
@@ -73,4 +91,44 @@ proc check_constraints {} {
   if {[llength $faults]} {
     error "check_setup found gaps in the constraints:\n[join $faults \n]"
   }
+}
+
+# STAGE FIGURES
+# Each returns "name value" lines for a stage's figures file.
+proc timing_figures {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    lappend lines [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    lappend lines [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+  return $lines
+}
+
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      incr cells
+    }
+    if {[$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [list "placed_cells $cells" \
+    "utilization_pct [format %.1f [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]]"]
+}
+
+# Markers that the router left, counted in its report, which it writes even
+# when empty
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
 }
