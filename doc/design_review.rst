@@ -86,8 +86,9 @@ Findings
      - The macro clock pins are tapped ahead of the pair registers by a
        planned offset, and delay cells cover the rest at the fast corner. The
        channel is at least 7 um.
-     - The trial placement record in runs/ counts the hold cells and the
-       placed cells.
+     - Runs 4 to 6 in runs/: hold at the macro inputs at placement, the
+       macro clock taps, and 239 hold cells at macro inputs of 1,043 after
+       the tree.
    * - R9
      - A throughput measured from the first input beat reaches 2,100 Mpixel/s
        only after 338 lines.
@@ -133,8 +134,9 @@ Findings
      - serious
      - Every functional clock gate is open while its domain is in reset, and
        each reset pin must be low for at least 8 cycles of its clock.
-     - A four-state simulation from unknown flops through a first stripe and
-       a first BIST run.
+     - ``make bench4``: five runs in four states from unknown flops and
+       memories, through a first stripe and a first BIST run, in which no
+       control output may be unknown after its reset.
    * - S2
      - A BIST request before any image traffic waits for an ``in_eos`` that
        never comes.
@@ -164,7 +166,9 @@ Findings
      - The request falls in the first reset cycle, and the pending registers
        take their defaults two cycles later.
      - ``test=ring_reset``: a reset in mid-handshake, after which the queue
-       holds the whole configuration or none.
+       holds the whole configuration or none. Simulation cannot show a
+       metastable copy, so the rule rests on the ordering that the run
+       checks and on sign-off's crossings check.
    * - S6
      - A stripe that ends at row 99 of 1,000 needs mirror rows that seven
        buffers no longer hold.

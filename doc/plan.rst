@@ -421,6 +421,25 @@ exactly. The core top lies on the M4 track grid, so that the macros flush
 with it have their pins on track, which puts the south margin at 1.62 um. The
 die is 285.336 um by 111.24 um. The outline is derived again at RTL freeze.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 083d12c. Its synthesis holds 41,189 standard
+cells of 6,139.30 um2, and the macros take 9,831.36 um2 by their LEF, so 52%
+utilization asks for a core of 30,712.8 um2. At 2.5:1 that would be 277.1 um
+by 110.8 um, with channels of 6.1 um. Keeping the 7 um channels gives the
+same outline as the trial:
+
+=============  =============  ===========  ===========
+outline        width (um)     height (um)  area (um2)
+=============  =============  ===========  ===========
+core           283.122        108.540      30,730.06
+die            285.336        111.240      31,740.78
+=============  =============  ===========  ===========
+
+The core holds the frozen design at 52.0% (2.61:1, long edge south), and
+flow/check_floorplan.py holds every layout to it.
+
 Placement
 ~~~~~~~~~
 
@@ -447,6 +466,32 @@ Placement
   macros' clock pins hang on the register tree at a planned offset ahead of
   their pair registers, so that the read path and the input hold are both
   designed.
+
+Power
+-----
+
+Sign-off takes power from the workload run (``test=workload``, a 2,048-wide
+stripe at zoom 1.0 at full rate) on the final netlist with extracted
+parasitics, at TT, and judges the static drop at that power, with every macro
+counted at 2.0 mW on top of its Liberty power. A second run of the same
+check on the memory test (``test=mbist``, with ``-D power_run=test=mbist``)
+gives the mbist figure. Both are estimates, because the macro's power rests
+on its typical view and the locked 2.0 mW.
+
+=====================  ===========  ============  ==========  ==========
+run                    total (mW)   macros (mW)   drop VDD    drop VSS
+=====================  ===========  ============  ==========  ==========
+``test=workload``      92.4         69.9          0.56%       0.37%
+``test=mbist``         83.2         70.0          0.73%       0.41%
+=====================  ===========  ============  ==========  ==========
+
+The workload bounds the total power of both modes. In mbist the datapath's
+clock is gated off, which saves more than the seven extra macro accesses
+cost. It does not bound the local drop, though: the memory test draws its
+current under the macro row, and its worst drop (at a macro clock buffer by
+pair 0) is higher than the workload's. Both lie under a quarter of the 3%
+limit, so the workload run stands for sign-off, and the mbist run is repeated
+with it at every layout change.
 
 Budgets
 -------
