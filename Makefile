@@ -95,11 +95,13 @@ check-vt-fault:
 # The layout is rebuilt through the ECO and streamed, the command judges every
 # group, and the own checks then run on the final DEF and netlist. All of them
 # run even after one fails.
-SIGNOFF_CHECKS := check-floorplan check-depth check-vt check-scan check-macro-slack
+SIGNOFF_CHECKS := eq check-floorplan check-depth check-vt check-scan check-macro-slack
 
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only power,ir -D power_run=test=mbist \
+	  --out $(BUILD)/signoff-mbist || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_DEF=$(BUILD)/pnr/final.def EQ_NETLIST=$(BUILD)/pnr/final.v || \
 	    { status=1; echo "signoff: $$step failed"; }; \

@@ -92,3 +92,21 @@ reason = "pending registers and command code, held by the ring node while the co
 scheme = "qualified"
 from = ["u_stripe_ctrl.stat_word_q"]
 reason = "status word, held by the core while its acknowledge is high and copied by the ring node once it sees the acknowledge"
+
+# EQUIVALENCE
+# Synthesis builds the class registers of the direction estimator from
+# invariants of the difference registers before them, which hold from reset
+# on, so a comparison register by register finds 24 of them different. The
+# equivalence checker proves the whole netlist equal to the RTL (make eq).
+[[retimed]]
+registers = ["u_direction.class_h_q*", "u_direction.class_v_q*"]
+reason = "synthesis uses invariants of the estimator's difference registers, which the register-by-register comparison cannot follow; the sequential proof of make eq covers them"
+
+# POWER
+# The workload gives the power that IR drop is judged at. A run of the memory
+# test gives the mbist figure with -D power_run=test=mbist.
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
