@@ -8,38 +8,61 @@ per cycle feeds two bilinear phase interpolators. Seven line buffers of two
 `fakeram_256x64` macros each hold the input rows, with a March C- memory test
 and sixteen scan chains. The block is built flat on ASAP7.
 
-<img src="doc/layout.png" alt="placed layout" width="640">
+<img src="doc/layout.png" alt="routed layout" width="640">
 
-The picture shows the placed design: the seven macro pairs along the north
+The picture shows the routed design: the seven macro pairs along the north
 edge, the logic below them and every pin on the south edge.
 
 ## Status
 
-The RTL is complete at full size and bit exact against the model, and the
-testbench passes every run. The layout is taken through detailed placement
-with timing repair. Clock tree, routing, GDS and the whole sign-off are not
-done yet, so the design is **not signed off**: `signoff/pending` lists every
-open check. The RTL is not frozen.
+The RTL is frozen at commit 083d12c. The layout reaches a routed GDS, and the
+whole sign-off in the modes func, mbist and shift at SS, TT and FF is
+**OPEN**, so the design is **not signed off**. The one open check is the
+register-by-register comparison of the final netlist with the RTL, on 24
+registers of the direction estimator that the equivalence checker proves;
+`signoff/pending` gives the row and the reason. Every other check of the
+command passes, and so do the project's own checks.
 
 ## Targets
 
-Figures come from the runs named in `runs/index.rst`, on commit `a165e39`
-unless stated.
+Sign-off figures come from run 7 of `runs/index.rst` (the layout of commit
+e8491b9, RTL 083d12c). Placement figures come from run 4.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 941 ps | +62.5 ps setup slack at placement, func and mbist (estimate, ideal clocks) | run 2 |
-| hold at FF, 10 ps uncertainty | 0 ps | -13.6 ps at placement, before the clock tree | run 2 |
-| throughput | at least 2,100 Mpixel/s | 2,113.8 Mpixel/s | bench, `test=workload` |
-| MBIST cycles, all fourteen macros | at most 12,000 | 5,208 | bench, `test=mbist` |
-| depth from pair address register to `out_data` | at most 15 cycles | 14 | `scripts/check_depth.py`, synthesized netlist |
-| cells | about 48,000 placed | 41,189 synthesized, 49,247 placed | runs 1 and 2 |
-| SLVT share | at most 25% | 13.1% synthesized, 1.5% placed | `scripts/check_vt.py` |
-| scan chains | 16, longest within 10% of shortest | 16 of 523 to 524 flops | `flow/check_floorplan.py` |
-| outline | about 2.5:1, 52% utilization, long edge south | 283.1 x 108.5 um core (2.61:1), 52.0% | run 1 |
-| static IR drop per rail | 3% | 1.84% VDD, 1.72% VSS (estimate, default activity, placement) | run 2 |
-| macro path setup slack at SS | at least 40 ps | not measured yet | |
-| signals on M1 to M7, M8 and M9 power only | | set in the flow, not routed yet | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 941 ps | +30.6 ps in func and mbist, +4,751 ps in shift | sign-off, run 7 |
+| hold at FF, 10 ps uncertainty | 0 ps | +1.9 ps in func and mbist, +0.9 ps in shift | sign-off, run 7 |
+| macro path setup slack at SS, BIST in place | at least 40 ps | 435.2 ps in func and mbist | `make check-macro-slack`, final layout |
+| throughput | at least 2,100 Mpixel/s | 2,113.8 Mpixel/s | bench `test=workload` |
+| MBIST, all fourteen macros | at most 12,000 cycles | 5,208 cycles | bench `test=mbist` |
+| depth from pair address register to `out_data` | at most 15 cycles | 14 | `make check-depth` |
+| cells | about 48,000 placed | 41,189 synthesized, 50,342 placed | sign-off, run 7 |
+| SLVT share | at most 25% | 13.1% synthesized, 1.2% final | `make check-vt` |
+| scan | 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | `make check-scan`, final netlist |
+| outline | about 2.5:1, 52%, long edge south | core 283.122 x 108.54 um (2.61:1), 52.0% | `doc/plan.rst`, Frozen outline |
+| static IR drop per rail, 2.0 mW per macro | 3% | 0.56% func, 0.73% mbist (estimates) | sign-off, run 7 |
+| signals on M1 to M7, power alone on M8 and M9 | | no signal above M7 | sign-off routing |
+| DRC, LVS | clean | 0 beyond the stock markers, LVS clean | sign-off, run 7 |
+
+Power and IR drop rest on the macro's typical-only view and the locked
+2.0 mW per macro, so they are estimates.
+
+## Open items and known weaknesses
+
+* Sign-off `rtl:registers`: 24 class registers of the direction estimator
+  differ in the register-by-register comparison. The equivalence checker
+  proves the final netlist equal to the RTL as a whole (`make eq`), and they
+  stand under `[[retimed]]` in `signoff/rze.toml`.
+* Three mutants survive the bench (the line buffers' low-water row, the
+  window's line accept, the reset value of the March element). None was found
+  to change a port (runs/08_mutant_survivors.rst).
+* An assertion of the output FIFO fires at time 0 in a simulation that
+  starts every flop at one, before the reset acts. Sign-off's runs are not
+  affected.
+* A stripe boundary costs about one line for a Y_START below 1 and about four
+  for Y_START 2.0 (doc/plan.rst, The phase loop).
+* The RTL elaborates for six sites alone; four sites exist in the model.
+* The outline is 2.61:1 rather than 2.5:1, to keep the 7 um macro channels.
 
 ## Using the repository
 
@@ -52,12 +75,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench with coverage and mutants, the model's tests, the layout
-through global placement, equivalence of that netlist with the RTL, the early
-sign-off on the placed DEF, the floorplan and scan check, the depth check and
-the SLVT check, and the planted faults of the project's own checks. `make
-place` continues to detailed placement, `make signoff` will run the whole
-sign-off once the layout reaches GDS.
+It runs the bench with coverage and mutants, the four-state bench, the
+model's tests, the layout through global placement, equivalence of that
+netlist with the RTL, the early sign-off on the placed DEF, and the project's
+own checks with their planted faults. `make signoff` rebuilds everything to
+GDS and runs the whole sign-off, the memory test's power run and the own
+checks on the final layout. `make views` writes the hand-off views.
 
 `build/` holds every result and is never committed. Each stage reruns when the
 content of its inputs changes.
@@ -66,7 +89,7 @@ content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface, the constraints and the review table |
+| `doc/` | the plan (specification, floorplan, clocking, power), the interface, the constraints and the review table |
 | `rtl/` | SystemVerilog, one module per file, top `rze` |
 | `tb/` | the self-checking testbench and its macro model |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
@@ -74,11 +97,11 @@ content of its inputs changes.
 | `flow/` | the layout stages, the pin plan and the floorplan check |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | the run table and the records of runs that decided something |
+| `runs/` | the run table, the records and short sign-off excerpts |
 | `tools/` | everything that names a tool |
 
 ## Hand-off
 
 The pin plan is `flow/pin_plan.csv`, and the map of macros to BIST ring bits
-is in `doc/interface.rst`. GDS, LEF, Liberty, netlist and SPEF views are not
-built yet.
+is in `doc/interface.rst`. `make views` builds the GDS, LEF, Liberty for each
+corner, netlist and SPEF in `build/pnr`, and the SDCs are in `constraints/`.
