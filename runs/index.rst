@@ -58,3 +58,43 @@ standard cells and taps in um2, macros not counted.
      - n/a
      - 7,959
      - `04_trial_placement.rst`
+   * - 5
+     - 324514b
+     - clock tree trials
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `05_clock_tree_taps.rst`
+   * - 6
+     - e8491b9, layout A
+     - whole sign-off
+     - +43.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,814
+     - `06_first_signoff.rst`
+   * - 7
+     - e8491b9, layout B
+     - whole sign-off, recorded
+     - +30.6
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 7,747
+     - `07_recorded_signoff.rst`
+   * - 8
+     - 083d12c, bench 1f4957e
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `08_mutant_survivors.rst`
