@@ -43,9 +43,9 @@ proc failing {} {
   dict keys $kinds
 }
 
-set placed {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set started 0
 proc start_edits {} {
@@ -111,7 +111,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -3,11 +3,10 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # ROUTING LAYERS
-# M8 and M9 carry power alone. The clock stays on M4 and up, where its
-# estimate was made.
+# M8 and M9 carry power alone. The clock keeps to M4 and up, close to the M5
+# of its estimate.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.2
 
