@@ -42,3 +42,8 @@ The own checks on the final layout passed: floorplan and scan targets,
 depth 14 cycles, SLVT 1.2%, scan shift through 16 chains of 523 to 524
 flops. The equivalence checker proved the final netlist equal to the RTL.
 The memory test's power run gave 83.2 mW and 0.73% drop.
+
+A rebuild of the same sources from a clean copy with ``make signoff``
+(synthesis to GDS, then the whole run) gave the same verdicts: 27 checks
+passed, ``rtl`` failed only on its stale pending row, and ``record`` stayed
+open because the copy had no runs/signoff.csv yet.
