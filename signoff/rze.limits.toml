@@ -75,3 +75,7 @@ min = 2100
 [[goal]]
 figure = "bench_mbist_cycles"      # FIGURE mbist_cycles, March test of all fourteen macros
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen with the RTL: 285.336 x 111.24 um die
+max = 31741
