@@ -17,7 +17,8 @@ EARLY_INPUT = $(PNR_DIR)/5_global_place.def
 CHECK_DEF  ?= $(PNR_DIR)/5_global_place.def
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
-          FLOW_SDC=$(FLOW_SDC) PYTHON=$(PYTHON) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+          FLOW_SDC=$(FLOW_SDC) PYTHON=$(PYTHON) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+          TOP=$(TOP) RTL_FILES="$(RTL_FILES)"
 
 # Each stage runs in a session of its own, reads the database of the stage
 # before it and leaves a database and a DEF, so that any stage can be rerun.
@@ -31,7 +32,8 @@ endef
 
 # A stage reruns when the content of its inputs changes. Its stamp holds the
 # md5 of its own inputs and the stamp of the stage before it, and is rewritten
-# only when that text changes.
+# only when that text changes. The bench's files and settings in design.json
+# reach no stage.
 STAGE_DEPS = flow/settings.tcl $(FLOW_SDC)
 
 $(PNR_DIR)/1_floorplan.md5: $(NETLIST) FORCE
@@ -47,7 +49,7 @@ $(PNR_DIR)/4_scan.md5: $(PNR_DIR)/3_pdn.md5 FORCE
 	$(call content_stamp,$< flow/scan_swap.tcl flow/settings.tcl,)
 
 $(PNR_DIR)/5_global_place.md5: $(PNR_DIR)/4_scan.md5 FORCE
-	$(call content_stamp,$< flow/global_place.tcl flow/scan_chains.py design.json $(STAGE_DEPS),)
+	$(call content_stamp,$< flow/global_place.tcl flow/scan_chains.py $(RTL_FILES) $(STAGE_DEPS),$(TOP) $(RTL_FILES))
 
 $(PNR_DIR)/6_place.md5: $(PNR_DIR)/5_global_place.md5 FORCE
 	$(call content_stamp,$< flow/place.tcl $(STAGE_DEPS),)

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 close $flop_file
 puts [exec $::env(PYTHON) flow/scan_chains.py --flops $pnr_dir/scan_flops.csv --chains 16 \
-  --output $pnr_dir/scan_chains.csv]
+  --output $pnr_dir/scan_chains.csv --top $::env(TOP) --rtl {*}$::env(RTL_FILES)]
 
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import json
 import re
 import sys
 from pathlib import Path
@@ -21,17 +20,15 @@ INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?(u_\w+)\s*\(", re.M | re.
 FLOP_NAME = re.compile(r"^(?P<path>.*)\.(?P<register>\w+)(?P<bit>(?:\[\d+\])*)(?:\$.*)?$")
 
 
-def synchronizer_paths(design_file):
+def synchronizer_paths(top, rtl_files):
     # Instance paths of the synchronizer wrappers, from the RTL's own hierarchy.
-    design = json.loads(Path(design_file).read_text())
-    root = Path(design_file).parent
     children = {}
-    for name in design["files"]:
-        text = Path(root, name).read_text()
+    for name in rtl_files:
+        text = Path(name).read_text()
         for module, body in re.findall(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
             children[module] = INSTANCE.findall(body)
     paths = {}
-    stack = [(design["top"], "")]
+    stack = [(top, "")]
     while stack:
         module, prefix = stack.pop()
         for child, instance in children.get(module, []):
@@ -43,9 +40,9 @@ def synchronizer_paths(design_file):
     return paths
 
 
-def synchronizer_stages(names, design_file):
+def synchronizer_stages(names, top, rtl_files):
     # Flop name to (unit, stage) for every synchronizer flop of the netlist.
-    paths = synchronizer_paths(design_file)
+    paths = synchronizer_paths(top, rtl_files)
     stages = {}
     for name in names:
         match = FLOP_NAME.match(name.replace("\\", ""))
@@ -67,10 +64,10 @@ def read_flops(path):
         return [(row["name"], float(row["x"]), float(row["y"])) for row in csv.DictReader(flop_file)]
 
 
-def make_units(flops, design_file):
+def make_units(flops, top, rtl_files):
     # A synchronizer's stages stay together and in order, so that no chain
     # ends on a first stage and each first stage feeds only its second.
-    stages = synchronizer_stages([name for name, _, _ in flops], design_file)
+    stages = synchronizer_stages([name for name, _, _ in flops], top, rtl_files)
     units = []
     synchronizers = {}
     for name, x, y in flops:
@@ -148,12 +145,13 @@ def main():
     parser = argparse.ArgumentParser(description="Scan chains by location.")
     parser.add_argument("--flops", required=True, help="CSV of name, x and y in um")
     parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
     parser.add_argument("--output", required=True)
     parser.add_argument("--balance", type=float, default=0.10)
     args = parser.parse_args()
 
-    units, synchronizers = make_units(read_flops(args.flops), args.design)
+    units, synchronizers = make_units(read_flops(args.flops), args.top, args.rtl)
     chains = [order(strip) for strip in partition(units, args.chains)]
     lengths = [len(chain) for chain in chains]
     if min(lengths) == 0 or max(lengths) > (1 + args.balance) * min(lengths):
