@@ -17,7 +17,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT RVT,\
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,$(TOP) $(RTL_FILES) $(TOOL_VERSIONS))
 
 # A run writes into next/ and replaces the results only when it succeeds, so a
 # failed run leaves the last good netlist for the layout stages.
