@@ -96,10 +96,11 @@ check-vt-fault:
 # group, and the own checks then run on the final DEF and netlist. All of them
 # run even after one fails.
 SIGNOFF_CHECKS := eq check-floorplan check-depth check-vt check-scan check-macro-slack
+SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only power,ir -D power_run=test=mbist \
 	  --out $(BUILD)/signoff-mbist || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
