@@ -1,0 +1,461 @@
+Richmond-RZE integration notes
+==============================
+
+Richmond-RZE is a flat ASAP7 block of 285.336 um by 111.24 um (core 283.122
+by 108.54 um) that abuts the stream switch with its south edge. Fourteen
+``fakeram_256x64`` line buffer macros sit along the north edge, and every
+signal pin is on the south edge. The behaviour behind the ports is specified
+in the interface specification (doc/interface.rst), and the function in the
+design plan (doc/plan.rst).
+
+Figures come from run 7 (runs/07_recorded_signoff.rst) on the final layout,
+and bench figures from the bench runs named with them. No sign-off run has
+printed ``SIGNOFF PASS`` yet, so the block is not signed off (README, Status).
+Figures that rest on the macro's typical-only views are marked as estimates.
+
+Pins
+----
+
+flow/pin_plan.py places the pins from the outline, and flow/pin_plan.csv lists
+each pin with its group, layer and position. That file is the hand-off pin
+plan. The groups follow the stream switch's port order from west to east, and
+buses run from bit 0 in the west. Each pin is a 24 nm by 84 nm shape on M5 at
+the die edge (y = 0), on the M5 track grid, with 1.536 um (32 tracks) between
+neighbouring pins and 6.144 um (128 tracks) between groups. ``clk_core`` sits
+at the centre of the edge. The final DEF of run 7 holds all 124 signal pins
+where the plan puts them.
+
+======  ==============================================================  ====  ==========  ==========  =====
+group   ports, west to east                                             pins  first x     last x      layer
+======  ==============================================================  ====  ==========  ==========  =====
+ring    ``ring_in_data[0:7]``, ``ring_in_valid``, ``ring_in_sop``,      22    48.972 um   81.228 um   M5
+        ``ring_out_data[0:7]``, ``ring_out_valid``, ``ring_out_sop``,
+        ``clk_ring``, ``rst_ring_n``
+input   ``in_valid``, ``in_ready``, ``in_data[0:27]``, ``in_eol``,      33    87.372 um   136.524 um  M5
+        ``in_eos``, ``in_eof``
+core    ``clk_core``, ``rst_core_n``                                    2     142.668 um  144.204 um  M5
+output  ``out_valid``, ``out_ready``, ``out_data[0:27]``, ``out_eol``,  33    150.348 um  199.500 um  M5
+        ``out_eos``, ``out_eof``
+test    ``test_mode``, ``scan_en``, ``scan_in[0:15]``,                  34    205.644 um  256.332 um  M5
+        ``scan_out[0:15]``
+======  ==============================================================  ====  ==========  ==========  =====
+
+Positions are pin centres from the lower-left corner of the die. The supply
+pins are on M9 (see Power).
+
+Clocks and resets
+-----------------
+
+==============  ==========================  ====================================  ==========================
+clock           period                      drives                                mean arrival at the port
+                                                                                  registers, SS / TT / FF
+==============  ==========================  ====================================  ==========================
+``clk_core``    941 ps (func, mbist),       the logic and the macros, and the     296 / 212 / 166 ps
+                10 ns (shift)               ring node as well in shift
+``clk_ring``    10 ns, asynchronous to      the ring node and the pending         144 / 105 / 82 ps
+                ``clk_core``                configuration registers
+==============  ==========================  ====================================  ==========================
+
+Arrivals are from run 7, measured from the clock pin.
+
+``clk_core`` enters at the south centre and is built as one tree, with 20.7 ps
+of skew in run 7. The macros' clock pins hang on that tree ahead of
+their pair registers. ``clk_ring`` reaches the ring node through
+``rze_clock_mux``. The two clocks need no phase or frequency relation.
+Commands and status cross between them under four-phase handshakes whose
+request and acknowledge pass two-flop synchronizers, and the block's SDCs
+bound those paths, so the chip sets no constraint between the clocks.
+
+For scan shift, ``test_mode`` high switches the ring node's clock mux to
+``clk_core``, so one clock at 100 MHz shifts every flop and ``clk_ring`` is
+not used.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pin. Each passes a two-flop
+synchronizer in its own domain, and ``rst_ring_n`` passes a second one into
+the core domain. The logic is reset synchronously, because the ASAP7 scan
+flops have no asynchronous reset, and the clock gates are open during reset.
+Each reset pin must therefore be held low for at least 8 cycles of its own
+clock, with that clock running. At power-up both pins must be low together for
+at least 8 ``clk_ring`` cycles (80 ns).
+
+A reset acts from the third rising edge of its clock after the pin falls. Its
+last action is at the second rising edge after the pin rises, and the first
+transfer can be taken at the third.
+
+A reset of one domain alone leaves the other working. The ports see this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - reset
+     - during the reset
+     - after the reset
+   * - ``rst_core_n`` alone
+     - ``in_ready`` and ``out_valid`` are low. The ring works, and the pending
+       registers keep their values.
+     - Input is taken only after a new commit. The stripe queue, CORE_ERRORS
+       and the memory test results are cleared, and software reads
+       STATUS.QUEUED to commit again what is missing. An input stripe left
+       open is dropped through its ``in_eos`` (CORE_ERRORS.RESYNC). An output
+       stripe left open is closed by one beat of zero data with ``out_eol``
+       and ``out_eos`` (and ``out_eof`` for a frame's last stripe), which the
+       switch must treat as aborted (CORE_ERRORS.ABORTED).
+   * - ``rst_ring_n`` alone
+     - ``ring_out_valid`` is low, and bytes are neither forwarded nor
+       executed. An open command's request falls at once, and the pending
+       registers clear two cycles later.
+     - The pending registers hold their defaults. The core goes on with its
+       queue and active stripe. STATUS, CORE_ERRORS and BIST_FAIL read zero
+       until the first status refresh.
+   * - both together
+     - as both rows above
+     - as both rows above, and the open-stripe flags that survive a core
+       reset alone are cleared
+
+Constraints
+-----------
+
+The block is timed in three modes, each with its own SDC in constraints/ and
+the same uncertainty (30 ps setup, 10 ps hold) and derates (5% on cells and
+nets, 10% on the macros). doc/constraints.rst gives every exception with its
+reason.
+
+=========  ===============================  ===================================================
+mode       clocks                           held by case analysis
+=========  ===============================  ===================================================
+func       ``clk_core`` 941 ps,             ``scan_en`` 0, ``test_mode`` 0
+           ``clk_ring`` 10 ns
+mbist      as func                          as func, and the BIST select
+                                            (``u_mbist.bist_sel_q``) at 1
+shift      ``clk_core`` 10 ns               ``scan_en`` 1, ``test_mode`` 1
+=========  ===============================  ===================================================
+
+``test_mode`` and ``scan_en`` are static in every mode and have no timing
+budget. The chip must hold them at the values of the mode.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The SDCs take the reference pin from the sign-off helper
+``at_mean_arrival``, which picks the register clock pin nearest that mean
+(before the tree is built it gives the bare clock). An input budget is the
+time from that arrival to the input's arrival at the pin, and an output budget
+is the time that the outside needs before the next such arrival. The switch
+registers every input behind its crossbar and drives every output from a
+register, so ``in_ready`` takes the 420 ps output budget and ``out_ready``
+the 375 ps input budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 11 11 10 10
+
+   * - ports
+     - modes
+     - clock
+     - input (ps)
+     - output (ps)
+     - driver
+     - load
+   * - ``in_valid``, ``in_data``, ``in_eol``, ``in_eos``, ``in_eof``, ``out_ready``
+     - all
+     - ``clk_core``
+     - 0 to 375
+     -
+     - BUFx2
+     -
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_eol``, ``out_eos``, ``out_eof``
+     - all
+     - ``clk_core``
+     -
+     - 0 to 420
+     -
+     - 4 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - func, mbist
+     - ``clk_ring``
+     - 0 to 4,500
+     - 0 to 4,500
+     - BUFx2
+     - 10 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - shift
+     - ``clk_core``
+     - 0 to 4,500
+     - 0 to 4,500
+     - BUFx2
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``clk_core``
+     - 0 to 4,500
+     - 0 to 4,500
+     - BUFx2
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - func, mbist
+     - ``clk_core``
+     - 0 to 375
+     - 0 to 420
+     - BUFx2
+     - 10 fF
+   * - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - all
+     - none
+     -
+     -
+     - BUFx2
+     -
+
+BUFx2 is ``BUFx2_ASAP7_75t_L``. Each range gives the minimum and maximum
+delay outside the block.
+
+The locked limits hold the budgets of the stream ports in func and mbist, of
+the ring ports in all three modes and of the scan ports in shift. The sign-off configuration
+(signoff/rze.toml) adds the rest with the same figures: the stream ports in
+shift, the scan ports in func and mbist, and the drivers of the clock and
+reset pins. The reset pins are bounded by one period (941 ps, or 10 ns in
+shift) from the pin to the first synchronizer stage and have no hold
+relation, so the chip may assert and release them at any time.
+
+The chip must therefore provide:
+
+* a clock edge at the switch's port registers that meets the arrivals in the
+  clock table, or a switch-side budget reduced by the difference,
+* drivers at least as strong as a BUFx2 on the inputs, and no more than the
+  table's load on the outputs,
+* inputs that arrive, and capture of outputs, within the budgets above for
+  each group in each mode.
+
+In run 7 the farthest of the 302 ``clk_core`` port registers lay 7.7 ps from
+the mean arrival at SS (limit 47 ps), and the farthest of the 216
+``clk_ring`` port registers 1.8 ps (limit 500 ps). Sign-off's sdc check held
+the input and output delays, drivers and loads of all three modes to these
+figures at SS, TT and FF.
+
+Timing results
+~~~~~~~~~~~~~~
+
+Worst slack of run 7 with extracted parasitics, 5% OCV and the SDCs'
+uncertainty, in ps:
+
+=========  ===========  ===========  ===========  ========  ========  ========
+mode       setup SS     setup TT     setup FF     hold SS   hold TT   hold FF
+=========  ===========  ===========  ===========  ========  ========  ========
+func       +30.6        +212.5       +287.2       +9.6      +5.1      +1.9
+mbist      +30.6        +212.5       +287.2       +9.6      +5.1      +1.9
+shift      +4,719.7     +4,941.6     +5,063.9     +7.4      +3.5      +0.9
+=========  ===========  ===========  ===========  ========  ========  ========
+
+The worst path into or out of a macro keeps 435.2 ps of setup slack at SS in
+func and mbist (``make check-macro-slack``, run 7, estimate).
+
+Memory test
+-----------
+
+The memory test runs March C- on all fourteen macros at once at the core
+clock, under the mbist constraints. Each element works over the 256
+addresses, ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``,
+once with a solid background and once with a checkerboard (``0x5555...`` on
+even addresses, inverted on odd ones), on all 64 bits of each word. That is
+2 x 10 x 256 = 5,120 cycles plus the compare pipeline. Each macro has its own
+comparator and sticky fail flag.
+
+The test is started and read on the register ring. For a node ``h`` hops
+away, the bench drives this sequence:
+
+====  ================================  ========================  ==============================================
+step  request bytes                     response byte 2           wait for
+====  ================================  ========================  ==============================================
+1     write COMMAND: ``h``, 0x20, 0x02  0x00 (0x01 while a        the write response
+                                        command is open)
+2     read STATUS: ``0x40+h``, 0x21,    STATUS                    BIST_BUSY high and BIST_DONE low
+      any
+3     read STATUS again                 STATUS                    BIST_DONE high and BIST_BUSY low, then
+                                                                  BIST_PASS gives the verdict
+4     read BIST_FAIL: ``0x40+h``,       one fail flag for each    both read responses
+      0x24, then 0x25                   macro
+====  ================================  ========================  ==============================================
+
+A write response starts with 0x80 and a read response with 0xC0, and byte 1
+repeats the address. Step 2 is needed because BIST_DONE of an earlier test
+stays high until the new test starts.
+
+In the bench the test takes 5,208 core cycles (``FIGURE mbist_cycles``,
+``test=mbist``, recorded by run 7 and printed alike by the bench of run 8 and
+the current bench log), against the limit of 12,000. The count runs from the
+last byte of the COMMAND write to the last byte of the first STATUS read that
+shows the test done, so it includes both handshakes across the clock boundary
+and the bench's polling.
+
+A BIST_START with no stripe partly received stops the input at once. One in
+the middle of a stripe lets that stripe finish through its ``in_eos``. The
+test starts once every received stripe has left the output. ``in_ready`` is
+low while the test waits and runs, and ``out_valid`` is low while it runs.
+Committed configurations wait and are used after the test.
+
+============  =====  ======  ====================================================
+register      addr   bits    meaning
+============  =====  ======  ====================================================
+COMMAND       0x20   1       BIST_START, written as 0x02
+STATUS        0x21   1       BIST_BUSY, high while the test waits and runs
+STATUS        0x21   2       BIST_DONE, high from the end of a test to the next
+                             start or core reset
+STATUS        0x21   3       BIST_PASS, every macro passed
+BIST_FAIL     0x24   7:0     fail flags of macros 7 to 0
+BIST_FAIL     0x25   5:0     fail flags of macros 13 to 8
+============  =====  ======  ====================================================
+
+The results hold until the next test or core reset.
+
+Macros and their fail bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Macro ``m`` is the ``lo`` half (words 0 to 255) of buffer pair ``m/2`` for
+even ``m`` and the ``hi`` half (words 256 to 511) for odd ``m``. Each macro is
+16.72 um by 42 um, and x and y give the lower-left corner of its placed box in
+the final DEF. FN places a ``lo`` macro mirrored, with its pins east, and N a
+``hi`` macro with its pins west, so both face their pair's 7 um channel.
+scripts/macro_table.py writes the table from the final DEF and from the map in
+rze_linebuf.sv and rze_ring_node.sv, and stops when the two disagree. The
+table below was written from the final DEF of run 7's layout. The bench plants
+a stuck bit in each macro in turn and reads back that macro's fail bit alone
+(``test=mbist``).
+
+.. Generated by scripts/macro_table.py from the final DEF and the RTL. Change the script, not this table.
+
+=====  ====================================  ====  ====  =======  ======  ===========  ========  ===
+macro  instance                              pair  half  x (um)   y (um)  orientation  register  bit
+=====  ====================================  ====  ====  =======  ======  ===========  ========  ===
+0      ``u_linebuf.g_pair[0].u_lo.u_macro``  0     lo    1.080    68.160  FN           0x24      0
+1      ``u_linebuf.g_pair[0].u_hi.u_macro``  0     hi    24.806   68.160  N            0x24      1
+2      ``u_linebuf.g_pair[1].u_lo.u_macro``  1     lo    41.526   68.160  FN           0x24      2
+3      ``u_linebuf.g_pair[1].u_hi.u_macro``  1     hi    65.252   68.160  N            0x24      3
+4      ``u_linebuf.g_pair[2].u_lo.u_macro``  2     lo    81.972   68.160  FN           0x24      4
+5      ``u_linebuf.g_pair[2].u_hi.u_macro``  2     hi    105.698  68.160  N            0x24      5
+6      ``u_linebuf.g_pair[3].u_lo.u_macro``  3     lo    122.418  68.160  FN           0x24      6
+7      ``u_linebuf.g_pair[3].u_hi.u_macro``  3     hi    146.144  68.160  N            0x24      7
+8      ``u_linebuf.g_pair[4].u_lo.u_macro``  4     lo    162.864  68.160  FN           0x25      0
+9      ``u_linebuf.g_pair[4].u_hi.u_macro``  4     hi    186.590  68.160  N            0x25      1
+10     ``u_linebuf.g_pair[5].u_lo.u_macro``  5     lo    203.310  68.160  FN           0x25      2
+11     ``u_linebuf.g_pair[5].u_hi.u_macro``  5     hi    227.036  68.160  N            0x25      3
+12     ``u_linebuf.g_pair[6].u_lo.u_macro``  6     lo    243.756  68.160  FN           0x25      4
+13     ``u_linebuf.g_pair[6].u_hi.u_macro``  6     hi    267.482  68.160  N            0x25      5
+=====  ====================================  ====  ====  =======  ======  ===========  ========  ===
+
+.. End of the generated table.
+
+Scan
+----
+
+Sixteen chains hold all 8,379 flops. The flow swaps the flops for scan flops
+after the power grid, and after the first global placement
+flow/scan_chains.py cuts the chains from vertical strips of equal flop count,
+chain 0 in the west. It writes the order to build/pnr/scan_chains.csv, one
+line for each flop with its chain, its position counted from ``scan_in`` and
+its instance name. Each chain runs up the west half of its strip and down the
+east half, so both ends lie near the south edge. The stages of a synchronizer
+stay together and in order, and each chain ends on a ``clk_core`` flop, so no
+``scan_out`` is a clock crossing. In run 7 no chain ended on a synchronizer
+stage.
+
+``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. In run 7 chains
+1, 4, 8, 11 and 14 held 523 flops and the other eleven 524, so the longest is
+0.2% longer than the shortest.
+
+The scan flops (SDFH) have only an inverted output, so data inverts at every
+stage. A bit leaves a 524-flop chain as it was shifted in, and a 523-flop
+chain inverted. Pattern generation must model this.
+
+==============  ========================================  =======================
+signal          shift                                     func and mbist
+==============  ========================================  =======================
+``test_mode``   1, the ring node is clocked by            0
+                ``clk_core``
+``scan_en``     1, every flop takes its scan input, the   0
+                clock gates are enabled and the macros'
+                chip enables are held off
+``clk_core``    10 ns                                     941 ps
+==============  ========================================  =======================
+
+``make check-scan`` shifted a pattern through the sixteen chains of the final
+netlist with no fault (run 7). Capture with ``test_mode`` high and
+``scan_en`` low is not a timed mode, so capture cycles are not checked.
+
+Power
+-----
+
+The block has two supply pins, VDD and VSS, on M9. They are the M9 straps,
+1.6 um wide and running north to south over the core (y from 1.611 to
+110.169 um), 26 for VDD and 27 for VSS. The straps of each net are 10.8 um
+apart, with the first VSS strap at x = 2.28 um and the first VDD strap at
+4.88 um. flow/pdn.tcl builds the grid below them:
+
+=========  ==============================================  ==========  ==========  ===========
+layer      use                                             width (um)  pitch (um)  direction
+=========  ==============================================  ==========  ==========  ===========
+M1, M2     rails along the rows                            0.018       0.54        east-west
+M5         straps over the logic, and a grid over each     0.12        2.7         north-south
+           macro that picks up its M4 supply bars
+M6         straps                                          0.288       5.4         east-west
+M7         straps, leaving nine tenths of M7 to signals    0.544       10.8        north-south
+M8         straps, power only                              1.6         5.4         east-west
+M9         straps and supply pins, power only              1.6         10.8        north-south
+=========  ==============================================  ==========  ==========  ===========
+
+Sign-off judges the static drop from the TT power of a bench run on the final
+netlist with extracted parasitics, with ideal supplies at the M9 pins
+and every macro counted at 2.0 mW on top of its Liberty power. The limit is
+3% per rail in func and mbist. Drops add across the levels, so the block's
+own drop comes out of the chip's 3%:
+
+=====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
+mode   bench run            total (mW)  macros (mW)  drop VDD         drop VSS         left above VDD  left above VSS
+=====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
+func   ``test=workload``    92.4        69.9         0.56% (3.92 mV)  0.36% (2.52 mV)  2.44%           2.64%
+mbist  ``test=mbist``       83.2        70.0         0.73% (5.13 mV)  0.41% (2.86 mV)  2.27%           2.59%
+=====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
+
+All figures of this table are from run 7 and are estimates, because the
+macro's power rests on its typical-only view and the locked 2.0 mW per macro.
+The levels above may thus drop at most 2.27% (15.9 mV of 0.7 V) on VDD and
+2.59% (18.1 mV) on VSS up to the block's M9 pins, which mbist sets on both
+rails. The worst VDD drop lies at a macro clock buffer by pair 0 in both
+modes.
+
+Other figures that rest on the macro's typical-only views, and so are
+estimates, are the timing of the paths into and out of the macros (with their
+10% derate) and the arcs of the hand-off Liberty views that pass through a
+macro.
+
+Layers
+------
+
+Signals use M1 to M7, and M8 and M9 carry power alone. The router takes M2 to
+M7 for signals and M4 to M7 for clocks, and M1 holds only cell pins and rails.
+The signal pins are on M5 and the supply pins on M9. Run 7's routing check
+found no net above M7 and no signal wire on M8 or M9.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final layout into one folder.
+The pin plan (flow/pin_plan.csv) and the macro table above go with them.
+
+==========  ====================  =============================================
+view        corners and modes     contents
+==========  ====================  =============================================
+GDS                               the routed layout
+LEF                               the abstract: outline, pins, obstructions
+Liberty     SS, TT, FF for func   timing models, without the port drivers,
+            and for shift         which the level above sets
+netlist                           the final Verilog netlist
+SPEF        SS, TT, FF            extracted parasitics
+SDC         func, mbist, shift    the constraints of the three modes
+==========  ====================  =============================================
+
+The folder and its file names are set by the views' rules in flow/flow.mk.
