@@ -24,6 +24,12 @@ if {$spef_dir ne "" && $round == 1} {
   file delete $pnr_dir/9_eco_$round.spef
 }
 
+# HOLD MARGIN
+# Hold is mended to 5 ps and not to zero. The timer here read hold up to
+# 1.4 ps better than sign-off on the same layout, and the chip times the port
+# paths flat, with its own wires at the pins, which the block cannot see.
+set hold_margin 5
+
 proc failing {} {
   set kinds {}
   foreach corner {slow fast} {
@@ -31,7 +37,7 @@ proc failing {} {
     if {[sta::worst_slack_scene $scene max] < 0} {
       dict set kinds setup 1
     }
-    if {[sta::worst_slack_scene $scene min] < 0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::hold_margin} {
       dict set kinds hold 1
     }
   }
@@ -69,12 +75,10 @@ if {"setup" in $func_faults} {
   start_edits
   repair_timing -setup -setup_margin 0
 }
-# A margin just under zero pads only the ends that miss hold, and leaves
-# alone the many that meet it narrowly.
 if {"hold" in $func_faults} {
   start_edits
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin -0.01
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
 }
 
@@ -88,7 +92,7 @@ puts "shift mode fails: [expr {[llength $shift_faults] ? [join $shift_faults {, 
 if {"hold" in $shift_faults} {
   start_edits
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin -0.01
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
 }
 
