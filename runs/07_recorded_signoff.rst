@@ -25,7 +25,7 @@ shown SIGNOFF PASS in one piece.
 figure                               value
 ===================================  =================================
 setup WNS func and mbist, SS         +30.6 ps
-setup WNS shift, SS                  +4,751 ps
+setup WNS shift, SS                  +4,719.7 ps
 hold WNS func and mbist, FF          +1.9 ps
 hold WNS shift, FF                   +0.9 ps
 TNS                                  0 in every mode and corner
