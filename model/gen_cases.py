@@ -480,6 +480,67 @@ def case_switch():
     case.write()
 
 
+
+def waits_on_lines(case):
+    """Rows of each next stripe that need a buffer freed by an output line of the stripe before."""
+    waits = []
+    index = 0
+    stripes = []
+    for cfg in case.configs:
+        stripe, index = model.receive_stripe(cfg, case.beats, index)
+        stripes.append(stripe)
+    for before, after in zip(stripes, stripes[1:]):
+        count = 0
+        for row in range(min(model.BUFFERS, len(after.rows))):
+            if model.rows_held(before.cfg, before.last_row, -1) + row + 1 > model.BUFFERS:
+                count += 1
+        waits.append(count)
+    return waits
+
+
+def case_release():
+    """A short stripe with wide output lines, then narrower stripes whose rows wait for its buffers."""
+    case = Case("release")
+    short = legal(Config(in_width=256, in_height=12, out_width=2, out_height=1, step=0x8000,
+                         x_start=0, y_start=0, in_cfa=1, out_cfa=2))
+    rows = mosaic(scene_natural(256, 5, seed=141), short.in_cfa)
+    case.add(short, model.image_beats(rows, last=False))
+    complete = legal(Config(in_width=64, in_height=12, out_width=2, out_height=1, step=0x10000,
+                            x_start=0, y_start=0, in_cfa=2, out_cfa=0))
+    case.add_image(complete, mosaic(scene_natural(64, 12, seed=142), complete.in_cfa))
+    narrow = legal(Config(in_width=16, in_height=8, out_width=2, out_height=1,
+                          step=step_for(1500), x_start=0x02000, y_start=0x03000,
+                          in_cfa=3, out_cfa=1, last=True))
+    case.add_image(narrow, mosaic(scene_natural(16, 8, seed=143), narrow.in_cfa))
+    _, errors = case.write()
+    assert errors == [{model.SHORT_STRIPE}, set(), set()], errors
+    waits = waits_on_lines(case)
+    assert all(count >= 3 for count in waits), waits
+    print("  rows that wait for a line of the stripe before: " + ", ".join(map(str, waits)))
+
+
+def case_handover():
+    """Stripes of other widths and zooms back to back, and the stripe that follows a core reset."""
+    case = Case("handover")
+    stripes = [
+        dict(width=128, height=8, zoom=1000, x_start=0x00000, y_start=0x00000, in_cfa=0, out_cfa=1,
+             left=True, right=True, last=False),
+        dict(width=48, height=10, zoom=1900, x_start=0x38000, y_start=0x0C000, in_cfa=2, out_cfa=3,
+             left=False, right=True, last=False),
+        dict(width=96, height=12, zoom=1370, x_start=0x01400, y_start=0x06000, in_cfa=1, out_cfa=0,
+             left=True, right=True, last=True),
+        dict(width=64, height=8, zoom=1600, x_start=0x05000, y_start=0x02000, in_cfa=3, out_cfa=2,
+             left=True, right=False, last=False),
+    ]
+    for seed, spec in enumerate(stripes, start=151):
+        cfg = legal(Config(in_width=spec["width"], in_height=spec["height"], out_width=2,
+                           out_height=1, step=step_for(spec["zoom"]), x_start=spec["x_start"],
+                           y_start=spec["y_start"], in_cfa=spec["in_cfa"], out_cfa=spec["out_cfa"],
+                           left=spec["left"], right=spec["right"], last=spec["last"]))
+        case.add_image(cfg, mosaic(scene_natural(spec["width"], spec["height"], seed), cfg.in_cfa))
+    case.write()
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     case_workload()
@@ -493,6 +554,8 @@ def main():
     case_firstbeat()
     case_tall()
     case_switch()
+    case_release()
+    case_handover()
     return 0
 
 

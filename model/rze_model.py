@@ -11,6 +11,7 @@ STEP_MIN = 0x08000
 STEP_MAX = 0x10000
 WIN_ROWS = 6
 WIN_COLS = 9
+BUFFERS = 7
 
 # INPUT AND OUTPUT COLOURS
 RED = 0
@@ -367,6 +368,26 @@ def stripe_snapshots(stripe):
                            t_blue=setup.t_blue, out0_t=setup.out0_t,
                            eol=end_of_line, eos=end_of_stripe,
                            eof=end_of_stripe and cfg.last)
+
+
+
+# BUFFER RELEASE
+
+def lowest_row(cfg, last_row, line):
+    """Lowest stored row that output line `line` reads through the row map."""
+    r0 = line_setup(cfg, line).r0
+    return min(map_row(r0 - 2 + i, cfg.in_height, last_row) for i in range(WIN_ROWS))
+
+
+def rows_held(cfg, last_row, line):
+    """Buffers a received stripe still holds once output line `line` is read.
+
+    Line -1 stands for the time before the first line. Every buffer is free
+    after the last line.
+    """
+    if line >= cfg.out_height - 1:
+        return 0
+    return last_row + 1 - lowest_row(cfg, last_row, line + 1)
 
 
 # DATAPATH

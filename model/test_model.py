@@ -144,6 +144,23 @@ def test_short_stripe_output_reads_row_map():
     assert output == model.image_output(cfg, filled)
 
 
+
+# BUFFER RELEASE
+
+def test_rows_held_short_stripe():
+    cfg = Config(256, 12, 510, 23, 0x8000, 0, 0)
+    held = [model.rows_held(cfg, 4, line) for line in range(-1, 23)]
+    assert held == [5] * 6 + [4, 4, 3, 3] + [2] * 13 + [0], held
+
+
+def test_rows_held_complete_stripe():
+    cfg = Config(64, 12, 64, 12, 0x10000, 0, 0)
+    assert [model.lowest_row(cfg, 11, line) for line in range(12)] == \
+        [0, 0, 0, 1, 2, 3, 4, 5, 6, 7, 8, 8]
+    assert model.rows_held(cfg, 11, 9) == 4 and model.rows_held(cfg, 11, 10) == 4
+    assert model.rows_held(cfg, 11, 11) == 0
+
+
 # STRIPE WRITER
 
 def test_writer_short_and_long_lines():
