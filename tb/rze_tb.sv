@@ -186,6 +186,7 @@ module rze_tb;
 
   // INPUT STREAM
   logic [31:0] in_queue [$];
+  int in_queue_index [$];         // pool index of each queued beat
   int in_taken = 0;
   int in_limit = 1 << 30;
   int in_gap_percent = 0;
@@ -237,6 +238,112 @@ module rze_tb;
     return percent > 0 && chance(percent);
   endfunction
 
+  // BUFFER RELEASE WATCH
+  // While a stripe is output, the rows of the stripe after it take the buffers that its lines free.
+  // The writer takes the first two beats of a row before it waits for a buffer. in_ready must rise
+  // again at most one cycle after the later of the second beat and the last beat of the line that
+  // frees a buffer for the row.
+  localparam int RELEASE_SLACK = 1;         // cycles
+  bit release_on = 1'b0;
+  int release_first = 0;
+  int release_last = -1;
+  int release_last_row [int];           // last stored row, by stripe
+  int release_stripe_of [int];          // stripe, row and beat in the row, by pool index
+  int release_row_of [int];
+  int release_beat_of [int];
+  longint release_line_end [longint];   // cycle of the last beat of a line, by stripe * 65536 + line
+  bit release_waiting = 1'b0;
+  int release_stripe = 0;
+  int release_row = 0;
+  longint release_second_beat = 0;
+  int release_stalled = 0;
+  int release_checked = 0;
+  longint release_worst = 0;
+
+  function automatic void watch_release(int first, int stripes);
+    release_last_row.delete();
+    release_stripe_of.delete();
+    release_row_of.delete();
+    release_beat_of.delete();
+    release_line_end.delete();
+    for (int s = first; s < first + stripes; s++) begin
+      int row = 0;
+      int beat = 0;
+      for (int i = stripe_in_first[s]; i < stripe_in_first[s] + stripe_in_count[s]; i++) begin
+        release_stripe_of[i] = s;
+        release_row_of[i] = row;
+        release_beat_of[i] = beat;
+        beat++;
+        if (in_pool[i][BEAT_EOL] || in_pool[i][BEAT_EOS]) begin
+          row++;
+          beat = 0;
+        end
+      end
+      release_last_row[s] = (row < in_height(stripe_config[s]) ? row : in_height(stripe_config[s])) - 1;
+    end
+    release_first = first;
+    release_last = first + stripes - 1;
+    release_waiting = 1'b0;
+    release_stalled = 0;
+    release_checked = 0;
+    release_worst = 0;
+    release_on = 1'b1;
+  endfunction
+
+  function automatic void release_report(string what, int least_stalled);
+    release_on = 1'b0;
+    release_waiting = 1'b0;
+    note($sformatf("%s: %0d rows of a next stripe waited for a buffer, %0d needed one that a line frees, in_ready rose at most %0d cycles late",
+                   what, release_stalled, release_checked, release_worst));
+    if (release_stalled < least_stalled)
+      fail($sformatf("%s: %0d rows waited for a buffer, at least %0d expected", what, release_stalled, least_stalled));
+  endfunction
+
+  function automatic void release_input(int index);
+    if (!release_on || !release_beat_of.exists(index)) return;
+    if (release_beat_of[index] != 1 || release_stripe_of[index] == release_first || release_row_of[index] >= BUFFERS) return;
+    release_waiting = 1'b1;
+    release_stripe = release_stripe_of[index];
+    release_row = release_row_of[index];
+    release_second_beat = core_cycle;
+  endfunction
+
+  function automatic void release_output(int index);
+    if (!release_on) return;
+    for (int s = release_first; s <= release_last; s++) begin
+      int offset = index - stripe_out_first[s];
+      int beats = out_width(stripe_config[s]) / 2;
+      if (offset >= 0 && offset < stripe_out_count[s]) begin
+        if (offset % beats == beats - 1) release_line_end[longint'(s) * 65536 + offset / beats] = core_cycle;
+        return;
+      end
+    end
+  endfunction
+
+  // Judged in the first cycle after the second beat in which in_ready is high.
+  function automatic void release_ready();
+    int earlier;
+    int line;
+    longint key;
+    longint late;
+    if (!release_waiting || core_cycle <= release_second_beat || in_ready !== 1'b1) return;
+    release_waiting = 1'b0;
+    if (core_cycle > release_second_beat + 1) release_stalled++;
+    earlier = release_stripe - 1;
+    line = -1;
+    while (line < out_height(stripe_config[earlier]) - 1
+           && rows_held(stripe_config[earlier], release_last_row[earlier], line) + release_row + 1 > BUFFERS) line++;
+    if (line < 0) return;
+    release_checked++;
+    key = longint'(earlier) * 65536 + line;
+    if (!release_line_end.exists(key)) return;
+    late = core_cycle - (release_line_end[key] > release_second_beat + 1 ? release_line_end[key] : release_second_beat + 1);
+    if (late > release_worst) release_worst = late;
+    if (late > RELEASE_SLACK)
+      fail($sformatf("in_ready rose %0d cycles after the last beat of line %0d of stripe %0d, which frees a buffer for row %0d of the next",
+                     late, line, earlier, release_row));
+  endfunction
+
   always @(posedge clk_core) begin
     logic [31:0] beat;
     logic [31:0] wanted;
@@ -267,9 +374,14 @@ module rze_tb;
     end
 
     // input beats
+    release_ready();
     if (in_valid && in_ready) begin
-      if (in_queue.size() == 0) fail("bench error: a beat was taken from an empty queue");
-      else void'(in_queue.pop_front());
+      if (in_queue.size() == 0) begin
+        fail("bench error: a beat was taken from an empty queue");
+      end else begin
+        void'(in_queue.pop_front());
+        release_input(in_queue_index.pop_front());
+      end
       if (in_taken == in_watch_index) begin
         in_watch_cycle = core_cycle;
         in_watch_ns = $realtime;
@@ -280,6 +392,7 @@ module rze_tb;
     end
     if (in_flush) begin
       in_queue.delete();
+      in_queue_index.delete();
       in_flush = 1'b0;
       in_valid <= 1'b0;
     end else if (!(in_valid && !in_ready)) begin
@@ -310,6 +423,7 @@ module rze_tb;
         wanted = out_expect.pop_front();
         index = out_expect_index.pop_front();
         if (beat !== wanted) fail($sformatf("output %s: expected %08h, seen %08h", where_in_output(index), wanted, beat));
+        if (index >= 0) release_output(index);
       end
       if (out_taken == out_watch_index) out_watch_cycle = core_cycle;
       if (out_first_ns < 0.0) out_first_ns = $realtime;
@@ -657,7 +771,10 @@ module rze_tb;
   endtask
 
   task automatic send_stripe(int s);
-    for (int i = 0; i < stripe_in_count[s]; i++) in_queue.push_back(in_pool[stripe_in_first[s] + i]);
+    for (int i = 0; i < stripe_in_count[s]; i++) begin
+      in_queue.push_back(in_pool[stripe_in_first[s] + i]);
+      in_queue_index.push_back(stripe_in_first[s] + i);
+    end
   endtask
 
   task automatic expect_stripe(int s, int beats = -1);
@@ -742,11 +859,11 @@ module rze_tb;
     @(negedge ring_clock);
   endtask
 
-  task automatic power_up();
+  task automatic power_up(int ring_cycles);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     for (int a = 0; a < CONFIG_BYTES; a++) pending[a] = 8'h00;
-    ring_idle(10);
+    ring_idle(ring_cycles);
     #1.3;
     rst_ring_n = 1'b1;
     #2.9;
@@ -801,6 +918,7 @@ module rze_tb;
     int stripes;
     load_case(name, first, stripes);
     stream_settings(in_gap, out_gap, bursts);
+    watch_release(first, stripes);
     for (int s = first; s < first + stripes; s++) begin
       expect_stripe(s);
       send_stripe(s);
@@ -810,7 +928,28 @@ module rze_tb;
       commit(stripe_config[s]);
     end
     await_streams(stream_cycles(), name);
+    release_report(name, 0);
     check_idle(8'h00, name);
+  endtask
+
+  // A short stripe with wide output lines, then narrower stripes whose rows wait for its buffers.
+  task automatic test_release();
+    int first;
+    int stripes;
+    load_case("release", first, stripes);
+    stream_settings(0, 0, 1'b0);
+    watch_release(first, stripes);
+    for (int s = first; s < first + stripes; s++) begin
+      expect_stripe(s);
+      send_stripe(s);
+    end
+    for (int s = first; s < first + stripes; s++) commit(stripe_config[s]);
+    await_streams(stream_cycles(), "release");
+    release_report("release", 5);
+    await_reg(REG_CORE_ERRORS, 8'hFF, SHORT_STRIPE, 2000, "release");
+    command(COMMAND_CLEAR);
+    await_closed(2000, "clear");
+    check_idle(8'h00, "release");
   endtask
 
   task automatic test_workload();
@@ -924,6 +1063,9 @@ module rze_tb;
 
     note("short stripes that change STEP and X_START");
     run_case("switch", 0, 20, 1'b0);
+
+    note("rows of the next stripe waiting for the buffers of a short stripe");
+    test_release();
   endtask
 
   task automatic test_malformed(string name);
@@ -1092,6 +1234,50 @@ module rze_tb;
     commit(stripe_config[y]);
     await_streams(stream_cycles(), "stripe after both resets");
     check_idle(8'h00, "core_reset");
+
+    test_handover();
+  endtask
+
+  // Stripes of other widths and zooms follow each other with no gap. A core reset in the middle of
+  // a line of the third meets a commit that waits for a full queue, so the next stripe starts as
+  // soon as the reset ends.
+  task automatic test_handover();
+    int first;
+    int stripes;
+    int c;
+    int d;
+    int beats;
+    int committed;
+    load_case("handover", first, stripes);
+    c = first + 2;
+    d = first + 3;
+    beats = out_width(stripe_config[c]) + out_width(stripe_config[c]) / 4;
+    stream_settings(0, 0, 1'b0);
+
+    note("three stripes back to back, the output held in the third line of the third");
+    expect_stripe(first);
+    expect_stripe(first + 1);
+    expect_stripe(c, beats);
+    out_limit = out_taken + stripe_out_count[first] + stripe_out_count[first + 1] + beats;
+    for (int s = first; s <= c; s++) send_stripe(s);
+    for (int s = first; s <= c; s++) commit(stripe_config[s]);
+    await_count(out_taken, out_limit, 40000, "output into the third line of the third stripe");
+    fill_queue(d, d, committed);
+    if (in_queue.size() == 0) fail("the third stripe's input was complete before the reset");
+
+    note("core reset in mid-line, the waiting commit executes after it");
+    core_reset_pulse();
+    out_limit = 1 << 30;
+    expect_beat(flags(stripe_config[c])[6] ? 32'hE000_0000 : 32'h6000_0000);
+    expect_stripe(d);
+    send_stripe(d);
+    await_core_reset_end();
+    await_closed(2000.0, "commit held across the reset in mid-line");
+    await_streams(stream_cycles(), "stripe after the reset in mid-line");
+    await_reg(REG_CORE_ERRORS, 8'hFF, RESYNC | ABORTED, 2000, "after the reset in mid-line");
+    command(COMMAND_CLEAR);
+    await_closed(2000, "clear");
+    check_idle(8'h00, "handover");
   endtask
 
   task automatic test_ring_reset();
@@ -1218,6 +1404,60 @@ module rze_tb;
     expect_reg(REG_BIST_FAIL_HIGH, 8'h00);
   endtask
 
+  // Status while a test runs, a start request that it ignores, a ring reset that it outlives, and a
+  // core reset that ends it. idle_cycles is the length of a test on an idle engine.
+  task automatic test_bist_status(int idle_cycles);
+    real start_ns;
+    real done_ns;
+    logic [7:0] status;
+    int cycles;
+
+    note("status while the test runs, a second BIST_START and a ring reset in mid-test");
+    fault_macro = 3;
+    fault_bit = 21;
+    fault_value = 1'b1;
+    fault_address = -1;
+    command(COMMAND_BIST_START);
+    start_ns = ring_in_last_ns;
+    await_reg(REG_BIST_FAIL_LOW, 8'hFF, 8'h08, 4000, "macro 3 failing in mid-test");
+    read_status(status);
+    if (status[3:1] !== 3'b001) fail($sformatf("STATUS %02h in mid-test", status));
+    expect_reg(REG_BIST_FAIL_HIGH, 8'h00);
+    command(COMMAND_BIST_START);
+    ring_reset_assert();
+    ring_idle(10);
+    ring_reset_release();
+    forever begin
+      read_status(status);
+      if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) break;
+      if ($realtime - start_ns > 40000.0) begin
+        fail("no BIST_DONE after 40 us");
+        break;
+      end
+    end
+    done_ns = ring_in_last_ns;
+    cycles = int'((done_ns - start_ns) / core_period_ns + 0.5);
+    note($sformatf("BIST_DONE %0d cycles after the first request", cycles));
+    if (cycles > idle_cycles + 400) fail("the second BIST_START or the ring reset lengthened the test");
+    if (status[STATUS_BIST_PASS]) fail($sformatf("STATUS %02h with a stuck bit in macro 3", status));
+    expect_reg(REG_BIST_FAIL_LOW, 8'h08);
+    expect_reg(REG_BIST_FAIL_HIGH, 8'h00);
+
+    note("core reset in mid-test");
+    fault_macro = 12;
+    fault_bit = 2;
+    fault_value = 1'b0;
+    command(COMMAND_BIST_START);
+    await_reg(REG_BIST_FAIL_HIGH, 8'hFF, 8'h10, 4000, "macro 12 failing in mid-test");
+    expect_reg(REG_BIST_FAIL_LOW, 8'h00);
+    expect_reg(REG_STATUS, 8'h02, 8'h0E);
+    core_reset_pulse();
+    await_core_reset_end();
+    bist_cleared("after a core reset in mid-test");
+    fault_macro = -1;
+    bist_check("clean test after the aborted one", -1);
+  endtask
+
   task automatic test_mbist();
     int x;
     int y;
@@ -1234,6 +1474,9 @@ module rze_tb;
     stream_settings(0, 0, 1'b0);
     if (macro_models != 14 || macros_seen != 32'h3FFF)
       fail($sformatf("%0d macro models found, index mask %04h", macro_models, macros_seen));
+
+    note("memory test results after power-up");
+    bist_cleared("after power-up");
 
     // A test that started in a later March element would pass some faulty macros.
     note("first memory test after power-up, with a stuck bit in macro 5");
@@ -1299,6 +1542,8 @@ module rze_tb;
       if ({high, low} !== 16'(1 << m)) fail($sformatf("BIST_FAIL %02h%02h with a fault in macro %0d", high, low, m));
     end
     fault_macro = -1;
+
+    test_bist_status(cycles);
 
     note("memory test requested in the middle of a stripe");
     expect_stripe(x);
@@ -1566,6 +1811,33 @@ module rze_tb;
     check_idle(8'h00, "test_mode");
   endtask
 
+  // Every flop and memory word of the design starts at random, and both resets are held for the
+  // minimum of 8 ring cycles.
+  task automatic test_cold_start();
+    int x;
+    int stripes;
+    load_case("small", x, stripes);
+    stream_settings(0, 0, 1'b0);
+
+    note("registers after power-up");
+    check_pending("pending registers after power-up");
+    await_reg(REG_STATUS, 8'hFF, 8'h00, 2000, "STATUS after power-up");
+    expect_reg(REG_RING_ERRORS, 8'h00);
+    expect_reg(REG_CORE_ERRORS, 8'h00);
+    expect_reg(REG_BIST_FAIL_LOW, 8'h00);
+    expect_reg(REG_BIST_FAIL_HIGH, 8'h00);
+
+    note("first stripe");
+    expect_stripe(x);
+    send_stripe(x);
+    commit(stripe_config[x]);
+    await_streams(stream_cycles(), "first stripe");
+
+    note("first memory test");
+    bist_check("first test after power-up", -1);
+    check_idle(8'h00, "cold_start");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -1578,7 +1850,7 @@ module rze_tb;
     if (random_state == 0) random_state = 32'h2545_F491;
     note($sformatf("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns));
     test_mode = test_name == "test_mode";
-    power_up();
+    power_up(test_name == "cold_start" ? 8 : 10);
     case (test_name)
       "workload": begin
         watchdog_ns = 100000.0;
@@ -1628,6 +1900,10 @@ module rze_tb;
       "test_mode": begin
         watchdog_ns = 100000.0;
         test_test_mode();
+      end
+      "cold_start": begin
+        watchdog_ns = 100000.0;
+        test_cold_start();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -162,6 +162,34 @@ package rze_tb_pkg;
     return 1;
   endfunction
 
+  // BUFFER RELEASE
+  localparam int BUFFERS = 7;
+
+  // stored row read for window row `row`, last_row being the last stored row
+  function automatic int map_row(int row, int height, int last_row);
+    if (row < 0) row = -row;
+    if (row <= last_row) return row;
+    if (last_row == height - 1) return 2 * (height - 1) - row;
+    if (last_row == 0) return 0;
+    return last_row - (row - last_row) % 2;
+  endfunction
+
+  function automatic int lowest_row(config_t c, int last_row, int line);
+    int r0 = int'((y_start(c) + longint'(line) * step(c)) >> 16);
+    int low = map_row(r0 - 2, in_height(c), last_row);
+    for (int i = 1; i < 6; i++) begin
+      int row = map_row(r0 - 2 + i, in_height(c), last_row);
+      if (row < low) low = row;
+    end
+    return low;
+  endfunction
+
+  // buffers a stripe still holds once output line `line` is read, -1 being before the first line
+  function automatic int rows_held(config_t c, int last_row, int line);
+    if (line >= out_height(c) - 1) return 0;
+    return last_row + 1 - lowest_row(c, last_row, line + 1);
+  endfunction
+
   function automatic string describe(config_t c);
     return $sformatf("in %0dx%0d out %0dx%0d step %05h x %07h y %08h flags %02h",
                      in_width(c), in_height(c), out_width(c), out_height(c),
