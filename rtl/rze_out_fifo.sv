@@ -213,11 +213,23 @@ module rze_out_fifo
 
   // CREDIT CHECK
   // The window issues only against free entries, so a beat never meets a full FIFO.
+  // The checks arm in the first cycle of a reset. A simulation that starts every
+  // flop at random can see rst low before the synchronizer has asserted it.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(pair_valid && free_q == 5'd0));
       assert (!(pair_valid && closing));
     end
   end
+`endif
 
 endmodule
