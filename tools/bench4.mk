@@ -13,6 +13,18 @@ BENCH4_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
     --threads $(BENCH4_THREADS) --build-threads $(BENCH4_THREADS) --cache $(BENCH4_DIR)/cache \
     +test=$(2) +period_ns=$(BENCH4_PERIOD_NS) > $(3) 2>&1
 
+# RANDOM START
+# The cold_start run holds both resets for the minimum from a two-state start, every flop and
+# memory word of the design drawn from the seed. Seed 31 starts with both credit checks of the
+# output FIFO violated before the reset has acted, and seed 60 with one of them.
+BENCH4_SEEDS := 31 60
+
+# $(1) file list, $(2) seed, $(3) log
+BENCH4_RANDOM_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
+    --threads $(BENCH4_THREADS) --build-threads $(BENCH4_THREADS) --cache $(BENCH4_DIR)/cache \
+    --two-state=random:$(2) --two-state-module rze \
+    +test=cold_start +period_ns=$(BENCH4_PERIOD_NS) > $(3) 2>&1
+
 .PHONY: bench4 bench4-fault
 
 # A run passes only when the simulator exits 0, the last verdict is BENCH PASS
@@ -21,9 +33,12 @@ bench4:
 	@mkdir -p $(BENCH4_DIR)
 	@printf '%s\n' tb/kit_cells.sv $(RTL_FILES) $(BENCH4_FILES) > $(BENCH4_DIR)/files.f
 	@passed=0; failed=0; \
-	for run in $(BENCH4_RUNS); do \
+	for run in $(BENCH4_RUNS) $(addprefix random:,$(BENCH4_SEEDS)); do \
 	  log=$(BENCH4_DIR)/$$run.log; status=0; start=$$(date +%s.%N); \
-	  $(call BENCH4_SIM,$(BENCH4_DIR)/files.f,$$run,$$log) || status=$$?; \
+	  case $$run in \
+	    random:*) $(call BENCH4_RANDOM_SIM,$(BENCH4_DIR)/files.f,$${run#random:},$$log) || status=$$?;; \
+	    *) $(call BENCH4_SIM,$(BENCH4_DIR)/files.f,$$run,$$log) || status=$$?;; \
+	  esac; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE '^(ERROR|BENCH FAIL)' $$log; then \
@@ -46,3 +61,19 @@ bench4-fault:
 	grep -m 1 '^ERROR.*unknown stream control after reset' $(BENCH4_DIR)/fault/frameend.log
 	grep -m 1 '^ERROR.*unknown ring control after reset' $(BENCH4_DIR)/fault/frameend.log
 	! grep -q '^BENCH PASS' $(BENCH4_DIR)/fault/frameend.log
+	@$(MAKE) --no-print-directory bench4-unarmed
+
+# With its credit checks armed from the start instead of by a reset, the
+# output FIFO must fail the random start.
+UNARMED_FIFO := $(BENCH4_DIR)/fault/rze_out_fifo.sv
+
+.PHONY: bench4-unarmed
+bench4-unarmed:
+	@mkdir -p $(BENCH4_DIR)/fault
+	sed 's/checks_armed && !rst/!rst/' rtl/rze_out_fifo.sv > $(UNARMED_FIFO)
+	! cmp -s rtl/rze_out_fifo.sv $(UNARMED_FIFO)
+	@printf '%s\n' tb/kit_cells.sv $(subst rtl/rze_out_fifo.sv,$(UNARMED_FIFO),$(RTL_FILES)) $(BENCH4_FILES) \
+	    > $(BENCH4_DIR)/fault/unarmed.f
+	status=0; $(call BENCH4_RANDOM_SIM,$(BENCH4_DIR)/fault/unarmed.f,$(firstword $(BENCH4_SEEDS)),$(BENCH4_DIR)/fault/unarmed.log) \
+	    || status=$$?; test $$status -ne 0
+	grep -m 1 'rze_out_fifo.sv:[0-9]*: .*assertion failed' $(BENCH4_DIR)/fault/unarmed.log
