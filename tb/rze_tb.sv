@@ -239,10 +239,11 @@ module rze_tb;
   endfunction
 
   // BUFFER RELEASE WATCH
-  // While a stripe is output, the rows of the stripe after it take the buffers that its lines free.
-  // The writer takes the first two beats of a row before it waits for a buffer. in_ready must rise
-  // again at most one cycle after the later of the second beat and the last beat of the line that
-  // frees a buffer for the row.
+  // While a stripe is output, the rows of the stripe after it take the buffers that its lines free,
+  // and from its eighth row on a stripe takes those that its own lines free. The writer takes the
+  // first two beats of a row before it waits for a buffer. in_ready must rise again at most one
+  // cycle after the later of the second beat and the last beat of the line that frees a buffer for
+  // the row.
   localparam int RELEASE_SLACK = 1;         // cycles
   bit release_on = 1'b0;
   int release_first = 0;
@@ -293,7 +294,7 @@ module rze_tb;
   function automatic void release_report(string what, int least_stalled);
     release_on = 1'b0;
     release_waiting = 1'b0;
-    note($sformatf("%s: %0d rows of a next stripe waited for a buffer, %0d needed one that a line frees, in_ready rose at most %0d cycles late",
+    note($sformatf("%s: %0d rows waited for a buffer, %0d needed one that a line frees, in_ready rose at most %0d cycles late",
                    what, release_stalled, release_checked, release_worst));
     if (release_stalled < least_stalled)
       fail($sformatf("%s: %0d rows waited for a buffer, at least %0d expected", what, release_stalled, least_stalled));
@@ -301,7 +302,8 @@ module rze_tb;
 
   function automatic void release_input(int index);
     if (!release_on || !release_beat_of.exists(index)) return;
-    if (release_beat_of[index] != 1 || release_stripe_of[index] == release_first || release_row_of[index] >= BUFFERS) return;
+    if (release_beat_of[index] != 1) return;
+    if (release_stripe_of[index] == release_first && release_row_of[index] < BUFFERS) return;
     release_waiting = 1'b1;
     release_stripe = release_stripe_of[index];
     release_row = release_row_of[index];
@@ -320,6 +322,16 @@ module rze_tb;
     end
   endfunction
 
+  // rows that stay in buffers after output line `line` of the stripe that frees them
+  function automatic int rows_left(int freeing, int line);
+    config_t c = stripe_config[freeing];
+    int held;
+    if (freeing != release_stripe) return rows_held(c, release_last_row[freeing], line) + release_row;
+    if (line >= out_height(c) - 1) return 0;
+    held = release_row - lowest_row(c, release_last_row[freeing], line + 1);
+    return held > 0 ? held : 0;
+  endfunction
+
   // Judged in the first cycle after the second beat in which in_ready is high.
   function automatic void release_ready();
     int earlier;
@@ -329,10 +341,9 @@ module rze_tb;
     if (!release_waiting || core_cycle <= release_second_beat || in_ready !== 1'b1) return;
     release_waiting = 1'b0;
     if (core_cycle > release_second_beat + 1) release_stalled++;
-    earlier = release_stripe - 1;
+    earlier = release_row < BUFFERS ? release_stripe - 1 : release_stripe;
     line = -1;
-    while (line < out_height(stripe_config[earlier]) - 1
-           && rows_held(stripe_config[earlier], release_last_row[earlier], line) + release_row + 1 > BUFFERS) line++;
+    while (line < out_height(stripe_config[earlier]) - 1 && rows_left(earlier, line) + 1 > BUFFERS) line++;
     if (line < 0) return;
     release_checked++;
     key = longint'(earlier) * 65536 + line;
@@ -340,8 +351,8 @@ module rze_tb;
     late = core_cycle - (release_line_end[key] > release_second_beat + 1 ? release_line_end[key] : release_second_beat + 1);
     if (late > release_worst) release_worst = late;
     if (late > RELEASE_SLACK)
-      fail($sformatf("in_ready rose %0d cycles after the last beat of line %0d of stripe %0d, which frees a buffer for row %0d of the next",
-                     late, line, earlier, release_row));
+      fail($sformatf("in_ready rose %0d cycles after the last beat of line %0d of stripe %0d, which frees a buffer for row %0d of stripe %0d",
+                     late, line, earlier, release_row, release_stripe));
   endfunction
 
   always @(posedge clk_core) begin
