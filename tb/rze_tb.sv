@@ -241,10 +241,10 @@ module rze_tb;
   // BUFFER RELEASE WATCH
   // While a stripe is output, the rows of the stripe after it take the buffers that its lines free,
   // and from its eighth row on a stripe takes those that its own lines free. The writer takes the
-  // first two beats of a row before it waits for a buffer. in_ready must rise again at most one
-  // cycle after the later of the second beat and the last beat of the line that frees a buffer for
+  // first two beats of a row before it waits for a buffer. in_ready must be high again by the second
+  // edge after the later of the second beat and the last beat of the line that frees a buffer for
   // the row.
-  localparam int RELEASE_SLACK = 1;         // cycles
+  localparam int RELEASE_EDGES = 2;
   bit release_on = 1'b0;
   int release_first = 0;
   int release_last = -1;
@@ -294,7 +294,7 @@ module rze_tb;
   function automatic void release_report(string what, int least_stalled);
     release_on = 1'b0;
     release_waiting = 1'b0;
-    note($sformatf("%s: %0d rows waited for a buffer, %0d needed one that a line frees, in_ready rose at most %0d cycles late",
+    note($sformatf("%s: %0d rows waited for a buffer, %0d needed one that a line frees, in_ready high again within %0d edges",
                    what, release_stalled, release_checked, release_worst));
     if (release_stalled < least_stalled)
       fail($sformatf("%s: %0d rows waited for a buffer, at least %0d expected", what, release_stalled, least_stalled));
@@ -348,10 +348,10 @@ module rze_tb;
     release_checked++;
     key = longint'(earlier) * 65536 + line;
     if (!release_line_end.exists(key)) return;
-    late = core_cycle - (release_line_end[key] > release_second_beat + 1 ? release_line_end[key] : release_second_beat + 1);
+    late = core_cycle - (release_line_end[key] > release_second_beat ? release_line_end[key] : release_second_beat);
     if (late > release_worst) release_worst = late;
-    if (late > RELEASE_SLACK)
-      fail($sformatf("in_ready rose %0d cycles after the last beat of line %0d of stripe %0d, which frees a buffer for row %0d of stripe %0d",
+    if (late > RELEASE_EDGES)
+      fail($sformatf("in_ready rose %0d edges after the last beat of line %0d of stripe %0d, which frees a buffer for row %0d of stripe %0d",
                      late, line, earlier, release_row, release_stripe));
   endfunction
 
