@@ -92,6 +92,27 @@ later one:
 The output of such a stripe has its configured size and defined contents,
 and the next stripe is bit exact.
 
+Input flow control
+~~~~~~~~~~~~~~~~~~
+
+Seven buffers hold input rows. A row keeps its buffer until no later output
+line of its stripe reads it through the row map of the plan, and every buffer
+of a stripe is free after its last output line. After output line ``j`` a
+stripe thus holds its stored rows from the lowest row that line ``j+1`` reads.
+While a stripe is output, the writer fills the freed buffers with the rows of
+the next stripe, so row ``n`` of that stripe (from 0) has a buffer once the
+stripe before holds at most ``6 - n`` rows. Later rows take the buffers that
+their own stripe's lines free.
+
+The writer asks for a buffer with the first beat of a stripe and with the
+last beat of every row that another row of the stripe follows. It takes the
+first two beats of a row before the buffer is granted, and ``in_ready`` is
+low after them until it is. ``in_ready`` is high again by the second rising
+edge of ``clk_core`` after the later of these beats is taken:
+
+* the second beat of the row,
+* the last beat of the output line that frees a buffer for the row.
+
 Register ring
 -------------
 
@@ -226,6 +247,11 @@ the FIFO is empty. While it waits and runs,
 BIST_DONE rises, BIST_PASS tells whether every macro passed, and BIST_FAIL
 names the failing ones. These hold until the next test or core reset.
 Configurations in the queue wait and are used after the test.
+
+The results clear when a test starts. While it runs, BIST_DONE and BIST_PASS
+read zero and BIST_FAIL names the macros found failing so far. A core reset
+ends a running test and clears its results, and a ring reset leaves it
+running.
 
 Clocks and resets
 -----------------
