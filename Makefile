@@ -61,7 +61,7 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault
+CI_STEPS := bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault check-views-fault
 
 ci:
 	@passed=0; failed=0; \

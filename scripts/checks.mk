@@ -66,3 +66,26 @@ check-macro-slack-fault:
 	$(MACRO_SLACK_RUN); \
 	test $$failed -eq 1
 	grep -q '^macro slack check tight: FAIL, .* below 40 ps' $(CHECKS_DIR)/macro_slack_tight.log
+
+# HAND-OFF VIEWS
+.PHONY: check-views-fault
+
+# The small views pass as they stand. One pin moved by 0.48 um and one
+# missing setup arc must each fail.
+CHECK_SMALL_VIEWS = $(PYTHON) scripts/check_views.py --plan tests/cases/views_plan.csv --outline flow/outline.tcl \
+	--netlist tests/cases/views_small.v
+
+check-views-fault:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_small.lef --liberty tests/cases/views_small.lib
+	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_moved_pin.lef --liberty tests/cases/views_small.lib \
+	  > $(CHECKS_DIR)/views_moved_pin.txt || true
+	cat $(CHECKS_DIR)/views_moved_pin.txt
+	grep -q '^views check: LEF pin in_data\[1\] on M5 at (92.460, 0.042) on the south edge, plan: M5 at x 91.980' \
+	  $(CHECKS_DIR)/views_moved_pin.txt
+	grep -q '^views check: FAIL, 1 fault$$' $(CHECKS_DIR)/views_moved_pin.txt
+	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_small.lef --liberty tests/cases/views_missing_arc.lib \
+	  > $(CHECKS_DIR)/views_missing_arc.txt || true
+	cat $(CHECKS_DIR)/views_missing_arc.txt
+	grep -q '^views check: rze_func_ss: in_valid has no setup_rising arc to clk_core$$' $(CHECKS_DIR)/views_missing_arc.txt
+	grep -q '^views check: FAIL, 1 fault$$' $(CHECKS_DIR)/views_missing_arc.txt

@@ -1,0 +1,727 @@
+#!/usr/bin/env python3
+"""Hand-off views of the block against the pin plan and the final netlist."""
+
+import argparse
+import csv
+import re
+import struct
+import sys
+from pathlib import Path
+
+TOP = "rze"
+MACRO = "fakeram_256x64"
+CORNERS = ("ss", "tt", "ff")
+TIMING_MODES = ("func", "shift")
+SDC_MODES = ("func", "mbist", "shift")
+
+# Clock of each pin plan group in each timed mode. In shift the ring node
+# runs on clk_core. The scan ports carry no data in func, and two chains start
+# in the ring node, so their arcs there are not held to a clock.
+GROUP_CLOCKS = {
+    "func": {"ring": "clk_ring", "input": "clk_core", "output": "clk_core"},
+    "shift": {"ring": "clk_core", "input": "clk_core", "output": "clk_core", "test": "clk_core"},
+}
+# Clocks, asynchronous resets and the static test controls have no arcs to check.
+UNTIMED = re.compile(r"^(clk_\w+|rst_\w+|test_mode|scan_en)$")
+
+SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+OBSTRUCTION_LAYERS = SIGNAL_LAYERS + ["M8"]
+SUPPLY_LAYER = "M9"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+TOLERANCE = 0.0005   # um
+
+# Kit GDS numbers of the metal layers and purposes
+GDS_LAYERS = {f"M{index}": number for index, number in
+              zip(range(1, 10), (19, 20, 30, 40, 50, 60, 70, 80, 90))}
+PIN_PURPOSE = 251
+OBSTRUCTION_PURPOSE = 4
+
+
+class Unparsed(Exception):
+    def __init__(self, path, line, text):
+        super().__init__(f"{path}:{line}: unparsed: {text.strip()[:100]}")
+
+
+def number(path, line, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise Unparsed(path, line, text) from None
+
+
+def expand_bus(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if lsb >= msb else -1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+# PIN PLAN AND OUTLINE
+def read_plan(path):
+    plan = {}
+    with open(path) as file:
+        lines = [(index, line) for index, line in enumerate(file, 1) if not line.startswith("#")]
+    header = [field.strip() for field in lines[0][1].split(",")]
+    if header != ["port", "direction", "group", "edge", "layer", "x_um", "y_um"]:
+        raise Unparsed(path, lines[0][0], lines[0][1])
+    for line_number, line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != 7 or fields[1] not in ("input", "output") or fields[3] not in ("north", "south", "east", "west"):
+            raise Unparsed(path, line_number, line)
+        port, direction, group, edge, layer = fields[:5]
+        plan[port] = {"direction": direction, "group": group, "edge": edge, "layer": layer,
+                      "x": number(path, line_number, fields[5]), "y": number(path, line_number, fields[6])}
+    return plan
+
+
+def read_outline(path):
+    match = re.search(r"set die_area \{([^}]*)\}", Path(path).read_text())
+    if not match:
+        raise Unparsed(path, 1, "no die_area")
+    return [float(value) for value in match.group(1).split()]
+
+
+# NETLIST
+def read_netlist(path):
+    """The top module's name, its ports as {bit: direction}, and its macro count."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    ports = {}
+    header = []
+    module = None
+    state = "before"
+    macros = 0
+    line = 1
+    for statement in text.split(";"):
+        start = line + statement[:len(statement) - len(statement.lstrip())].count("\n")
+        line += statement.count("\n")
+        body = " ".join(statement.split())
+        if not body:
+            continue
+        if state == "inside" and body.startswith("endmodule"):
+            state = "after"
+            if body != "endmodule":
+                raise Unparsed(path, start, f"text after endmodule: {body[9:]}")
+            continue
+        if state != "inside":
+            match = re.fullmatch(r"module (\S+) \((.*)\)", body)
+            if state == "after" or not match:
+                raise Unparsed(path, start, statement)
+            module = match.group(1)
+            header = [name.strip() for name in match.group(2).split(",") if name.strip()]
+            state = "inside"
+            continue
+        match = re.fullmatch(r"(input|output|inout|wire) (?:\[(\d+):(\d+)\] )?(.+)", body)
+        if match:
+            kind, msb, lsb, names = match.groups()
+            if kind == "wire":
+                continue
+            for name in names.split(","):
+                name = name.strip()
+                if name not in header:
+                    raise Unparsed(path, start, f"{name} is not in the module header")
+                for bit in expand_bus(name, None if msb is None else int(msb), None if lsb is None else int(lsb)):
+                    ports[bit] = kind
+            continue
+        if re.fullmatch(r"assign \S+ = \S+", body):
+            continue
+        match = re.fullmatch(r"(\S+) (\\\S+ |\S+ ?)\((.*)\)", body)
+        if match:
+            macros += match.group(1) == MACRO
+            continue
+        raise Unparsed(path, start, statement)
+    if state != "after":
+        raise Unparsed(path, line, "no complete module")
+    declared = {re.sub(r"\[\d+\]$", "", bit) for bit in ports}
+    missing = [name for name in header if name not in declared]
+    if missing:
+        raise Unparsed(path, 1, f"ports without a direction: {', '.join(missing)}")
+    return module, ports, macros
+
+
+# LEF
+def read_lef(path):
+    """Macros as {name: {size, pins: {name: {direction, use, rects}}, obstructions}}."""
+    macros = {}
+    stack = []
+    macro = pin = None
+    layer = None
+    line_number = 0
+    with open(path) as file:
+        for line_number, line in enumerate(file, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            state = stack[-1] if stack else "top"
+            key = words[0]
+            closed = words[-1] == ";"
+            if state == "top" and key in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") and closed:
+                continue
+            if state == "top" and key in ("UNITS", "PROPERTYDEFINITIONS") and len(words) == 1:
+                stack.append(key)
+                continue
+            if state == "UNITS" and key == "DATABASE" and closed:
+                continue
+            if state == "PROPERTYDEFINITIONS" and key in ("MACRO", "PIN", "LIBRARY") and closed:
+                continue
+            if state in ("UNITS", "PROPERTYDEFINITIONS") and words == ["END", state]:
+                stack.pop()
+                continue
+            if state == "top" and key == "MACRO" and len(words) == 2:
+                macro = macros[words[1]] = {"name": words[1], "size": None, "pins": {}, "obstructions": [], "class": None}
+                stack.append("MACRO")
+                continue
+            if state == "top" and words == ["END", "LIBRARY"]:
+                stack.append("done")
+                continue
+            if state == "MACRO":
+                if key in ("FOREIGN", "SYMMETRY", "SITE", "ORIGIN", "PROPERTY") and closed:
+                    continue
+                if key == "CLASS" and closed:
+                    macro["class"] = " ".join(words[1:-1])
+                    continue
+                if key == "SIZE" and len(words) == 5 and words[2] == "BY" and closed:
+                    macro["size"] = (number(path, line_number, words[1]), number(path, line_number, words[3]))
+                    continue
+                if key == "PIN" and len(words) == 2:
+                    pin = macro["pins"][words[1]] = {"name": words[1], "direction": None, "use": None, "rects": []}
+                    stack.append("PIN")
+                    continue
+                if words == ["OBS"]:
+                    stack.append("OBS")
+                    layer = None
+                    continue
+                if words == ["END", macro["name"]]:
+                    stack.pop()
+                    continue
+            if state == "PIN":
+                if key in ("DIRECTION", "USE") and len(words) == 3 and closed:
+                    pin[key.lower()] = words[1]
+                    continue
+                if key in ("SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA") and closed:
+                    continue
+                if words == ["PORT"]:
+                    stack.append("PORT")
+                    layer = None
+                    continue
+                if words == ["END", pin["name"]]:
+                    stack.pop()
+                    continue
+            if state in ("PORT", "OBS"):
+                if key == "LAYER" and len(words) == 3 and closed:
+                    layer = words[1]
+                    continue
+                if key == "RECT" and len(words) == 6 and closed and layer is not None:
+                    rect = tuple(number(path, line_number, word) for word in words[1:5])
+                    target = pin["rects"] if state == "PORT" else macro["obstructions"]
+                    target.append((layer, rect))
+                    continue
+                if words == ["END"]:
+                    stack.pop()
+                    continue
+            raise Unparsed(path, line_number, line)
+    if stack != ["done"]:
+        raise Unparsed(path, line_number, "file ends inside a block or without END LIBRARY")
+    return macros
+
+
+def pin_edge(rect, size):
+    x1, y1, x2, y2 = rect
+    width, height = size
+    edges = []
+    if abs(y1) < TOLERANCE:
+        edges.append("south")
+    if abs(y2 - height) < TOLERANCE:
+        edges.append("north")
+    if abs(x1) < TOLERANCE:
+        edges.append("west")
+    if abs(x2 - width) < TOLERANCE:
+        edges.append("east")
+    return edges
+
+
+def check_lef(lef_path, plan, outline, stripes, faults):
+    macros = read_lef(lef_path)
+    if list(macros) != [TOP]:
+        faults.append(f"LEF holds {', '.join(macros) or 'no macro'}, not {TOP} alone")
+        return
+    macro = macros[TOP]
+    size = (outline[2] - outline[0], outline[3] - outline[1])
+    if macro["size"] is None or any(abs(a - b) > TOLERANCE for a, b in zip(macro["size"], size)):
+        faults.append(f"LEF size {macro['size']}, outline {size[0]:.3f} by {size[1]:.3f}")
+    if macro["class"] != "BLOCK":
+        faults.append(f"LEF class {macro['class']}, not BLOCK")
+
+    # SIGNAL PINS
+    pins = macro["pins"]
+    for port in sorted(set(pins) - set(plan) - set(SUPPLIES)):
+        faults.append(f"LEF pin {port} is not in the pin plan")
+    for port, entry in plan.items():
+        pin = pins.get(port)
+        if pin is None:
+            faults.append(f"LEF has no pin {port}")
+            continue
+        if (pin["direction"] or "").lower() != entry["direction"] or pin["use"] != "SIGNAL":
+            faults.append(f"LEF pin {port} is {pin['direction']} {pin['use']}, plan: {entry['direction']} signal")
+        if len(pin["rects"]) != 1:
+            faults.append(f"LEF pin {port} has {len(pin['rects'])} shapes, not one")
+            continue
+        layer, rect = pin["rects"][0]
+        centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        edges = pin_edge(rect, macro["size"] or size)
+        along = 0 if entry["edge"] in ("south", "north") else 1
+        planned = (entry["x"], entry["y"])[along]
+        if layer != entry["layer"] or edges != [entry["edge"]] or abs(centre[along] - planned) > TOLERANCE:
+            faults.append(f"LEF pin {port} on {layer} at ({centre[0]:.3f}, {centre[1]:.3f}) on the "
+                          f"{'/'.join(edges) or 'no'} edge, plan: {entry['layer']} at "
+                          f"{'xy'[along]} {planned:.3f} on the {entry['edge']} edge")
+
+    # SUPPLY PINS
+    for name, use in SUPPLIES.items():
+        pin = pins.get(name)
+        if pin is None:
+            faults.append(f"LEF has no supply pin {name}")
+            continue
+        layers = sorted({layer for layer, _ in pin["rects"]})
+        if pin["use"] != use or layers != [SUPPLY_LAYER]:
+            faults.append(f"LEF pin {name} is {pin['use']} on {', '.join(layers) or 'no layer'}, "
+                          f"not {use} on {SUPPLY_LAYER}")
+        for stripe in stripes.get(name, []):
+            if not any(layer == SUPPLY_LAYER and all(
+                    rect[i] <= stripe[i] + TOLERANCE for i in (0, 1)) and all(
+                    rect[i] >= stripe[i] - TOLERANCE for i in (2, 3)) for layer, rect in pin["rects"]):
+                faults.append(f"LEF pin {name} does not cover the {SUPPLY_LAYER} strap at "
+                              f"x {stripe[0]:.3f} to {stripe[2]:.3f}")
+
+    # OBSTRUCTIONS
+    whole = (0.0, 0.0) + size
+    covered = {layer for layer, rect in macro["obstructions"]
+               if all(abs(a - b) <= TOLERANCE for a, b in zip(rect, whole))}
+    for layer in SIGNAL_LAYERS:
+        if layer not in covered:
+            faults.append(f"LEF obstructions do not cover the outline on {layer}")
+    for layer in sorted({layer for layer, _ in macro["obstructions"]} - set(OBSTRUCTION_LAYERS)):
+        faults.append(f"LEF obstructs {layer}, outside {OBSTRUCTION_LAYERS[0]} to {OBSTRUCTION_LAYERS[-1]}")
+
+
+def read_stripes(path):
+    """Supply straps on the supply pin layer from the special nets of a DEF, in um."""
+    stripes = {}
+    net = None
+    scale = None
+    inside = False
+    with open(path) as file:
+        for line_number, line in enumerate(file, 1):
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    scale = number(path, line_number, line.split()[3])
+                inside = line.startswith("SPECIALNETS")
+                continue
+            words = line.split()
+            if words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif words[:1] == ["-"]:
+                net = words[1]
+            elif SUPPLY_LAYER in words and "STRIPE" in words:
+                match = re.search(rf"\b{SUPPLY_LAYER} (\d+) .*\( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
+                if not match or scale is None:
+                    raise Unparsed(path, line_number, line)
+                width, x1, y1, x2, y2 = match.groups()
+                x1, y1, width = int(x1), int(y1), int(width)
+                x2 = x1 if x2 == "*" else int(x2)
+                y2 = y1 if y2 == "*" else int(y2)
+                if x1 == x2:
+                    box = (x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2))
+                else:
+                    box = (min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2)
+                stripes.setdefault(net, []).append(tuple(value / scale for value in box))
+    if not stripes:
+        raise Unparsed(path, 1, f"no {SUPPLY_LAYER} straps among the special nets")
+    return stripes
+
+
+# LIBERTY
+class Group:
+    def __init__(self, name, args, line):
+        self.name = name
+        self.args = args
+        self.line = line
+        self.attributes = {}
+        self.children = []
+
+    def find(self, name):
+        return [child for child in self.children if child.name == name]
+
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+', re.S)
+
+
+def read_liberty(path):
+    text = Path(path).read_text()
+    tokens = []
+    line = 1
+    position = 0
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise Unparsed(path, line, text[position:text.find("\n", position)])
+        token = match.group(0)
+        if not (token.isspace() or token.startswith("/*") or token == "\\\n"):
+            tokens.append((token, line))
+        line += token.count("\n")
+        position = match.end()
+    tokens.append((None, line))
+    index = 0
+
+    def expect(value):
+        nonlocal index
+        token, token_line = tokens[index]
+        if token != value:
+            raise Unparsed(path, token_line, f"expected {value!r}, found {token!r}")
+        index += 1
+
+    def word():
+        nonlocal index
+        token, token_line = tokens[index]
+        if token is None or token in "(){}:;,":
+            raise Unparsed(path, token_line, f"expected a value, found {token!r}")
+        index += 1
+        return token.strip('"')
+
+    def statements(group):
+        nonlocal index
+        while True:
+            token, token_line = tokens[index]
+            if token == "}" or token is None:
+                return
+            name = word()
+            following = tokens[index][0]
+            if following == ":":
+                index += 1
+                group.attributes[name] = word()
+                expect(";")
+            elif following == "(":
+                index += 1
+                args = []
+                while tokens[index][0] != ")":
+                    args.append(word())
+                    if tokens[index][0] == ",":
+                        index += 1
+                expect(")")
+                if tokens[index][0] == "{":
+                    index += 1
+                    child = Group(name, args, token_line)
+                    statements(child)
+                    expect("}")
+                    group.children.append(child)
+                else:
+                    expect(";")
+                    group.attributes.setdefault(name, []).append(args)
+            else:
+                raise Unparsed(path, token_line, f"{name} {following}")
+
+    root = Group("file", [], 1)
+    statements(root)
+    if tokens[index][0] is not None:
+        raise Unparsed(path, tokens[index][1], f"unmatched {tokens[index][0]!r}")
+    libraries = root.find("library")
+    if len(libraries) != 1 or root.attributes:
+        raise Unparsed(path, 1, "not one library group")
+    return libraries[0]
+
+
+def table_shape(table, templates, path):
+    """Checks that a table's values fill its indexes; returns False if not."""
+    template = templates.get(table.args[0] if table.args else "", {})
+    indexes = []
+    for axis in ("index_1", "index_2", "index_3"):
+        entry = table.attributes.get(axis) or template.get(axis)
+        if entry:
+            indexes.append(len(entry[0][0].split(",")))
+    values = table.attributes.get("values")
+    if not values:
+        return False
+    rows = values[0]
+    if not indexes or table.args == ["scalar"]:
+        return len(rows) == 1 and len(rows[0].split(",")) == 1
+    if len(indexes) == 1:
+        return len(rows) == 1 and len(rows[0].split(",")) == indexes[0]
+    return len(rows) == indexes[0] and all(len(row.split(",")) == indexes[1] for row in rows)
+
+
+def liberty_pins(cell):
+    """{pin: (direction, group)} of a cell, bus members included."""
+    pins = {}
+    for child in cell.children:
+        if child.name == "pin":
+            pins[child.args[0]] = (child.attributes.get("direction"), child)
+        elif child.name == "bus":
+            for member in child.find("pin"):
+                pins[member.args[0]] = (member.attributes.get("direction", child.attributes.get("direction")), member)
+    return pins
+
+
+def check_liberty(path, plan, ports, faults):
+    library = read_liberty(path)
+    name = library.args[0] if library.args else ""
+    match = re.fullmatch(rf"{TOP}_({'|'.join(TIMING_MODES)})_({'|'.join(CORNERS)})", name)
+    if not match:
+        faults.append(f"{path}: library {name} is not named {TOP}_MODE_CORNER")
+        return
+    mode = match.group(1)
+    templates = {group.args[0]: group.attributes for group in library.find("lu_table_template")}
+    cells = library.find("cell")
+    if [cell.args for cell in cells] != [[TOP]]:
+        faults.append(f"{name}: cells {[cell.args for cell in cells]}, not {TOP} alone")
+        return
+    pins = liberty_pins(cells[0])
+
+    # PINS
+    for pin in sorted(set(pins) - set(ports)):
+        faults.append(f"{name}: pin {pin} is not a port of the netlist")
+    for port, direction in ports.items():
+        if port not in pins:
+            faults.append(f"{name}: no pin {port}")
+        elif pins[port][0] != direction:
+            faults.append(f"{name}: pin {port} is {pins[port][0]}, the netlist's port {direction}")
+    supplies = sorted(group.args[0] for group in cells[0].find("pg_pin"))
+    if supplies != sorted(SUPPLIES):
+        faults.append(f"{name}: supply pins {supplies}, not {sorted(SUPPLIES)}")
+
+    # ARCS
+    for pin_name, (direction, pin) in pins.items():
+        for arc in pin.find("timing"):
+            for table in arc.children:
+                if not table_shape(table, templates, path):
+                    faults.append(f"{name}: {pin_name} has a {table.name} table (line {table.line}) "
+                                  f"whose values do not fill its indexes")
+    clocks = GROUP_CLOCKS[mode]
+    for clock in sorted(set(clocks.values())):
+        if clock not in pins or pins[clock][1].attributes.get("clock") != "true":
+            faults.append(f"{name}: {clock} is no clock pin")
+    for port, entry in plan.items():
+        clock = clocks.get(entry["group"])
+        if clock is None or UNTIMED.match(port) or port not in pins:
+            continue
+        arcs = [arc for arc in pins[port][1].find("timing") if arc.attributes.get("related_pin") == clock]
+        needed = {"input": {"setup_rising": ("rise_constraint", "fall_constraint"),
+                            "hold_rising": ("rise_constraint", "fall_constraint")},
+                  "output": {"rising_edge": ("cell_rise", "cell_fall")}}[entry["direction"]]
+        for kind, tables in needed.items():
+            found = [arc for arc in arcs if arc.attributes.get("timing_type") == kind
+                     and all(arc.find(table) for table in tables)]
+            if not found:
+                faults.append(f"{name}: {port} has no {kind} arc to {clock}")
+
+
+# SPEF
+SPEF_HEADER = re.compile(r'^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW|DIVIDER|DELIMITER|BUS_DELIMITER|'
+                         r'T_UNIT|C_UNIT|R_UNIT|L_UNIT)\b')
+SPEF_BODY = re.compile(r'^(\*D_NET \S+ \S+|\*CONN|\*CAP|\*RES|\*END|\*[IP] \S+ [IOB]( \*[CLD] .*)?|'
+                       r'\d+ \S+( \S+)? [-+0-9.eE]+)$')
+
+
+def check_spef(path, ports, faults):
+    names = {}
+    spef_ports = {}
+    design = None
+    section = "header"
+    with open(path) as file:
+        for line_number, line in enumerate(file, 1):
+            line = line.rstrip()
+            if not line or line.startswith("//"):
+                continue
+            if section == "header":
+                if line == "*NAME_MAP":
+                    section = "names"
+                    continue
+                if not SPEF_HEADER.match(line):
+                    raise Unparsed(path, line_number, line)
+                if line.startswith("*DESIGN "):
+                    design = line.split(None, 1)[1].strip('"')
+                continue
+            if section == "names":
+                match = re.fullmatch(r"(\*\d+) (\S+)", line)
+                if match:
+                    names[match.group(1)] = match.group(2).replace("\\", "")
+                    continue
+                if line == "*PORTS":
+                    section = "ports"
+                    continue
+            if section == "ports":
+                match = re.fullmatch(r"(\*\d+|\S+) ([IOB])( \*[CLD] .*)?", line)
+                if match and not line.startswith("*D_NET"):
+                    spef_ports[names.get(match.group(1), match.group(1))] = match.group(2)
+                    continue
+                section = "nets"
+            if section == "nets" and SPEF_BODY.match(line):
+                continue
+            raise Unparsed(path, line_number, line)
+    if design != TOP:
+        faults.append(f"{path}: design {design}, not {TOP}")
+    expected = {port: {"input": "I", "output": "O", "inout": "B"}[direction] for port, direction in ports.items()}
+    if spef_ports != expected:
+        differ = sorted(set(spef_ports.items()) ^ set(expected.items()))
+        faults.append(f"{path}: ports differ from the netlist's: {', '.join(map(str, differ[:5]))}")
+
+
+# GDS
+def read_gds(path):
+    """{structure: {"refs": {name: count}, "shapes": {(layer, type)}, "texts": {text}}}"""
+    data = Path(path).read_bytes()
+    structures = {}
+    structure = element = None
+    position = 0
+    size = len(data)
+    while position + 4 <= size:
+        length = (data[position] << 8) | data[position + 1]
+        kind = data[position + 2]
+        if length < 4 or position + length > size:
+            raise Unparsed(path, position, f"record of length {length}")
+        start = position + 4
+        position += length
+        if kind == 0x10:                                # XY
+            continue
+        body = data[start:position]
+        if kind == 0x06:                                # STRNAME
+            structure = structures[body.rstrip(b"\0").decode()] = {"refs": {}, "shapes": set(), "texts": set()}
+        elif kind in (0x08, 0x09, 0x2D):                # BOUNDARY, PATH, BOX
+            element = ["shape", None, None]
+        elif kind in (0x0A, 0x0B):                      # SREF, AREF
+            element = ["ref", None, 1]
+        elif kind == 0x0C:                              # TEXT
+            element = ["text", None, None]
+        elif kind == 0x0D:                              # LAYER
+            element[1] = struct.unpack(">h", body)[0]
+        elif kind in (0x0E, 0x16, 0x2E):                # DATATYPE, TEXTTYPE, BOXTYPE
+            element[2] = struct.unpack(">h", body)[0]
+        elif kind == 0x12:                              # SNAME
+            element[1] = body.rstrip(b"\0").decode()
+        elif kind == 0x13:                              # COLROW
+            columns, rows = struct.unpack(">hh", body)
+            element[2] = columns * rows
+        elif kind == 0x19:                              # STRING
+            element[1] = body.rstrip(b"\0").decode()
+        elif kind == 0x11:                              # ENDEL
+            if element[0] == "shape":
+                structure["shapes"].add((element[1], element[2]))
+            elif element[0] == "ref":
+                structure["refs"][element[1]] = structure["refs"].get(element[1], 0) + element[2]
+            else:
+                structure["texts"].add(element[1])
+        elif kind == 0x04:                              # ENDLIB
+            return structures
+    raise Unparsed(path, position, "no ENDLIB record")
+
+
+def check_gds(path, plan, macro_lef, macros, faults):
+    structures = read_gds(path)
+    referenced = {name for structure in structures.values() for name in structure["refs"]}
+    tops = sorted(set(structures) - referenced)
+    if tops != [TOP]:
+        faults.append(f"GDS top cells {tops}, not {TOP} alone")
+        return
+    top = structures[TOP]
+    if top["refs"].get(MACRO, 0) != macros:
+        faults.append(f"GDS places {top['refs'].get(MACRO, 0)} {MACRO}, the netlist {macros}")
+    for port in sorted(set(plan) - top["texts"]):
+        faults.append(f"GDS has no label {port} in {TOP}")
+
+    # MACRO ABSTRACT
+    abstract = read_lef(macro_lef)[MACRO]
+    cell = structures.get(MACRO, {"shapes": set(), "texts": set()})
+    for layer in sorted({layer for pin in abstract["pins"].values() for layer, _ in pin["rects"]}):
+        if (GDS_LAYERS[layer], PIN_PURPOSE) not in cell["shapes"]:
+            faults.append(f"GDS {MACRO} has no pin shapes on {layer}")
+    for pin in sorted(set(abstract["pins"]) - cell["texts"]):
+        faults.append(f"GDS {MACRO} has no label {pin}")
+    for layer in sorted({layer for layer, _ in abstract["obstructions"]}):
+        if (GDS_LAYERS[layer], OBSTRUCTION_PURPOSE) not in cell["shapes"]:
+            faults.append(f"GDS {MACRO} has no obstruction on {layer}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--views", help="folder of the views, which names every file below")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--spef", nargs="*", default=[])
+    parser.add_argument("--gds")
+    parser.add_argument("--macro-lef", help="the kit's LEF of the macro, which the GDS must carry")
+    parser.add_argument("--sdc", nargs="*", default=[])
+    parser.add_argument("--constraints", default="constraints", help="folder of the SDCs that the views copy")
+    parser.add_argument("--readme")
+    parser.add_argument("--def", dest="def_file", help="final DEF, whose supply straps the LEF pins must cover")
+    args = parser.parse_args()
+
+    if args.views:
+        views = Path(args.views)
+        args.netlist = args.netlist or views / f"{TOP}.v"
+        args.lef = args.lef or views / f"{TOP}.lef"
+        args.gds = args.gds or views / f"{TOP}.gds"
+        args.readme = args.readme or views / "README.rst"
+        args.liberty += [views / f"{TOP}_{mode}_{corner}.lib" for mode in TIMING_MODES for corner in CORNERS]
+        args.spef += [views / f"{TOP}_{corner}.spef" for corner in CORNERS]
+        args.sdc += [views / f"{mode}.sdc" for mode in SDC_MODES]
+    if not args.netlist:
+        parser.error("name --views or --netlist")
+
+    faults = []
+    named = [args.plan, args.outline, args.netlist, args.lef, args.gds, args.macro_lef, args.readme,
+             args.def_file, *args.liberty, *args.spef, *args.sdc]
+    missing = [str(path) for path in named if path is not None and not Path(path).is_file()]
+    for path in missing:
+        faults.append(f"missing file {path}")
+    if args.gds and not args.macro_lef:
+        faults.append("the GDS needs --macro-lef")
+
+    checked = []
+    try:
+        if not missing:
+            plan = read_plan(args.plan)
+            outline = read_outline(args.outline)
+            module, ports, macros = read_netlist(args.netlist)
+            checked.append(f"netlist {len(ports)} ports")
+            if module != TOP:
+                faults.append(f"the netlist's top is {module}, not {TOP}")
+            for port in sorted(set(plan) ^ set(ports)):
+                faults.append(f"port {port} is in {'the plan' if port in plan else 'the netlist'} alone")
+            for port in sorted(set(plan) & set(ports)):
+                if plan[port]["direction"] != ports[port]:
+                    faults.append(f"port {port} is an {ports[port]} in the netlist, an {plan[port]['direction']} in the plan")
+            if args.lef:
+                stripes = read_stripes(args.def_file) if args.def_file else {}
+                check_lef(args.lef, plan, outline, stripes, faults)
+                checked.append(f"LEF over {sum(map(len, stripes.values()))} supply straps")
+            for path in args.liberty:
+                check_liberty(path, plan, ports, faults)
+            checked.append(f"{len(args.liberty)} Liberty")
+            for path in args.spef:
+                check_spef(path, ports, faults)
+            checked.append(f"{len(args.spef)} SPEF")
+            if args.gds:
+                check_gds(args.gds, plan, args.macro_lef, macros, faults)
+                checked.append("GDS")
+            for path in args.sdc:
+                original = Path(args.constraints) / Path(path).name
+                if not original.is_file() or original.read_bytes() != Path(path).read_bytes():
+                    faults.append(f"{path} is no copy of {original}")
+            checked.append(f"{len(args.sdc)} SDC")
+    except Unparsed as error:
+        faults.append(str(error))
+
+    for fault in faults:
+        print(f"views check: {fault}")
+    if faults:
+        print(f"views check: FAIL, {len(faults)} fault{'s' * (len(faults) > 1)}")
+        return 1
+    print(f"views check: PASS, {', '.join(checked)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
