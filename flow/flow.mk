@@ -182,26 +182,22 @@ pnr: $(PNR_DIR)/6_place.odb
 	$(CHECK_FLOORPLAN) --settings $(FLOW_SCRIPTS) --def $(PNR_DIR)/6_place.def
 
 # HAND-OFF VIEWS
+# The sign-off reads the final DEF, netlist and GDS of the layout folder. The
+# hand-off views are made from them in a folder of their own.
 FINAL := $(PNR_DIR)/final
-VIEW_CORNERS := slow fast
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
+              $(VIEWS_DIR)/README.rst
 
-views: $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).lef $(FINAL).spef \
-       $(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).lib)
+views: $(VIEW_FILES)
 
 $(FINAL).def $(FINAL).v $(FINAL).lef $(FINAL).spef &: $(PNR_DIR)/9_eco.odb flow/views.tcl
 	$(call run_stage,views,views.tcl)
-
-# Each corner's timing view is written in a session that loads that corner
-# alone, from the functional constraints without the port drivers, which the
-# level above sets for itself.
-$(PNR_DIR)/views/func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(FINAL)_%.lib: $(PNR_DIR)/9_eco.odb $(FINAL).spef $(PNR_DIR)/views/func.sdc flow/timing_view.tcl
-	@echo "timing view $*: log in $(PNR_DIR)/views/$*.log"
-	@CORNERS=$* VIEW_SDC=$(PNR_DIR)/views/func.sdc $(PNR_ENV) $(PNR) flow/timing_view.tcl \
-	  > $(PNR_DIR)/views/$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/$*.log; exit 1; }
 
 # The layout is streamed with the platform's layer map, with the cells'
 # layouts merged in and the macros left as empty cells.
@@ -209,6 +205,64 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	@echo "gds: log in $(PNR_DIR)/gds.log"
 	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FINAL).def \
 	  -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds flow/views_gds.py
+	@mkdir -p $(@D) $(PNR_DIR)/views
+	@echo "hand-off gds: log in $(PNR_DIR)/views/gds.log"
+	@$(KLAYOUT) -zz -r flow/views_gds.py -rd platform=$(PLATFORM_DIR) -rd signoff_gds=$(FINAL).gds \
+	  -rd gds_file=$@ > $(PNR_DIR)/views/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/gds.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL).lef flow/abstract_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/abstract_lef.py --input $(FINAL).lef --output $@
+
+# The router's own extraction gave about 10% more capacitance than sign-off's
+# on this layout, so the hand-off parasitics come from OpenROAD's, run on the
+# final DEF as sign-off runs it. The netlist is written in the same session.
+$(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def flow/views_spef.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(PNR_DIR)/views
+	@echo "hand-off netlist and parasitics: log in $(PNR_DIR)/views/spef.log"
+	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit flow/views_spef.tcl \
+	  > $(PNR_DIR)/views/spef.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/spef.log; exit 1; }
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/README.rst: flow/views.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each timing view is written in a session that loads its corner alone, from
+# its mode's constraints without the port drivers, which the level above sets
+# for itself.
+$(PNR_DIR)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+settings_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/9_eco.odb $(VIEW_SPEFS) $(foreach mode,$(VIEW_MODES),$(PNR_DIR)/views/$(mode).sdc) \
+                           flow/timing_view.tcl flow/settings.tcl
+	@echo "timing view $*: log in $(PNR_DIR)/views/$*.log"
+	@VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  CORNERS=$(call settings_corner,$(call view_corner,$*)) VIEW_SDC=$(PNR_DIR)/views/$(call view_mode,$*).sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(PNR_ENV) $(PNR) flow/timing_view.tcl \
+	  > $(PNR_DIR)/views/$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/$*.log; exit 1; }
+
+# Each timing view's arcs against the block's own paths at its ports, which
+# the same session reported
+VIEW_COMPARE_PORTS := in_data[0] in_valid out_ready in_ready out_data[0] out_valid \
+                      ring_in_data[0] ring_in_valid ring_out_data[0] ring_out_valid scan_in[0] scan_out[0]
+
+.PHONY: views-compare
+views-compare: $(VIEW_LIBS)
+	@for view in $(patsubst $(TOP)_%.lib,%,$(notdir $(VIEW_LIBS))); do \
+	  $(PYTHON) flow/compare_views.py --liberty $(VIEWS_DIR)/$(TOP)_$$view.lib --ports $(PNR_DIR)/views/$$view.ports \
+	    --sdc $(PNR_DIR)/views/$${view%_*}.sdc --show $(foreach port,$(VIEW_COMPARE_PORTS),'$(port)') || exit 1; \
+	done
 
 LAYOUT_DEF ?= $(PNR_DIR)/6_place.def
 

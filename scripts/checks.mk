@@ -68,7 +68,11 @@ check-macro-slack-fault:
 	grep -q '^macro slack check tight: FAIL, .* below 40 ps' $(CHECKS_DIR)/macro_slack_tight.log
 
 # HAND-OFF VIEWS
-.PHONY: check-views-fault
+.PHONY: check-views check-views-fault
+
+check-views:
+	$(PYTHON) scripts/check_views.py --plan flow/pin_plan.csv --outline flow/outline.tcl --views $(VIEWS_DIR) \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --def $(FINAL).def
 
 # The small views pass as they stand. One pin moved by 0.48 um and one
 # missing setup arc must each fail.
