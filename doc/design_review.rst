@@ -177,3 +177,60 @@ Findings
        phase, and those two buffers are held to the end of the stripe.
      - ``test=malformed``: a stripe that ends at row 5 of 12 while the output
        reaches its last row.
+   * - S7
+     - A simulation that starts every flop at one or at random sees ``rst``
+       low before the reset synchronizer asserts it. The output FIFO's
+       credit checks then fail at the first edge on random state, and the
+       false error hides a real one in the same run.
+     - minor
+     - The checks arm in the first cycle of ``rst``, through a flag that
+       synthesis does not read, so the netlist is unchanged. The window's
+       checks are qualified the same way as the FIFO's were and still fail
+       from all ones and from 8 of 80 random seeds. They are left open.
+     - ``make bench4``: ``test=cold_start`` from two-state random seeds 31
+       and 60, with both resets held for 8 ring cycles, a stripe and a
+       memory test. ``make bench4-fault`` fails seed 31 with the FIFO's
+       checks armed from the start.
+   * - S8
+     - No bound was stated for the time at which a freed buffer lets the
+       writer take input again. A low-water row that lags by two lines on a
+       short stripe (mutant 27, bit 1 stuck at 0) was therefore no fault.
+     - minor
+     - The interface states the release rule and the bound: ``in_ready`` is
+       high again by the second edge after the later of the row's second
+       beat and the last beat of the output line that frees its buffer.
+     - The bench's release watch on every ``run_case`` stripe, and the
+       ``release`` case in ``test=backtoback``: a stripe of 5 of 12 rows at
+       zoom 2.0 ahead of narrower stripes. With mutant 27, ``in_ready`` rose
+       1,030 edges after line 7 of the short stripe.
+   * - S9
+     - A stripe starts while the last lines of a stripe of another width and
+       zoom are in the window, with no gap, and a core reset in mid-line is
+       followed at once by a new stripe. The window's copy of the line
+       geometry might then differ from the controller's.
+     - minor
+     - No change. The window copies STEP when it accepts a line and uses the
+       copy when it loads that line. The controller takes a new stripe's
+       configuration only after every line it handed is done, and a core
+       reset clears the waiting line, so the copies are equal whenever the
+       window reads them. Mutant 95 (the accept stuck at 1 for
+       ``next_step_q``) changes no port and stays listed.
+     - The ``handover`` case in ``test=core_reset``: stripes 128 wide at zoom
+       1.0, 48 at 1.9 and 96 at 1.37 back to back, a core reset in the third
+       line of the third while a commit waits for a full queue, and that
+       commit's stripe bit exact straight after the reset.
+   * - S10
+     - A wrong reset value of the March element register (mutant 100) could
+       show in a status read after a reset.
+     - minor
+     - No change. The register is loaded with element 0 at every start of
+       the test, and its reset value reaches only the BIST write data while
+       the chip enables are low and the compare pipeline while no compare is
+       due. No ring-readable status depends on it, and mutant 100 stays
+       listed.
+     - ``test=mbist`` reads STATUS and both BIST_FAIL bytes after power-up,
+       after each core reset, before and after every test, in mid-test with
+       a failing macro, across a second BIST_START and a ring reset in
+       mid-test, and after a core reset that ends a test, followed by a
+       clean test. ``test=cold_start`` in ``make bench4`` reads them after
+       a random start.
