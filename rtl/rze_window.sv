@@ -785,12 +785,24 @@ module rze_window
   end
 
   // CHECKS
+  // The checks arm in the first cycle of a reset. A simulation that starts every
+  // flop at random can see rst low before the synchronizer has asserted it.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(land_valid_q && occupied_q == slots_t'(STAGE_WORDS)));
       assert (staged_q + staged_t'(push_now) >= staged_t'(pop));
       assert (!(issue_go && in_flight_q >= 5'(FIFO_DEPTH)));
     end
   end
+`endif
 
 endmodule
