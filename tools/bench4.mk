@@ -15,9 +15,11 @@ BENCH4_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
 
 # RANDOM START
 # The cold_start run holds both resets for the minimum from a two-state start, every flop and
-# memory word of the design drawn from the seed. Seed 31 starts with both credit checks of the
-# output FIFO violated before the reset has acted, and seed 60 with one of them.
-BENCH4_SEEDS := 31 60
+# memory word of the design drawn from the seed. Seeds 9 and 18 start with checks of the window
+# violated before the reset has acted, seed 31 with both credit checks of the output FIFO, and
+# seed 60 with one of them.
+BENCH4_SEEDS := 9 18 31 60
+BENCH4_FIFO_SEED := 31
 
 # $(1) file list, $(2) seed, $(3) log
 BENCH4_RANDOM_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
@@ -74,6 +76,6 @@ bench4-unarmed:
 	! cmp -s rtl/rze_out_fifo.sv $(UNARMED_FIFO)
 	@printf '%s\n' tb/kit_cells.sv $(subst rtl/rze_out_fifo.sv,$(UNARMED_FIFO),$(RTL_FILES)) $(BENCH4_FILES) \
 	    > $(BENCH4_DIR)/fault/unarmed.f
-	status=0; $(call BENCH4_RANDOM_SIM,$(BENCH4_DIR)/fault/unarmed.f,$(firstword $(BENCH4_SEEDS)),$(BENCH4_DIR)/fault/unarmed.log) \
+	status=0; $(call BENCH4_RANDOM_SIM,$(BENCH4_DIR)/fault/unarmed.f,$(BENCH4_FIFO_SEED),$(BENCH4_DIR)/fault/unarmed.log) \
 	    || status=$$?; test $$status -ne 0
 	grep -m 1 'rze_out_fifo.sv:[0-9]*: .*assertion failed' $(BENCH4_DIR)/fault/unarmed.log
