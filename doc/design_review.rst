@@ -183,12 +183,13 @@ Findings
        credit checks then fail at the first edge on random state, and the
        false error hides a real one in the same run.
      - minor
-     - The checks arm in the first cycle of ``rst``, through a flag that
-       synthesis does not read, so the netlist is unchanged. The window's
-       checks are qualified the same way as the FIFO's were and still fail
-       from all ones and from 8 of 80 random seeds. They are left open.
-     - ``make bench4``: ``test=cold_start`` from two-state random seeds 31
-       and 60, with both resets held for 8 ring cycles, a stripe and a
+     - The checks of the output FIFO and of the window arm in the first
+       cycle of ``rst``, through a flag that synthesis does not read, so the
+       netlist is unchanged. The window's checks had failed from all ones
+       and from 8 of 80 random seeds.
+     - ``make bench4``: ``test=cold_start`` from two-state random seeds 9
+       and 18 (which had failed the window's checks) and 31 and 60 (the
+       FIFO's), with both resets held for 8 ring cycles, a stripe and a
        memory test. ``make bench4-fault`` fails seed 31 with the FIFO's
        checks armed from the start.
    * - S8
