@@ -14,24 +14,29 @@ checks judge random state. They now arm in the first cycle of ``rst``
 through a flag that synthesis does not read (commit 2cf22d0). The netlist
 synthesized in our own folder has the same md5 as before,
 ``13b25a08a32c85f48d66d7000a46694b``. The sweep below started the design in
-two states on ``test=none``, which does nothing else:
+two states on ``test=none``, which does nothing else, and lists the checks
+that fired:
 
-=====================  ===============================  ===============================
-start                  before (FIFO checks under rst)   after (armed by a reset)
-=====================  ===============================  ===============================
-all ones               FIFO 219, window 790             window 790
-seeds 1 to 80          FIFO in 5, window in 8           FIFO in none, window in 8
-seed 31                FIFO 218 and 219                 passes
-seed 60                FIFO 219                         passes
-=====================  ===============================  ===============================
+=====================  ==================  ====================  ======================
+start                  before              FIFO armed (2cf22d0)  window armed (aedea38)
+=====================  ==================  ====================  ======================
+all ones               FIFO 219, window    window 790            none  
+                       790
+seeds 1 to 80          FIFO in 5, window   window in 8           none  
+                       in 8
+seed 31                FIFO 218 and 219    none                  none  
+seed 60                FIFO 219            none                  none  
+=====================  ==================  ====================  ======================
 
-The window's checks have the same qualification and fail from all ones and
-from seeds 9, 18, 34, 48, 59, 69, 71 and 78. They are left open, because the
-window's RTL was outside this change. ``make bench4`` therefore runs
-``cold_start`` from seeds 31 and 60, which violate the FIFO's checks and not
-the window's. The run holds both resets for 8 ring cycles, reads every
-register, runs the ``small`` stripe and a memory test. ``make bench4-fault``
-arms the FIFO's checks from the start again and must see seed 31 fail.
+The window's checks had the same qualification and failed from all ones and
+from seeds 9, 18, 34, 48, 59, 69, 71 and 78. They were armed the same way in
+a second change (commit aedea38), after which seeds 9 and 18 pass, and the
+synthesized netlist kept the same md5. ``make bench4`` runs ``cold_start``
+from seeds 9 and 18, which violated the window's checks, and 31 and 60,
+which violated the FIFO's. The run holds both resets for 8 ring cycles,
+reads every register, runs the ``small`` stripe and a memory test.
+``make bench4-fault`` arms the FIFO's checks from the start again and must
+see seed 31 fail.
 
 Mutant 27 (the buffers' low-water row) survived because the interface gave
 no time by which a freed buffer lets the writer go on. The interface now
