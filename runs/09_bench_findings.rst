@@ -20,12 +20,12 @@ that fired:
 =====================  ==================  ====================  ======================
 start                  before              FIFO armed (2cf22d0)  window armed (aedea38)
 =====================  ==================  ====================  ======================
-all ones               FIFO 219, window    window 790            none  
+all ones               FIFO 219, window    window 790            none
                        790
-seeds 1 to 80          FIFO in 5, window   window in 8           none  
+seeds 1 to 80          FIFO in 5, window   window in 8           none
                        in 8
-seed 31                FIFO 218 and 219    none                  none  
-seed 60                FIFO 219            none                  none  
+seed 31                FIFO 218 and 219    none                  none
+seed 60                FIFO 219            none                  none
 =====================  ==================  ====================  ======================
 
 The window's checks had the same qualification and failed from all ones and
