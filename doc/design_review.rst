@@ -235,3 +235,30 @@ Findings
        mid-test, and after a core reset that ends a test, followed by a
        clean test. ``test=cold_start`` in ``make bench4`` reads them after
        a random start.
+   * - S11
+     - The mutants and the DRC sample points are drawn from one seed, so a
+       weakness outside that draw goes unseen.
+     - minor
+     - The mutants and DRC checks were run again on the final layout and
+       bench with seeds 11 and 23. Each new surviving mutant gets a test
+       (rows S14 onwards).
+     - Run 12 (runs/12_mutant_draws.rst).
+   * - S12
+     - The layout stages took design.json into their stamps, so an edit of
+       the bench's entries reran synthesis and the whole layout.
+     - minor
+     - Synthesis and global placement stamp the RTL files' content and
+       their list instead of design.json. A stage reruns when the content
+       of its RTL files, constraints, scripts or settings changes.
+     - Run 13: an edit of the bench's entries in the clean copy left the
+       layout up to date.
+   * - S13
+     - The ECO mended hold only where it failed, which left +0.9 ps at FF
+       in shift and +1.9 ps in func (run 7). The chip times the port paths
+       flat with its own wires at the pins, and the ECO's timer read hold up
+       to 1.4 ps better than sign-off.
+     - minor
+     - The ECO mends every end under 5 ps: 1,639 hold cells over two
+       rounds, most of them on scan links.
+     - Run 11: +8.6 ps at FF in every mode, setup at SS unchanged at
+       +30.6 ps.
