@@ -98,3 +98,33 @@ standard cells and taps in um2, macros not counted.
      - n/a
      - n/a
      - `08_mutant_survivors.rst`
+   * - 9
+     - 2cf22d0 to f1bea90, aedea38
+     - bench: start-up checks, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `09_bench_findings.rst`
+   * - 10
+     - 3a87fec, layout of run 7
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `10_views.rst`
+   * - 11
+     - 96bfbf0
+     - whole sign-off, SIGNOFF PASS, not recorded
+     - +30.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,842
+     - `11_hold_margin.rst`
