@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import re
 import sys
 from pathlib import Path
@@ -359,7 +360,9 @@ def check_scan(design, design_file, report):
     masters, loads, drivers = scan_topology(design)
     pin_nets = {name: pin["net"] for name, pin in design["pins"].items()}
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
-    stages = synchronizer_stages(flops, design_file)
+    project = json.loads(Path(design_file).read_text())
+    rtl_files = [str(Path(design_file).parent / name) for name in project["files"]]
+    stages = synchronizer_stages(flops, project["top"], rtl_files)
 
     def chain_step(inst, pin):
         return (inst == "PIN" and pin.startswith("scan_out[")) or (inst in flops and pin == "SI")
