@@ -467,6 +467,36 @@ Placement
   their pair registers, so that the read path and the input hold are both
   designed.
 
+Macro clock taps
+~~~~~~~~~~~~~~~~
+
+A macro's address, write data and enables need 50 ps of hold at every
+corner, while its read path keeps over 400 ps of setup slack at SS
+(``make check-macro-slack``). The macro clock is therefore planned 40 ps
+ahead of the pair's input registers at FF. The macros' clock pins are taken off the net
+before the tree is built. Afterwards a row of BUFx16f, one every 50 um, runs
+into each channel from the trunk net whose arrival lies closest above that
+offset, and the pair's two macros hang on it (runs/05_clock_tree_taps.rst).
+Hold repair pads what the taps leave.
+
+The offsets below were measured after the tree (the 7_cts stage of run 11,
+whose tree is the same as run 7's). The end pairs stay short of 40 ps,
+because the tree reaches the corners of the core nearly as fast as a
+buffered wire does, and 120 of the tree stage's 870 hold cells sit at macro
+inputs.
+
+====  ==================  ==================
+pair  offset at FF (ps)   offset at SS (ps)
+====  ==================  ==================
+0     12.8                28.1
+1     30.0                58.5
+2     36.6                88.7
+3     59.2                101.5
+4     47.5                106.5
+5     35.2                76.7
+6     17.0                45.9
+====  ==================  ==================
+
 Power
 -----
 
