@@ -508,10 +508,13 @@ check on the memory test (``test=mbist``, with ``-D power_run=test=mbist``)
 gives the mbist figure. Both are estimates, because the macro's power rests
 on its typical view and the locked 2.0 mW.
 
+The figures below are from run 11 (runs/11_hold_margin.rst) and its
+memory test power run, on the final layout.
+
 =====================  ===========  ============  ==========  ==========
 run                    total (mW)   macros (mW)   drop VDD    drop VSS
 =====================  ===========  ============  ==========  ==========
-``test=workload``      92.4         69.9          0.56%       0.37%
+``test=workload``      92.5         69.9          0.56%       0.36%
 ``test=mbist``         83.2         70.0          0.73%       0.41%
 =====================  ===========  ============  ==========  ==========
 
