@@ -392,12 +392,16 @@ def rows_held(cfg, last_row, line):
 
 # DATAPATH
 
-def pair_stages(snap):
+def pair_stages(snap, adjust=None):
     """Intermediate values of one pair, in the order of the pipeline.
 
     Coordinates are relative to (r0, b). Grids of the 4 x 5 direction
     estimates are indexed [r+1][c+1] for r in -1..2 and c in -1..3, and the six
     sites [r][c] for r in 0..1 and c in 0..2.
+
+    adjust(r, c, dh, dv), if given, returns the DH and DV that the estimate at
+    (r, c) takes instead of its own, so that a test can find the estimates that
+    sit at a threshold.
     """
     pix = snap.pix
     colour_t = BLUE if snap.t_blue else RED
@@ -440,6 +444,8 @@ def pair_stages(snap):
                 # outer rows of the vote use the first scale only
                 dh_value = 4 * gh1
                 dv_value = 4 * gv1
+            if adjust is not None:
+                dh_value, dv_value = adjust(r, c, dh_value, dv_value)
             dh[r + 1][c + 1] = dh_value
             dv[r + 1][c + 1] = dv_value
             cls[r + 1][c + 1] = direction_class(dh_value, dv_value)

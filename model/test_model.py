@@ -311,6 +311,22 @@ def test_weight_table():
     assert model.edge_weight(131064, 0) == 4
 
 
+def test_adjusted_estimates():
+    # DV one above 3 DH turns the estimate at (r0-1, b-1) to class H and leaves the others
+    cfg = Config(32, 12, 32, 4, 0x10000, 0, 3 * ONE + (21 << 10))
+    image = [[1000 + 300 * (r % 2) + 50 * (c % 3) for c in range(32)] for r in range(12)]
+    snap = next(model.stripe_snapshots(model.Stripe(cfg, image)))
+    stages = model.pair_stages(snap)
+    assert model.pair_stages(snap, lambda r, c, dh, dv: (dh, dv)) == stages
+
+    def rise(r, c, dh, dv):
+        return dh, (3 * dh + 1 if r == -1 and c == -1 else dv)
+
+    raised = model.pair_stages(snap, rise)
+    assert raised["cls"][0][0] == model.CLASS_H
+    assert [row[1:] for row in raised["cls"]] == [row[1:] for row in stages["cls"]]
+
+
 def test_t_site_plane_is_sample():
     rng = random.Random(10)
     for _ in range(300):
