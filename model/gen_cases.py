@@ -84,6 +84,36 @@ def scene_blocks(width, height):
     return planes
 
 
+def raw_levels(width, height, seed):
+    """Mosaic of flat blocks and of blocks banded along rows or columns.
+
+    There is no noise, and every level is a multiple of 512 above a base, so
+    many gradient sums meet a class threshold exactly (3 DH = DV, 3 DV = DH or
+    both zero).
+    """
+    rng = random.Random(seed)
+    base = 4000
+    image = [[base] * width for _ in range(height)]
+    for _ in range(width * height // 20):
+        top = rng.randrange(-2, height)
+        left = rng.randrange(-2, width)
+        block_height = rng.randrange(2, 9)
+        block_width = rng.randrange(2, 9)
+        kind = rng.randrange(3)
+        row_levels = [base + 512 * rng.randrange(4) for _ in range(block_height)]
+        column_levels = [base + 512 * rng.randrange(4) for _ in range(block_width)]
+        level = base + 512 * rng.randrange(4)
+        for r in range(max(0, top), min(height, top + block_height)):
+            for c in range(max(0, left), min(width, left + block_width)):
+                if kind == 0:
+                    image[r][c] = row_levels[r - top]
+                elif kind == 1:
+                    image[r][c] = column_levels[c - left]
+                else:
+                    image[r][c] = level
+    return image
+
+
 def mosaic(planes, cfa):
     height = len(planes[0])
     width = len(planes[0][0])
@@ -453,16 +483,17 @@ def case_tall():
     """Tall stripes in which the writer runs ahead of the window into the last free buffer."""
     case = Case("tall")
     stripes = [
-        dict(height=40, zoom=1950, x_start=0x03000, y_start=0xB4000, in_cfa=0, out_cfa=0),
-        dict(height=32, zoom=1000, x_start=0x00000, y_start=0x98000, in_cfa=1, out_cfa=2),
-        dict(height=28, zoom=1990, x_start=0x08000, y_start=0x02000, in_cfa=2, out_cfa=1),
+        dict(width=64, height=40, zoom=1950, x_start=0x03000, y_start=0xB4000, in_cfa=0, out_cfa=0),
+        dict(width=64, height=32, zoom=1000, x_start=0x00000, y_start=0x98000, in_cfa=1, out_cfa=2),
+        dict(width=64, height=28, zoom=1990, x_start=0x08000, y_start=0x02000, in_cfa=2, out_cfa=1),
+        dict(width=16, height=136, zoom=1000, x_start=0x00000, y_start=0x08000, in_cfa=3, out_cfa=3),
     ]
     for seed, spec in enumerate(stripes, start=91):
-        cfg = legal(Config(in_width=64, in_height=spec["height"], out_width=2, out_height=1,
+        cfg = legal(Config(in_width=spec["width"], in_height=spec["height"], out_width=2, out_height=1,
                            step=step_for(spec["zoom"]), x_start=spec["x_start"],
                            y_start=spec["y_start"], in_cfa=spec["in_cfa"], out_cfa=spec["out_cfa"],
-                           last=seed == 93))
-        case.add_image(cfg, mosaic(scene_natural(64, spec["height"], seed), cfg.in_cfa))
+                           last=seed >= 93))
+        case.add_image(cfg, mosaic(scene_natural(spec["width"], spec["height"], seed), cfg.in_cfa))
     case.write()
 
 
@@ -541,6 +572,104 @@ def case_handover():
     case.write()
 
 
+def case_starts():
+    """Stripes whose lines start at each pixel of a word, so the first read takes 1 to 4 pixels."""
+    case = Case("starts")
+    stripes = [
+        dict(width=32, zoom=1370, x_start=0x14000, left=True),
+        dict(width=32, zoom=1000, x_start=0x24000, left=True),
+        dict(width=34, zoom=1500, x_start=0x4C000, left=False),
+        dict(width=34, zoom=1990, x_start=0x58000, left=False),
+        dict(width=36, zoom=1370, x_start=0x6A000, left=False),
+        dict(width=36, zoom=1200, x_start=0x70000, left=False),
+    ]
+    for index, spec in enumerate(stripes):
+        cfg = legal(Config(in_width=spec["width"], in_height=8, out_width=2, out_height=1,
+                           step=step_for(spec["zoom"]), x_start=spec["x_start"],
+                           y_start=0x2000 * index, left=spec["left"], in_cfa=index % 4,
+                           out_cfa=(index + 2) % 4, last=index == len(stripes) - 1))
+        case.add_image(cfg, mosaic(scene_natural(spec["width"], 8, seed=171 + index), cfg.in_cfa))
+    case.write()
+    firsts = []
+    for cfg in case.configs:
+        column = cfg.x_start >> 16
+        firsts.append(3 - column if column < 3 else 4 - (column - 3) % 4)
+    assert sorted(set(firsts)) == [1, 2, 3, 4], firsts
+    print("  pixels in the first read of a line: " + ", ".join(map(str, firsts)))
+
+
+def threshold_estimates(configs, images):
+    """Pairs whose output changes when one gradient sum moves by its least step.
+
+    The step is 4 on the vote's outer rows, whose sums are 4 gh1, and 1 on the
+    inner rows. Only a step that moves the estimate's class, or at a site its
+    balance or edge weight, can change a pair. Returns counts by
+    (r, c, gradient, sign) in the coordinates of pair_stages.
+    """
+    counts = {}
+    for cfg, image in zip(configs, images):
+        for snap in model.stripe_snapshots(model.Stripe(cfg, image)):
+            stages = model.pair_stages(snap)
+            for r in range(-1, 3):
+                for c in range(-1, 4):
+                    least = 4 if r in (-1, 2) else 1
+                    dh = stages["dh"][r + 1][c + 1]
+                    dv = stages["dv"][r + 1][c + 1]
+                    site = r in (0, 1) and 0 <= c <= 2
+                    for gradient in ("dh", "dv"):
+                        for sign in (1, -1):
+                            new_dh = dh + least * sign * (gradient == "dh")
+                            new_dv = dv + least * sign * (gradient == "dv")
+                            if new_dh < 0 or new_dv < 0:
+                                continue
+                            moved = model.direction_class(new_dh, new_dv) != model.direction_class(dh, dv)
+                            if site:
+                                moved |= model.balance_weight(new_dh, new_dv) != model.balance_weight(dh, dv)
+                                moved |= model.edge_weight(new_dh, new_dv) != model.edge_weight(dh, dv)
+                            if not moved:
+                                continue
+
+                            def adjust(rr, cc, h, v, r=r, c=c, new_dh=new_dh, new_dv=new_dv):
+                                return (new_dh, new_dv) if (rr, cc) == (r, c) else (h, v)
+
+                            if model.pair_stages(snap, adjust)["out"] != stages["out"]:
+                                key = (r, c, gradient, sign)
+                                counts[key] = counts.get(key, 0) + 1
+    return counts
+
+
+def case_thresholds():
+    """Estimates at their class and balance thresholds, each of them deciding some output."""
+    case = Case("thresholds")
+    images = []
+    for index in range(4):
+        cfg = legal(Config(in_width=64, in_height=12, out_width=2, out_height=1,
+                           step=step_for(1100), x_start=0x8000 + 0x3000 * index,
+                           y_start=0x18000 + 0x2800 * index, in_cfa=index, out_cfa=(index + 1) % 4,
+                           last=index == 3))
+        images.append(raw_levels(64, 12, seed=191 + index))
+        case.add_image(cfg, images[-1])
+    case.write()
+
+    counts = threshold_estimates(case.configs, images)
+    missing = [(r, c, gradient) for r in range(-1, 3) for c in range(-1, 4) for gradient in ("dh", "dv")
+               if not any((r, c, gradient, sign) in counts for sign in (1, -1))]
+    assert not missing, missing
+    print(f"  {len(counts)} of 80 estimates, gradients and directions decide some output, "
+          f"{sum(counts.values())} pairs in all")
+
+
+def case_wide():
+    """A stripe wider than 1,024 pixels, so that each row fills both macros of its buffer."""
+    case = Case("wide")
+    cfg = Config(in_width=1088, in_height=14, out_width=1100, out_height=1, step=step_for(1500),
+                 x_start=0x04000, y_start=0x08000, in_cfa=2, out_cfa=1, last=True)
+    cfg.out_height = largest_output(cfg)[1]
+    legal(cfg, largest=False)
+    case.add_image(cfg, mosaic(scene_natural(1088, 14, seed=201), cfg.in_cfa))
+    case.write()
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     case_workload()
@@ -556,6 +685,9 @@ def main():
     case_switch()
     case_release()
     case_handover()
+    case_starts()
+    case_thresholds()
+    case_wide()
     return 0
 
 
