@@ -1870,6 +1870,8 @@ module rze_tb;
       "zooms": begin
         watchdog_ns = 200000.0;
         run_case("zooms", 30, 30, 1'b1);
+        note("lines whose first read takes 1 to 4 pixels");
+        run_case("starts", 30, 30, 1'b1);
       end
       "backtoback": begin
         watchdog_ns = 200000.0;
@@ -1878,10 +1880,14 @@ module rze_tb;
       "frame": begin
         watchdog_ns = 200000.0;
         run_case("frame", 10, 10, 1'b0);
+        note("rows that fill both macros of a buffer");
+        run_case("wide", 10, 10, 1'b0);
       end
       "outer": begin
         watchdog_ns = 200000.0;
         run_case("outer", 20, 20, 1'b1);
+        note("direction estimates at their thresholds");
+        run_case("thresholds", 20, 20, 1'b1);
       end
       "malformed": begin
         watchdog_ns = 300000.0;
