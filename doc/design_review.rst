@@ -262,3 +262,79 @@ Findings
        rounds, most of them on scan links.
      - Run 11: +8.6 ps at FF in every mode, setup at SS unchanged at
        +30.6 ps.
+   * - S14
+     - A stripe taller than 64 rows. The tallest stripe of the bench had 40
+       rows, so a writer's row count that loses bit 6 between rows (mutant 30
+       of draw 11) went unseen.
+     - minor
+     - No design change. The ``tall`` case gains a stripe of 16 x 136 at
+       zoom 1.0, which takes the row count past 64 and 128.
+     - ``test=backtoback``. With mutant 30 the reader's count wraps at 64,
+       the window waits for rows that are stored, and the run stops at its
+       watchdog.
+   * - S15
+     - Images with sensor noise put a gradient sum exactly at a class
+       threshold, where it decides the 3 x 3 vote, in too few pairs for an
+       error of one step to show. Bit 0 of a vertical difference of the
+       estimate at (r0-1, b-1) inverted (mutant 20 of draw 11) changed no
+       output.
+     - minor
+     - No design change. The ``thresholds`` case has flat and banded blocks
+       at multiples of 512 with no noise, at zoom 1.1 and every CFA phase.
+       Its generator checks with the model that each of the 20 estimates, for
+       DH and for DV, decides some output when its sum moves by one step.
+     - ``test=outer``. With mutant 20, 5 pairs differ from the model.
+   * - S16
+     - The balance weight compares (2k-9) S with 8 (DV - DH). A product with
+       bit 2 stuck at 0 (mutant 27 of draw 11) could move a weight at its
+       threshold.
+     - minor
+     - No change. The other side is a multiple of 8, and clearing bit 2
+       lowers the product by 4 only where it lies 4 to 7 above a multiple of
+       8. No multiple of 8 lies between the two values, so the compare gives
+       the same result. Mutant 27 changes no port and stays listed.
+     - The ``thresholds`` case in ``test=outer`` puts site estimates at a
+       balance threshold in 21 pairs, where one step of DH or DV changes the
+       output.
+   * - S17
+     - The stripe controller keeps the lowest row of each line handed to the
+       window in a list of two, with its head in ``low_head_q``. With the
+       head stuck at 1 after the first line (mutant 17 of draw 11), a buffer
+       might be freed at the wrong time.
+     - minor
+     - No change. With the stuck head, a line end with two lines out reads
+       the newer entry, which is right, and every other read finds the only
+       line out or an earlier line of the same stripe, whose lowest row is
+       no higher. A row can therefore only be freed later. At a STEP of at
+       most 1.0 the lowest row rises by at most one a line and is freed in
+       the cycle of the line's end. A line is handed only once its row r0+3
+       is stored or the stripe has ended, so the rule that keeps a stripe's
+       last two rows never holds a row of a handed line. Mutant 17 changes no
+       port and stays listed.
+     - Run 12: a copy of the RTL that forms the stuck head's release beside
+       the real one found no cycle where they differ in the twelve runs and
+       in 12 sequences of 8 random stripes with stalls.
+   * - S18
+     - A stripe wider than 1,024 pixels keeps words 256 and up of each row
+       in the ``hi`` macro of its buffer. A read enable that reaches buffer 0
+       on every read (mutant 16 of draw 23) writes the other macro of that
+       buffer whenever the writer writes there in the same cycle. No wide
+       stripe of the bench had the writer ahead of the window.
+     - minor
+     - No design change. The ``wide`` case (1,088 x 14 at zoom 1.5) has the
+       writer fill a row faster than the window reads a line, so it writes
+       the upper half of a row while the window reads the lower half of
+       others.
+     - ``test=frame``. With mutant 16, 312 output beats differ.
+   * - S19
+     - A line whose first read takes one pixel (start column 2 with LEFT, or
+       6 without) must wait for the second read before its first shift by
+       two. Lines of the bench started at columns 0, 3 and 4, so a landing
+       count read 2 too high (mutant 21 of draw 23) went unseen.
+     - minor
+     - No design change. The ``starts`` case has six stripes that start at
+       columns 1, 2, 4, 5, 6 and 7, whose first reads take 1 to 4 pixels,
+       with and without LEFT.
+     - ``test=zooms``. With mutant 21 the first line of the stripe that
+       starts at 6.625 is wrong from its first beat, and the run stops at its
+       watchdog.
