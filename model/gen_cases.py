@@ -572,6 +572,24 @@ def case_handover():
     case.write()
 
 
+def case_shortend():
+    """A stripe ended by in_eos after 4 of 18 rows, whose lines all lie beyond its stored rows."""
+    case = Case("shortend")
+    before = legal(Config(in_width=96, in_height=33, out_width=2, out_height=1, step=47836,
+                          x_start=54908, y_start=574542, in_cfa=3, out_cfa=1))
+    case.add_image(before, mosaic(scene_natural(96, 33, seed=171), before.in_cfa))
+    short = legal(Config(in_width=16, in_height=18, out_width=2, out_height=1, step=32933,
+                         x_start=39288, y_start=628372, in_cfa=3, out_cfa=0, last=True))
+    rows = mosaic(scene_natural(16, 4, seed=172), short.in_cfa)
+    case.add(short, model.image_beats(rows, last=True))
+    after = legal(Config(in_width=96, in_height=13, out_width=2, out_height=1, step=47836,
+                         x_start=107005, y_start=42558, in_cfa=3, out_cfa=2, last=True))
+    case.add_image(after, mosaic(scene_natural(96, 13, seed=173), after.in_cfa))
+    _, errors = case.write()
+    assert errors == [set(), {model.SHORT_STRIPE}, set()], errors
+    assert short.y_start >> 16 > len(rows), "the short stripe's first line must lie beyond its rows"
+
+
 def case_starts():
     """Stripes whose lines start at each pixel of a word, so the first read takes 1 to 4 pixels."""
     case = Case("starts")
@@ -685,6 +703,7 @@ def main():
     case_switch()
     case_release()
     case_handover()
+    case_shortend()
     case_starts()
     case_thresholds()
     case_wide()

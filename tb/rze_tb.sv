@@ -963,6 +963,24 @@ module rze_tb;
     check_idle(8'h00, "release");
   endtask
 
+  // A stripe that ends after 4 of its 18 rows, while its first line waits for rows beyond them.
+  task automatic test_short_end();
+    int first;
+    int stripes;
+    load_case("shortend", first, stripes);
+    stream_settings(20, 60, 1'b0);
+    for (int s = first; s < first + stripes; s++) begin
+      expect_stripe(s);
+      send_stripe(s);
+    end
+    for (int s = first; s < first + stripes; s++) commit(stripe_config[s]);
+    await_streams(stream_cycles(), "shortend");
+    await_reg(REG_CORE_ERRORS, 8'hFF, SHORT_STRIPE, 2000, "shortend");
+    command(COMMAND_CLEAR);
+    await_closed(2000, "clear");
+    check_idle(8'h00, "shortend");
+  endtask
+
   task automatic test_workload();
     int first;
     int stripes;
@@ -1893,6 +1911,8 @@ module rze_tb;
         watchdog_ns = 300000.0;
         test_malformed("malformed");
         test_malformed("firstbeat");
+        note("a stripe that ends before the rows of its first line");
+        test_short_end();
       end
       "core_reset": begin
         watchdog_ns = 200000.0;
