@@ -345,6 +345,7 @@ module rze_stripe_ctrl
   logic [1:0]            map_over_q;    // r0 - h, low bits
   logic                  map_ready_q;
   logic [ROW_W-1:0]      map_low_q;
+  logic                  map_final_q;   // rd_final as map_low_q saw it
   logic [WIN_ROWS-1:0]   beyond;
   logic [1:0]            top;
 
@@ -388,6 +389,7 @@ module rze_stripe_ctrl
     map_over_q <= r0_minus_h[1:0];
     map_ready_q <= rd_final | (signed'({1'b0, rd_rows_q}) - signed'({1'b0, r0}) >= 4);
     map_low_q <= lw;
+    map_final_q <= rd_final;
   end
 
   // ROW MAP, SECOND STAGE
@@ -445,16 +447,21 @@ module rze_stripe_ctrl
   // Rows leave in the order they were granted. A row goes once no handed or
   // waiting line needs it, in the cycle of the line_done that frees it. Until the stripe ends, its last two stored rows
   // stay, because a short stripe repeats them.
+  // A waiting line's lowest row is registered, so it is judged with the end of
+  // the stripe as that register saw it. With the live end, the cycle in which
+  // a short stripe ends would free a repeated row against a stale lowest row.
   logic [1:0]        lines_left;      // lines still held after this cycle
   logic              low_known;
   logic [ROW_W-1:0]  low_row;
+  logic              low_final;
 
   assign lines_left = lines_out_q - {1'b0, line_done};
   assign low_known = (lines_left != 2'd0) | (rd_state_q == R_MAP_B) | (rd_state_q == R_OFFER);
   assign low_row = (lines_left != 2'd0) ? line_low_q[low_head_q ^ line_done] : map_low_q;
+  assign low_final = (lines_left != 2'd0) ? rd_final : map_final_q;
   assign release_row = (rd_state_q == R_DRAIN) ? (free_row_q < rd_rows_q)
                      : low_known & (free_row_q < low_row)
-                       & (rd_final | ({1'b0, free_row_q} + 15'd3 <= {1'b0, rd_rows_q}));
+                       & (low_final | ({1'b0, free_row_q} + 15'd3 <= {1'b0, rd_rows_q}));
 
   // READER STATE
   always_ff @(posedge clk) begin
