@@ -338,3 +338,17 @@ Findings
      - ``test=zooms``. With mutant 21 the first line of the stripe that
        starts at 6.625 is wrong from its first beat, and the run stops at its
        watchdog.
+   * - S20
+     - A stripe ends with ``in_eos`` before the rows of its first line, and
+       that line waits beyond the stored rows. In the cycle of the end, the
+       buffer release compared the live stripe end with the waiting line's
+       registered lowest row, still r0 - 2, and freed one of the two stored
+       rows that the row map repeats. The next stripe wrote into it while
+       the short stripe's lines read it.
+     - serious
+     - RTL change after freeze (rze_stripe_ctrl.sv): a waiting line's lowest
+       row is judged with the stripe end registered beside it. A handed
+       line's row is not affected, because a line is handed only once its
+       rows are stored or the stripe has ended.
+     - The ``shortend`` case in ``test=malformed``: 120 output errors on
+       lines 9 to 11 of the short stripe before the change, none after.
