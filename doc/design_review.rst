@@ -352,3 +352,5 @@ Findings
        rows are stored or the stripe has ended.
      - The ``shortend`` case in ``test=malformed``: 120 output errors on
        lines 9 to 11 of the short stripe before the change, none after.
+       Mutant 98 of draw 11 (a handed line judged with the registered end)
+       changes no port and stays listed (run 12).

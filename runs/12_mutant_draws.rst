@@ -104,7 +104,38 @@ controller's trace shows the cause. Its first line waits at r0 = 9 while rows
 arrive, and ``map_low_q`` holds r0 - 2 = 7. In the cycle that the stripe
 ends, the release sees the new ``rd_final`` with that stale lowest row and
 frees row 2, one of the two stored rows that the row map repeats. The next
-stripe's row 5 is written into that buffer while lines 9 to 11 read it. The RTL is
-unchanged here, and no bench run contains this sequence yet.
+stripe's row 5 is written into that buffer while lines 9 to 11 read it. The ``shortend`` case in ``test=malformed`` now holds this
+sequence (commit 09c166a). It failed with 120 output errors on lines 9 to 11
+of the short stripe, and passes since the release judges a waiting line's
+lowest row with the stripe end registered beside it (commit 0f26bb2, design
+review S20).
 
-Not checked: the netlist runs of the sign-off command with the new cases.
+After the change
+----------------
+
+The three draws were run again on the RTL and bench of commit 0f26bb2:
+
+=======  ==========  ========  ============  ===============
+draw     all         control   survivors     lines, branches
+=======  ==========  ========  ============  ===============
+default  30 of 30    18 of 20  95, 100       see run 13
+11       28 of 30    19 of 20  17, 27, 98    see run 13
+23       30 of 30    20 of 20  none          see run 13
+=======  ==========  ========  ============  ===============
+
+Draw 11 now takes a control mutant from the new line, survivor 98::
+
+    note: survivor 98 (control): rtl/rze_stripe_ctrl.sv:461: 'lines_left != 2'd0' stuck at 0, in the logic of u_stripe_ctrl.low_final
+
+It judges a handed line's lowest row with the registered stripe end, one
+cycle late, instead of the live one. The two differ only in the cycle the
+stripe ends, and a handed line never needs the guard on the last two rows
+there: it was handed with its row r0 + 3 stored, so the rows that the guard
+keeps lie above its lowest row. We added to a copy of the RTL the release
+that the mutant would give, beside the real one. No cycle differed in the
+twelve runs, and the same copy with the registered end replaced by 1
+differed in 477 cycles of ``test=malformed``. Mutant 98 changes no port and
+stays listed (review row S20).
+
+Not checked: the netlist runs of the sign-off command with the new cases
+until run 13.
