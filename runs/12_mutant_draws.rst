@@ -118,9 +118,9 @@ The three draws were run again on the RTL and bench of commit 0f26bb2:
 =======  ==========  ========  ============  ===============
 draw     all         control   survivors     lines, branches
 =======  ==========  ========  ============  ===============
-default  30 of 30    18 of 20  95, 100       see run 13
-11       28 of 30    19 of 20  17, 27, 98    see run 13
-23       30 of 30    20 of 20  none          see run 13
+default  30 of 30    18 of 20  95, 100       100%, 99.80%
+11       28 of 30    19 of 20  17, 27, 98    100%, 99.80%
+23       30 of 30    20 of 20  none          100%, 99.80%
 =======  ==========  ========  ============  ===============
 
 Draw 11 now takes a control mutant from the new line, survivor 98::
