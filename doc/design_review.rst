@@ -242,7 +242,7 @@ Findings
      - The mutants and DRC checks were run again on the final layout and
        bench with seeds 11 and 23. Each new surviving mutant gets a test
        (rows S14 onwards).
-     - Run 12 (runs/12_mutant_draws.rst).
+     - Runs 12 (mutants) and 14 (DRC on the final layout).
    * - S12
      - The layout stages took design.json into their stamps, so an edit of
        the bench's entries reran synthesis and the whole layout.

@@ -479,22 +479,21 @@ into each channel from the trunk net whose arrival lies closest above that
 offset, and the pair's two macros hang on it (runs/05_clock_tree_taps.rst).
 Hold repair pads what the taps leave.
 
-The offsets below were measured after the tree (the 7_cts stage of run 11,
-whose tree is the same as run 7's). The end pairs stay short of 40 ps,
-because the tree reaches the corners of the core nearly as fast as a
-buffered wire does, and 120 of the tree stage's 870 hold cells sit at macro
-inputs.
+The offsets below were measured after the tree (the 7_cts stage of run 13).
+The end pairs stay short of 40 ps, because the tree reaches the corners of
+the core nearly as fast as a buffered wire does, and 75 of the tree stage's
+843 hold cells sit at macro inputs.
 
 ====  ==================  ==================
 pair  offset at FF (ps)   offset at SS (ps)
 ====  ==================  ==================
-0     12.8                28.1
-1     30.0                58.5
-2     36.6                88.7
-3     59.2                101.5
-4     47.5                106.5
-5     35.2                76.7
-6     17.0                45.9
+0     14.7                31.0
+1     32.6                78.0
+2     46.5                85.0
+3     61.3                100.9
+4     40.0                70.7
+5     29.6                78.8
+6     21.2                50.0
 ====  ==================  ==================
 
 Power
@@ -508,14 +507,14 @@ check on the memory test (``test=mbist``, with ``-D power_run=test=mbist``)
 gives the mbist figure. Both are estimates, because the macro's power rests
 on its typical view and the locked 2.0 mW.
 
-The figures below are from run 11 (runs/11_hold_margin.rst) and its
+The figures below are from run 13 (runs/13_clean_signoff.rst) and its
 memory test power run, on the final layout.
 
 =====================  ===========  ============  ==========  ==========
 run                    total (mW)   macros (mW)   drop VDD    drop VSS
 =====================  ===========  ============  ==========  ==========
-``test=workload``      92.5         69.9          0.56%       0.36%
-``test=mbist``         83.2         70.0          0.73%       0.41%
+``test=workload``      92.3         69.9          0.56%       0.39%
+``test=mbist``         83.1         70.0          0.74%       0.46%
 =====================  ===========  ============  ==========  ==========
 
 The workload bounds the total power of both modes. In mbist the datapath's

@@ -128,3 +128,33 @@ standard cells and taps in um2, macros not counted.
      - 0
      - 7,842
      - `11_hold_margin.rst`
+   * - 12
+     - aedea38 to 0f26bb2
+     - mutant draws 11 and 23
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `12_mutant_draws.rst`
+   * - 13
+     - 9530a60, clean clone
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +37.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,786
+     - `13_clean_signoff.rst`
+   * - 14
+     - 9530a60, clean clone
+     - release bars, views, DRC draws
+     - +37.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,786
+     - `14_release.rst`

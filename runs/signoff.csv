@@ -1,16 +1,16 @@
 name,figure,value
 rze,bench_mbist_cycles,5208
 rze,bench_throughput_mpps,2113.8
-rze,cell_area_um2,7747.37
+rze,cell_area_um2,7786.29
 rze,core_area_um2,30730.1
 rze,die_area_um2,31740.8
-rze,excepted_endpoints,1558
+rze,excepted_endpoints,1478
 rze,exceptions,13
-rze,hold_slack_ns,0.000876
+rze,hold_slack_ns,0.009388
 rze,max_delays_ns,10.941
 rze,period_ns,0.941
-rze,power_mw,92.4248
-rze,setup_slack_ns,0.030594
-rze,synth_cells,41189
-rze,timed_endpoints,53599
-rze,wire_length_um,322576
+rze,power_mw,92.3112
+rze,setup_slack_ns,0.037732
+rze,synth_cells,41152
+rze,timed_endpoints,53605
+rze,wire_length_um,319569
