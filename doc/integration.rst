@@ -8,9 +8,9 @@ signal pin is on the south edge. The behaviour behind the ports is specified
 in the interface specification (doc/interface.rst), and the function in the
 design plan (doc/plan.rst).
 
-Figures come from run 7 (runs/07_recorded_signoff.rst) on the final layout,
-and bench figures from the bench runs named with them. No sign-off run has
-printed ``SIGNOFF PASS`` yet, so the block is not signed off (README, Status).
+Figures come from run 13 (runs/13_clean_signoff.rst) on the final layout,
+and bench figures from the bench runs named with them. Run 13 is the whole
+sign-off of release 1.0 (commit 9530a60), which printed ``SIGNOFF PASS``.
 Figures that rest on the macro's typical-only views are marked as estimates.
 
 Pins
@@ -22,7 +22,7 @@ plan. The groups follow the stream switch's port order from west to east, and
 buses run from bit 0 in the west. Each pin is a 24 nm by 84 nm shape on M5 at
 the die edge (y = 0), on the M5 track grid, with 1.536 um (32 tracks) between
 neighbouring pins and 6.144 um (128 tracks) between groups. ``clk_core`` sits
-at the centre of the edge. The final DEF of run 7 holds all 124 signal pins
+at the centre of the edge. The final DEF of run 13 holds all 124 signal pins
 where the plan puts them.
 
 ======  ==============================================================  ====  ==========  ==========  =====
@@ -50,16 +50,16 @@ Clocks and resets
 clock           period                      drives                                mean arrival at the port
                                                                                   registers, SS / TT / FF
 ==============  ==========================  ====================================  ==========================
-``clk_core``    941 ps (func, mbist),       the logic and the macros, and the     296 / 212 / 166 ps
+``clk_core``    941 ps (func, mbist),       the logic and the macros, and the     295 / 212 / 166 ps
                 10 ns (shift)               ring node as well in shift
-``clk_ring``    10 ns, asynchronous to      the ring node and the pending         144 / 105 / 82 ps
+``clk_ring``    10 ns, asynchronous to      the ring node and the pending         140 / 102 / 80 ps
                 ``clk_core``                configuration registers
 ==============  ==========================  ====================================  ==========================
 
-Arrivals are from run 7, measured from the clock pin.
+Arrivals are from run 13, measured from the clock pin.
 
-``clk_core`` enters at the south centre and is built as one tree, with 20.7 ps
-of skew in run 7. The macros' clock pins hang on that tree ahead of
+``clk_core`` enters at the south centre and is built as one tree, with 14.8 ps
+of skew in run 13. The macros' clock pins hang on that tree ahead of
 their pair registers. ``clk_ring`` reaches the ring node through
 ``rze_clock_mux``. The two clocks need no phase or frequency relation.
 Commands and status cross between them under four-phase handshakes whose
@@ -231,28 +231,28 @@ The chip must therefore provide:
 * inputs that arrive, and capture of outputs, within the budgets above for
   each group in each mode.
 
-In run 7 the farthest of the 302 ``clk_core`` port registers lay 7.7 ps from
+In run 13 the farthest of the 304 ``clk_core`` port registers lay 8.6 ps from
 the mean arrival at SS (limit 47 ps), and the farthest of the 216
-``clk_ring`` port registers 1.8 ps (limit 500 ps). Sign-off's sdc check held
+``clk_ring`` port registers 1.5 ps (limit 500 ps). Sign-off's sdc check held
 the input and output delays, drivers and loads of all three modes to these
 figures at SS, TT and FF.
 
 Timing results
 ~~~~~~~~~~~~~~
 
-Worst slack of run 7 with extracted parasitics, 5% OCV and the SDCs'
+Worst slack of run 13 with extracted parasitics, 5% OCV and the SDCs'
 uncertainty, in ps:
 
 =========  ===========  ===========  ===========  ========  ========  ========
 mode       setup SS     setup TT     setup FF     hold SS   hold TT   hold FF
 =========  ===========  ===========  ===========  ========  ========  ========
-func       +30.6        +212.5       +287.2       +9.6      +5.1      +1.9
-mbist      +30.6        +212.5       +287.2       +9.6      +5.1      +1.9
-shift      +4,719.7     +4,941.6     +5,063.9     +7.4      +3.5      +0.9
+func       +37.7        +199.3       +277.2       +30.9     +17.1     +9.4
+mbist      +37.7        +199.3       +277.2       +30.9     +17.1     +9.4
+shift      +4,736.8     +4,957.5     +5,076.5     +29.6     +17.1     +9.4
 =========  ===========  ===========  ===========  ========  ========  ========
 
-The worst path into or out of a macro keeps 435.2 ps of setup slack at SS in
-func and mbist (``make check-macro-slack``, run 7, estimate).
+The worst path into or out of a macro keeps 496.1 ps of setup slack at SS in
+func and mbist (``make check-macro-slack``, run 13, estimate).
 
 Memory test
 -----------
@@ -286,7 +286,7 @@ repeats the address. Step 2 is needed because BIST_DONE of an earlier test
 stays high until the new test starts.
 
 In the bench the test takes 5,208 core cycles (``FIGURE mbist_cycles``,
-``test=mbist``, recorded by run 7 and printed alike by the bench of run 8 and
+``test=mbist``, recorded by run 13 and printed alike by the bench of run 8 and
 the current bench log), against the limit of 12,000. The count runs from the
 last byte of the COMMAND write to the last byte of the first STATUS read that
 shows the test done, so it includes both handshakes across the clock boundary
@@ -322,7 +322,7 @@ the final DEF. FN places a ``lo`` macro mirrored, with its pins east, and N a
 ``hi`` macro with its pins west, so both face their pair's 7 um channel.
 scripts/macro_table.py writes the table from the final DEF and from the map in
 rze_linebuf.sv and rze_ring_node.sv, and stops when the two disagree. The
-table below was written from the final DEF of run 7's layout. The bench plants
+table below was written from the final DEF of run 13's layout. The bench plants
 a stuck bit in each macro in turn and reads back that macro's fail bit alone
 (``test=mbist``).
 
@@ -352,7 +352,7 @@ macro  instance                              pair  half  x (um)   y (um)  orient
 Scan
 ----
 
-Sixteen chains hold all 8,379 flops. The flow swaps the flops for scan flops
+Sixteen chains hold all 8,380 flops. The flow swaps the flops for scan flops
 after the power grid, and after the first global placement
 flow/scan_chains.py cuts the chains from vertical strips of equal flop count,
 chain 0 in the west. It writes the order to build/pnr/scan_chains.csv, one
@@ -360,11 +360,11 @@ line for each flop with its chain, its position counted from ``scan_in`` and
 its instance name. Each chain runs up the west half of its strip and down the
 east half, so both ends lie near the south edge. The stages of a synchronizer
 stay together and in order, and each chain ends on a ``clk_core`` flop, so no
-``scan_out`` is a clock crossing. In run 7 no chain ended on a synchronizer
+``scan_out`` is a clock crossing. In run 13 no chain ended on a synchronizer
 stage.
 
-``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. In run 7 chains
-1, 4, 8, 11 and 14 held 523 flops and the other eleven 524, so the longest is
+``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. In run 13 chains
+2, 5, 10 and 13 held 523 flops and the other twelve 524, so the longest is
 0.2% longer than the shortest.
 
 The scan flops (SDFH) have only an inverted output, so data inverts at every
@@ -383,7 +383,7 @@ signal          shift                                     func and mbist
 ==============  ========================================  =======================
 
 ``make check-scan`` shifted a pattern through the sixteen chains of the final
-netlist with no fault (run 7). Capture with ``test_mode`` high and
+netlist with no fault (run 13). Capture with ``test_mode`` high and
 ``scan_en`` low is not a timed mode, so capture cycles are not checked.
 
 Power
@@ -416,14 +416,14 @@ own drop comes out of the chip's 3%:
 =====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
 mode   bench run            total (mW)  macros (mW)  drop VDD         drop VSS         left above VDD  left above VSS
 =====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
-func   ``test=workload``    92.4        69.9         0.56% (3.92 mV)  0.36% (2.52 mV)  2.44%           2.64%
-mbist  ``test=mbist``       83.2        70.0         0.73% (5.13 mV)  0.41% (2.86 mV)  2.27%           2.59%
+func   ``test=workload``    92.3        69.9         0.56% (3.91 mV)  0.39% (2.76 mV)  2.44%           2.61%
+mbist  ``test=mbist``       83.1        70.0         0.74% (5.20 mV)  0.46% (3.24 mV)  2.26%           2.54%
 =====  ===================  ==========  ===========  ===============  ===============  ==============  ==============
 
-All figures of this table are from run 7 and are estimates, because the
+All figures of this table are from run 13 and are estimates, because the
 macro's power rests on its typical-only view and the locked 2.0 mW per macro.
-The levels above may thus drop at most 2.27% (15.9 mV of 0.7 V) on VDD and
-2.59% (18.1 mV) on VSS up to the block's M9 pins, which mbist sets on both
+The levels above may thus drop at most 2.26% (15.8 mV of 0.7 V) on VDD and
+2.54% (17.8 mV) on VSS up to the block's M9 pins, which mbist sets on both
 rails. The worst VDD drop lies at a macro clock buffer by pair 0 in both
 modes.
 
@@ -437,25 +437,49 @@ Layers
 
 Signals use M1 to M7, and M8 and M9 carry power alone. The router takes M2 to
 M7 for signals and M4 to M7 for clocks, and M1 holds only cell pins and rails.
-The signal pins are on M5 and the supply pins on M9. Run 7's routing check
+The signal pins are on M5 and the supply pins on M9. Run 13's routing check
 found no net above M7 and no signal wire on M8 or M9.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into one folder.
-The pin plan (flow/pin_plan.csv) and the macro table above go with them.
+``make views`` writes the hand-off views of the final layout into
+build/views, after ``make signoff`` has built the layout, and
+``make check-views`` holds them to the pin plan and the netlist. Run 14 built
+and checked them from the layout of run 13.
 
-==========  ====================  =============================================
-view        corners and modes     contents
-==========  ====================  =============================================
-GDS                               the routed layout
-LEF                               the abstract: outline, pins, obstructions
-Liberty     SS, TT, FF for func   timing models, without the port drivers,
-            and for shift         which the level above sets
-netlist                           the final Verilog netlist
-SPEF        SS, TT, FF            extracted parasitics
-SDC         func, mbist, shift    the constraints of the three modes
-==========  ====================  =============================================
+==========================================  ================================================
+file                                        contents
+==========================================  ================================================
+``rze.gds``                                 the final layout, with each macro as the kit's
+                                            LEF abstract (pins, obstructions, outline)
+``rze.lef``                                 the abstract: outline, the 124 signal pins
+                                            where flow/pin_plan.csv puts them, VDD and VSS
+                                            as the M9 straps, and M1 to M8 obstructed
+``rze.v``                                   the final netlist without fill, tap and decap
+                                            cells
+``rze_ss.spef``, ``rze_tt.spef``,           parasitics at SS, TT and FF
+``rze_ff.spef``
+``rze_func_ss.lib``, ``_tt``, ``_ff``       timing models of func
+``rze_shift_ss.lib``, ``_tt``, ``_ff``      timing models of shift, where the scan ports
+                                            are timed
+``func.sdc``, ``mbist.sdc``, ``shift.sdc``  the block's constraints
+``README.rst``                              notes on the views
+==========================================  ================================================
 
-The folder and its file names are set by the views' rules in flow/flow.mk.
+The kit has no layout of ``fakeram_256x64``, so a chip GDS needs the macro's
+own layout in place of its abstract. M8 carries only the block's supply
+straps, which are not pins, so the abstract obstructs it with M1 to M7. The
+kit's extraction rules hold one process model, so the three SPEF files are
+one extraction under three names, as at sign-off.
+
+Each timing model was written in a session that loaded its corner alone,
+from the mode's SDC without the ``set_driving_cell`` lines, because the chip
+drives the ports itself. The setup and hold arcs hold the SDC's 5% OCV derate
+already, and the clock-to-output arcs do not: the level above must derate
+cell delays by 5% as the block's SDCs do (``set_timing_derate -early 0.95
+-late 1.05``), or it reads the outputs 5% optimistic for setup and hold.
+With that derate, the models agree with the block's own timing within 0.6 ps
+at every port, except 8.1 ps at ``in_ready`` in the shift SS model (run 14).
+mbist has no model of its own. It differs from func only by holding the BIST
+select.
