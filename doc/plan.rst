@@ -438,7 +438,9 @@ die            285.336        111.240      31,740.78
 =============  =============  ===========  ===========
 
 The core holds the frozen design at 52.0% (2.61:1, long edge south), and
-flow/check_floorplan.py holds every layout to it.
+flow/check_floorplan.py holds every layout to it. The fix of the buffer
+release after freeze (design review S20) left 41,152 cells of 6,147.7 um2,
+which the same outline holds at 52.0% (run 13).
 
 Placement
 ~~~~~~~~~
