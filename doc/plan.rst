@@ -408,7 +408,8 @@ Outline
 ~~~~~~~
 
 The trial outline follows from the first synthesis (flow/outline.py writes
-flow/outline.tcl). The netlist held 41,136 standard cells of 6,144 um2, and
+flow/outline.tcl). A synthesis of the complete RTL shortly before the last
+unit edits (run 1) held 41,136 standard cells of 6,144 um2, and
 the fourteen macros take 9,831 um2, so 52% utilization asks for a core of
 30,722 um2. At 2.5:1 that core would be 277 um wide, which leaves 6.1 um for
 each of the seven channels. We keep the 7 um channel and let the core grow
@@ -424,9 +425,9 @@ die is 285.336 um by 111.24 um. The outline is derived again at RTL freeze.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 083d12c. Its synthesis holds 41,189 standard
-cells of 6,139.30 um2, and the macros take 9,831.36 um2 by their LEF, so 52%
-utilization asks for a core of 30,712.8 um2. At 2.5:1 that would be 277.1 um
+The RTL is frozen at commit 083d12c. Its synthesis (run 1) holds 41,189
+standard cells of 6,139.30 um2, and the macros take 9,831.36 um2 by their
+LEF, so 52% utilization asks for a core of 30,712.8 um2. At 2.5:1 that would be 277.1 um
 by 110.8 um, with channels of 6.1 um. Keeping the 7 um channels gives the
 same outline as the trial:
 
