@@ -261,7 +261,7 @@ Findings
      - The ECO mends every end under 5 ps: 1,639 hold cells over two
        rounds, most of them on scan links.
      - Run 11: +8.6 ps at FF in every mode, setup at SS unchanged at
-       +30.6 ps.
+       +30.6 ps. Run 13, after the release fix: +9.4 ps at FF.
    * - S14
      - A stripe taller than 64 rows. The tallest stripe of the bench had 40
        rows, so a writer's row count that loses bit 6 between rows (mutant 30
