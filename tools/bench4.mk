@@ -5,8 +5,8 @@
 BENCH4_DIR := $(BUILD)/bench4
 BENCH4_RUNS := core_reset ring_reset mbist zooms test_mode
 BENCH4_THREADS ?= 2
-BENCH4_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH4_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH4_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH4_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 # $(1) file list, $(2) run name, $(3) log
 BENCH4_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
