@@ -5,18 +5,39 @@ SHELL := bash
 .DEFAULT_GOAL := ci
 
 TOP := rze
+
+# SPEED GRADE
+# GRADE=released builds release 1.0's design at 1.0625 GHz, GRADE=fast the
+# speed grade 1.2 GHz. Each grade has its own design description, constraints,
+# sign-off configuration and build folder, so both grades' databases stand side
+# by side. The fast grade's files are written by scripts/grade_files.py, and
+# its layout settings stand in flow/grade_fast.tcl.
+GRADE ?= released
+ifeq ($(GRADE),released)
+DESIGN := design.json
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/rze.toml
 BUILD := build
+GRADE_TCL :=
+else ifeq ($(GRADE),fast)
+DESIGN := design_fast.json
+SDC_DIR := constraints_fast
+SIGNOFF_CONFIG := signoff/rze_fast.toml
+BUILD := build/fast
+GRADE_TCL := flow/grade_fast.tcl
+else
+$(error GRADE is released or fast, not $(GRADE))
+endif
 export FLOW_HOME ?= /opt/orfs/flow
 
 # build may be a link into the machine's cache, whose folder a fresh machine lacks.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
 # SOURCES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC := constraints/func.sdc
-SDC_MBIST := constraints/mbist.sdc
-SDC_SHIFT := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/rze.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC_FUNC := $(SDC_DIR)/func.sdc
+SDC_MBIST := $(SDC_DIR)/mbist.sdc
+SDC_SHIFT := $(SDC_DIR)/shift.sdc
 
 # RESULTS
 SYNTH_DIR := $(BUILD)/synth
@@ -61,7 +82,7 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault check-views-fault
+CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault check-views-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -90,6 +111,29 @@ check-vt: $(EQ_NETLIST)
 check-vt-fault:
 	python3 scripts/check_vt.py tests/cases/slvt_heavy.v > $(BUILD)/vt_fault.txt || true
 	grep -q 'vt check: FAIL, SLVT share 75.0%' $(BUILD)/vt_fault.txt
+
+# SPEED GRADE FILES
+# The fast grade's constraints, design description and sign-off configuration
+# follow the released ones. The fault copy keeps a released period in the
+# fast func.sdc, which the check must find.
+GRADE_FAULT_DIR := $(BUILD)/grade_files_fault
+
+.PHONY: grade-files check-grade-files check-grade-files-fault
+grade-files:
+	python3 scripts/grade_files.py
+
+check-grade-files:
+	python3 scripts/grade_files.py --check
+
+check-grade-files-fault:
+	rm -rf $(GRADE_FAULT_DIR)
+	mkdir -p $(GRADE_FAULT_DIR)
+	cp -r design.json design_fast.json constraints constraints_fast signoff $(GRADE_FAULT_DIR)/
+	sed -i 's/^create_clock -name clk_core -period 833/create_clock -name clk_core -period 941/' \
+	  $(GRADE_FAULT_DIR)/constraints_fast/func.sdc
+	! python3 scripts/grade_files.py --check --root $(GRADE_FAULT_DIR) > $(GRADE_FAULT_DIR)/check.txt
+	cat $(GRADE_FAULT_DIR)/check.txt
+	grep -q '^grade files: constraints_fast/func.sdc differs' $(GRADE_FAULT_DIR)/check.txt
 
 # SIGN-OFF
 # The layout is rebuilt through the ECO and streamed, the command judges every

@@ -240,7 +240,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0
 
 set_mode shift
-read_constraints constraints/shift.sdc
+read_constraints $sdc_dir/shift.sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0
 set_dont_use $delay_cells

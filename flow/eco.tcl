@@ -85,7 +85,7 @@ if {"hold" in $func_faults} {
 # SHIFT MODE
 # Its constraints replace the functional ones, so it comes last.
 set_mode shift
-read_constraints constraints/shift.sdc
+read_constraints $sdc_dir/shift.sdc
 set_propagated_clock [all_clocks]
 set shift_faults [failing]
 puts "shift mode fails: [expr {[llength $shift_faults] ? [join $shift_faults {, }] : {nothing}}]"

@@ -1,9 +1,9 @@
 # PHYSICAL FLOW
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NETLIST      ?= build/synth/rze.v
-FLOW_SDC     ?= constraints/func.sdc
-PNR_DIR      ?= build/pnr
+NETLIST      ?= $(SYNTH_NETLIST)
+FLOW_SDC     ?= $(SDC_FUNC)
+PNR_DIR      ?= $(BUILD)/pnr
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 KLAYOUT      ?= klayout
@@ -18,7 +18,7 @@ CHECK_DEF  ?= $(PNR_DIR)/5_global_place.def
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
           FLOW_SDC=$(FLOW_SDC) PYTHON=$(PYTHON) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-          TOP=$(TOP) RTL_FILES="$(RTL_FILES)"
+          TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_DIR=$(SDC_DIR) GRADE_TCL=$(GRADE_TCL)
 
 # Each stage runs in a session of its own, reads the database of the stage
 # before it and leaves a database and a DEF, so that any stage can be rerun.
@@ -34,7 +34,7 @@ endef
 # md5 of its own inputs and the stamp of the stage before it, and is rewritten
 # only when that text changes. The bench's files and settings in design.json
 # reach no stage.
-STAGE_DEPS = flow/settings.tcl $(FLOW_SDC)
+STAGE_DEPS = flow/settings.tcl $(FLOW_SDC) $(GRADE_TCL)
 
 $(PNR_DIR)/1_floorplan.md5: $(NETLIST) FORCE
 	$(call content_stamp,flow/floorplan.tcl flow/outline.tcl $(NETLIST) $(STAGE_DEPS),)
@@ -56,13 +56,13 @@ $(PNR_DIR)/6_place.md5: $(PNR_DIR)/5_global_place.md5 FORCE
 
 # Stages after the tree read the shift constraints too, for its hold repair.
 $(PNR_DIR)/7_cts.md5: $(PNR_DIR)/6_place.md5 FORCE
-	$(call content_stamp,$< flow/cts.tcl constraints/shift.sdc $(STAGE_DEPS),)
+	$(call content_stamp,$< flow/cts.tcl $(SDC_SHIFT) $(STAGE_DEPS),)
 
 $(PNR_DIR)/8_route.md5: $(PNR_DIR)/7_cts.md5 FORCE
 	$(call content_stamp,$< flow/route.tcl $(STAGE_DEPS),)
 
 $(PNR_DIR)/9_eco.md5: $(PNR_DIR)/8_route.md5 FORCE
-	$(call content_stamp,$< flow/eco.tcl constraints/shift.sdc $(STAGE_DEPS) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
+	$(call content_stamp,$< flow/eco.tcl $(SDC_SHIFT) $(STAGE_DEPS) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan,floorplan.tcl)
@@ -134,7 +134,7 @@ route: $(PNR_DIR)/8_route.modes
 eco: $(PNR_DIR)/9_eco.modes
 
 # The placed design is timed in mbist too, with the BIST select held.
-$(PNR_DIR)/6_place_mbist.figures: $(PNR_DIR)/6_place.odb flow/report_mode.tcl constraints/mbist.sdc
+$(PNR_DIR)/6_place_mbist.figures: $(PNR_DIR)/6_place.odb flow/report_mode.tcl $(SDC_MBIST)
 	@echo "6_place_mbist: log in $(PNR_DIR)/6_place_mbist.log"
 	@STAGE=6_place MODE=mbist $(PNR_ENV) $(PNR) flow/report_mode.tcl > $(PNR_DIR)/6_place_mbist.log 2>&1 || \
 	  { tail -n 40 $(PNR_DIR)/6_place_mbist.log; exit 1; }
@@ -144,7 +144,7 @@ $(PNR_DIR)/6_place_mbist.figures: $(PNR_DIR)/6_place.odb flow/report_mode.tcl co
 # own, because one mode's constraints replace another's.
 MODES := func mbist shift
 
-$(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+$(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 	@for mode in $(MODES); do \
 	  echo "$*_$$mode: log in $(PNR_DIR)/$*_$$mode.log"; \
 	  STAGE=$* MODE=$$mode $(PNR_ENV) $(PNR) flow/report_mode.tcl > $(PNR_DIR)/$*_$$mode.log 2>&1 || \
@@ -158,7 +158,7 @@ congestion: $(PNR_DIR)/6_place.odb
 	$(call run_stage,7_route_estimate,route_estimate.tcl)
 	@grep -A12 'GRT-0096' $(PNR_DIR)/7_route_estimate.log
 
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py \
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --design $(DESIGN) \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	      $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	      $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -225,7 +225,7 @@ $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def flow/views_spef.tcl flow/set
 	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit flow/views_spef.tcl \
 	  > $(PNR_DIR)/views/spef.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/spef.log; exit 1; }
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -236,7 +236,7 @@ $(VIEWS_DIR)/README.rst: flow/views.rst
 # Each timing view is written in a session that loads its corner alone, from
 # its mode's constraints without the port drivers, which the level above sets
 # for itself.
-$(PNR_DIR)/views/%.sdc: constraints/%.sdc
+$(PNR_DIR)/views/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

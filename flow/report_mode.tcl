@@ -10,7 +10,7 @@ set routed [expr {[lindex [split $stage _] 0] >= 8}]
 if {$clocked} {
   set ::clock_tree_built 1
 }
-read_constraints constraints/$mode.sdc
+read_constraints $sdc_dir/$mode.sdc
 if {$clocked} {
   set_propagated_clock [all_clocks]
 }

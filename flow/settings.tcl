@@ -47,6 +47,13 @@ proc set_cut_resistances {} {
   }
 }
 
+# CONSTRAINTS
+# Each speed grade's constraints stand in a folder of their own.
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
+
 # CONSTRAINT CHECKS
 proc read_constraints {sdc} {
   utl::redirectStringBegin
@@ -131,4 +138,10 @@ proc router_violations {report} {
   set count [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   return $count
+}
+
+# SPEED GRADE
+# A grade's own layout settings come last and may replace any of the above.
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+  source $::env(GRADE_TCL)
 }

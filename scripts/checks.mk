@@ -55,7 +55,7 @@ check-macro-slack:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for mode in $(MACRO_SLACK_MODES); do \
-	  sdc=constraints/$$mode.sdc; \
+	  sdc=$(SDC_DIR)/$$mode.sdc; \
 	  $(MACRO_SLACK_RUN); \
 	done; \
 	test $$failed -eq 0
