@@ -98,14 +98,18 @@ ci:
 model-test:
 	python3 model/test_model.py
 
-check-depth: $(SYNTH_NETLIST)
-	python3 scripts/check_depth.py $(SYNTH_NETLIST)
+DEPTH_NETLIST ?= $(SYNTH_NETLIST)
+
+check-depth: $(DEPTH_NETLIST)
+	@$(CHECK_GRADE) --file $(DEPTH_NETLIST)
+	python3 scripts/check_depth.py $(DEPTH_NETLIST)
 
 check-depth-fault:
 	python3 scripts/check_depth.py tests/cases/depth_long.v > $(BUILD)/depth_fault.txt || true
 	grep -q 'depth check: FAIL, 16 cycles' $(BUILD)/depth_fault.txt
 
 check-vt: $(EQ_NETLIST)
+	@$(CHECK_GRADE) --file $(EQ_NETLIST)
 	python3 scripts/check_vt.py $(EQ_NETLIST)
 
 check-vt-fault:
@@ -137,21 +141,27 @@ check-grade-files-fault:
 
 # SIGN-OFF
 # The layout is rebuilt through the ECO and streamed, the command judges every
-# group, and the own checks then run on the final DEF and netlist. All of them
-# run even after one fails.
+# group, the memory test's power run follows, and the own checks then run on
+# the final DEF and netlist. All of them run even after one fails.
 SIGNOFF_CHECKS := eq check-floorplan check-depth check-vt check-scan check-macro-slack
 SIGNOFF_FLAGS ?=
+
+.PHONY: power-mbist
 
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only power,ir -D power_run=test=mbist \
-	  --out $(BUILD)/signoff-mbist || status=1; \
+	$(MAKE) --no-print-directory power-mbist || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_DEF=$(BUILD)/pnr/final.def EQ_NETLIST=$(BUILD)/pnr/final.v || \
 	    { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
+
+# IR drop in mbist, with the activity of the memory test
+power-mbist:
+	@$(CHECK_GRADE) --signoff-config $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only power,ir -D power_run=test=mbist --out $(BUILD)/signoff-mbist
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

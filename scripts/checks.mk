@@ -1,6 +1,25 @@
 # OWN SIGN-OFF CHECKS
 CHECKS_DIR := $(BUILD)/checks
 
+# GRADE GUARD
+# Every build folder names its grade in a file written before synthesis. Each
+# own check first holds what it reads to the grade it runs for: constraints at
+# the grade's core period, and netlists and layouts from the grade's folder.
+GRADE_FILE := $(BUILD)/grade
+CHECK_GRADE = $(PYTHON) scripts/check_grade.py --grade $(GRADE) --design $(DESIGN) --build $(BUILD)
+
+$(GRADE_FILE): FORCE
+	@$(PYTHON) scripts/check_grade.py --write $@ --grade $(GRADE) --design $(DESIGN)
+
+$(SYNTH_DIR)/inputs.md5 check-depth check-vt check-scan check-macro-slack bench4 power-mbist: $(GRADE_FILE)
+
+# The floorplan check's recipe stands in the flow's include, so its guard
+# runs as a prerequisite.
+.PHONY: check-floorplan-grade
+check-floorplan: check-floorplan-grade
+check-floorplan-grade: $(GRADE_FILE) $(CHECK_DEF)
+	@$(CHECK_GRADE) --file $(CHECK_DEF)
+
 # The final file of the given suffix, else that of the furthest stage built
 latest_stage = $(or $(wildcard $(PNR_DIR)/final.$(1)),$(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.$(1)))))
 
@@ -12,6 +31,7 @@ SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
 SCAN_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 
 check-scan:
+	@$(CHECK_GRADE) --file "$(SCAN_NETLIST)" --file $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py prepare --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
 	  --models $(SCAN_MODELS) --work $(CHECKS_DIR)/scan
 	$(call simulate_netlist,$(CHECKS_DIR)/scan,scan_tb)
@@ -52,6 +72,8 @@ MACRO_SLACK_RUN = \
 	fi
 
 check-macro-slack:
+	@$(CHECK_GRADE) $(foreach mode,$(MACRO_SLACK_MODES),--sdc $(SDC_DIR)/$(mode).sdc) \
+	  --file "$(MACRO_SLACK_DEF)" $(if $(MACRO_SLACK_SPEF),--file $(MACRO_SLACK_SPEF))
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for mode in $(MACRO_SLACK_MODES); do \
