@@ -32,6 +32,7 @@ BENCH4_RANDOM_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
 # A run passes only when the simulator exits 0, the last verdict is BENCH PASS
 # and no error line was printed.
 bench4:
+	@$(CHECK_GRADE) --period-ns '$(BENCH4_PERIOD_NS)'
 	@mkdir -p $(BENCH4_DIR)
 	@printf '%s\n' tb/kit_cells.sv $(RTL_FILES) $(BENCH4_FILES) > $(BENCH4_DIR)/files.f
 	@passed=0; failed=0; \
