@@ -89,6 +89,60 @@ check-macro-slack-fault:
 	test $$failed -eq 1
 	grep -q '^macro slack check tight: FAIL, .* below 40 ps' $(CHECKS_DIR)/macro_slack_tight.log
 
+# GRADE FAULTS
+# Each guarded check runs for the fast grade with one input of the released
+# grade, and must stop at its guard. The fast folder here holds only its grade
+# file and stand-ins from tests/cases, so no fast build is needed. The released
+# inputs are the netlists and DEF that CI synthesizes and places.
+GUARD_FAULT_DIR := $(BUILD)/grade_guard_fault
+GUARD_FAULT_FAST := $(GUARD_FAULT_DIR)/fast
+GUARD_FAULT_SYNTH ?= $(SYNTH_NETLIST)
+GUARD_FAULT_PLACED ?= $(PNR_DIR)/5_global_place
+
+# Each fault's goal and variables, and the guard's line for its wrong input
+GUARD_FAULT_STANDIN := $(GUARD_FAULT_FAST)/standin
+fault_macro_slack = check-macro-slack SDC_DIR=constraints MACRO_SLACK_DEF=$(GUARD_FAULT_STANDIN)/placed.def
+guard_macro_slack = sdc constraints/func.sdc: clk_core 941 ps, the fast grade's is 833 ps
+fault_vt = check-vt EQ_NETLIST=$(GUARD_FAULT_PLACED).v
+guard_vt = input $(GUARD_FAULT_PLACED).v: lies in $(BUILD), whose grade file names released
+fault_depth = check-depth DEPTH_NETLIST=$(GUARD_FAULT_SYNTH)
+guard_depth = input $(GUARD_FAULT_SYNTH): lies in $(BUILD), whose grade file names released
+fault_scan = check-scan SCAN_NETLIST=$(GUARD_FAULT_PLACED).v SCAN_CHAINS=$(GUARD_FAULT_STANDIN)/scan_chains.csv
+guard_scan = input $(GUARD_FAULT_PLACED).v: lies in $(BUILD), whose grade file names released
+fault_floorplan = check-floorplan CHECK_DEF=$(GUARD_FAULT_PLACED).def
+guard_floorplan = input $(GUARD_FAULT_PLACED).def: lies in $(BUILD), whose grade file names released
+fault_bench4 = bench4 BENCH4_PERIOD_NS=0.941
+guard_bench4 = bench period 0.941 ns: clk_core 941 ps, the fast grade's is 833 ps
+fault_power_mbist = power-mbist SIGNOFF_CONFIG=signoff/rze.toml
+guard_power_mbist = sign-off design design.json: not the fast grade's design_fast.json
+
+# $(1) fault
+define guard_fault
+	@echo "guard fault $(1): make GRADE=fast $(fault_$(1))"
+	@status=0; $(MAKE) --no-print-directory GRADE=fast BUILD=$(GUARD_FAULT_FAST) $(fault_$(1)) \
+	  > $(GUARD_FAULT_DIR)/$(1).txt 2>&1 || status=$$?; \
+	grep '^grade check: FAIL' $(GUARD_FAULT_DIR)/$(1).txt || true; \
+	test $$status -ne 0 || { echo "guard fault $(1): the check passed"; exit 1; }
+	@grep -q "^grade check: FAIL  $(guard_$(1))" $(GUARD_FAULT_DIR)/$(1).txt || \
+	  { echo "guard fault $(1): no guard line for the wrong input"; exit 1; }
+	@grep -q '^grade check: FAIL, ' $(GUARD_FAULT_DIR)/$(1).txt
+endef
+
+.PHONY: grade-guard-faults
+grade-guard-faults: $(GRADE_FILE)
+	@test "$(GRADE)" = released || { echo "guard faults: run with GRADE=released, not $(GRADE)"; exit 1; }
+	rm -rf $(GUARD_FAULT_DIR)
+	mkdir -p $(GUARD_FAULT_STANDIN)
+	cp tests/cases/grade_placed.def $(GUARD_FAULT_STANDIN)/placed.def
+	cp tests/cases/grade_scan_chains.csv $(GUARD_FAULT_STANDIN)/scan_chains.csv
+	$(call guard_fault,macro_slack)
+	$(call guard_fault,vt)
+	$(call guard_fault,depth)
+	$(call guard_fault,scan)
+	$(call guard_fault,floorplan)
+	$(call guard_fault,bench4)
+	$(call guard_fault,power_mbist)
+
 # HAND-OFF VIEWS
 .PHONY: check-views check-views-fault
 
