@@ -82,7 +82,7 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-views-fault
+CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -143,6 +143,47 @@ grade-guard-faults: $(GRADE_FILE)
 	$(call guard_fault,bench4)
 	$(call guard_fault,power_mbist)
 
+# RELEASE NETLIST
+# The released grade must synthesize to release 1.0's netlist, whose md5 the
+# digest file holds. Another version of the synthesis tool writes another
+# netlist, and then an equivalence proof against release 1.0's RTL has to take
+# the place of this check.
+RELEASE_DIGEST := tests/cases/release_netlist.md5
+RELEASE_NETLIST ?= $(SYNTH_NETLIST)
+RELEASE_FAULT_DIR := $(BUILD)/release_netlist_fault
+
+.PHONY: check-release-netlist check-release-netlist-fault
+
+ifeq ($(GRADE),released)
+check-release-netlist: $(RELEASE_NETLIST)
+endif
+check-release-netlist:
+	@test "$(GRADE)" = released || { echo "release netlist check: FAIL, grade $(GRADE) has no release netlist"; exit 1; }
+	@digest=$$(grep -Ev '^(#|$$)' $(RELEASE_DIGEST) | cut -d ' ' -f 1); \
+	actual=$$(md5sum < $(RELEASE_NETLIST) | cut -d ' ' -f 1); \
+	echo "release netlist: $(RELEASE_NETLIST) md5 $$actual"; \
+	echo "release 1.0:     md5 $$digest"; \
+	if ! [[ $$digest =~ ^[0-9a-f]{32}$$ ]]; then echo "release netlist check: FAIL, no single digest in $(RELEASE_DIGEST)"; exit 1; fi; \
+	if [ "$$actual" != "$$digest" ]; then echo "release netlist check: FAIL, the netlist differs from release 1.0's"; exit 1; fi; \
+	echo "release netlist check: PASS, equal to release 1.0's"
+
+# One inverter of a copy takes the next drive strength, which the check must
+# find. The fast grade must be refused without a netlist.
+check-release-netlist-fault: $(RELEASE_NETLIST)
+	rm -rf $(RELEASE_FAULT_DIR)
+	mkdir -p $(RELEASE_FAULT_DIR)
+	sed '0,/^  INVx1_ASAP7_75t_L /s//  INVx2_ASAP7_75t_L /' $(RELEASE_NETLIST) > $(RELEASE_FAULT_DIR)/rze.v
+	changed=$$(diff $(RELEASE_NETLIST) $(RELEASE_FAULT_DIR)/rze.v | grep -c '^>' || true); \
+	echo "lines changed in the copy: $$changed"; test "$$changed" = 1
+	status=0; $(MAKE) --no-print-directory check-release-netlist RELEASE_NETLIST=$(RELEASE_FAULT_DIR)/rze.v \
+	  > $(RELEASE_FAULT_DIR)/cell.txt 2>&1 || status=$$?; \
+	cat $(RELEASE_FAULT_DIR)/cell.txt; test $$status -ne 0
+	grep -q '^release netlist check: FAIL, the netlist differs' $(RELEASE_FAULT_DIR)/cell.txt
+	status=0; $(MAKE) --no-print-directory check-release-netlist GRADE=fast BUILD=$(RELEASE_FAULT_DIR)/fast \
+	  > $(RELEASE_FAULT_DIR)/grade.txt 2>&1 || status=$$?; \
+	cat $(RELEASE_FAULT_DIR)/grade.txt; test $$status -ne 0
+	grep -q '^release netlist check: FAIL, grade fast has no release netlist' $(RELEASE_FAULT_DIR)/grade.txt
+
 # HAND-OFF VIEWS
 .PHONY: check-views check-views-fault
 
