@@ -158,6 +158,19 @@ congestion: $(PNR_DIR)/6_place.odb
 	$(call run_stage,7_route_estimate,route_estimate.tcl)
 	@grep -A12 'GRT-0096' $(PNR_DIR)/7_route_estimate.log
 
+# Endpoints under a setup slack, counted by unit, and the worst paths, for a
+# run record. UNITS_SDC_DIR times a stage against another grade's constraints.
+UNITS_STAGE ?= 6_place
+UNITS_SLACK_PS ?= 0
+UNITS_SDC_DIR ?= $(SDC_DIR)
+
+.PHONY: endpoint-units
+endpoint-units: $(PNR_DIR)/$(UNITS_STAGE).odb
+	@STAGE=$(UNITS_STAGE) MODE=func SLACK_PS=$(UNITS_SLACK_PS) $(PNR_ENV) SDC_DIR=$(UNITS_SDC_DIR) \
+	  $(PNR) flow/endpoint_units.tcl > $(PNR_DIR)/$(UNITS_STAGE)_units.log 2>&1 || \
+	  { tail -n 40 $(PNR_DIR)/$(UNITS_STAGE)_units.log; exit 1; }
+	@sed -n '/^endpoints with/,/^wrote/p' $(PNR_DIR)/$(UNITS_STAGE)_units.log | grep -v '^wrote'
+
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --design $(DESIGN) \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	      $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
