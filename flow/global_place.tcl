@@ -4,7 +4,7 @@ set_routing_layers -signal M2-M7
 read_constraints $::env(FLOW_SDC)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 {*}$global_place_options
 
 # SCAN CHAINS
 # Sixteen chains are cut from the placed flops by location. scan_out is tied
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 close $flop_file
 puts [exec $::env(PYTHON) flow/scan_chains.py --flops $pnr_dir/scan_flops.csv --chains 16 \
-  --output $pnr_dir/scan_chains.csv --top $::env(TOP) --rtl {*}$::env(RTL_FILES)]
+  --output $pnr_dir/scan_chains.csv --top $::env(TOP) {*}$scan_chain_options --rtl {*}$::env(RTL_FILES)]
 
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

@@ -1,3 +1,17 @@
 # SPEED GRADE 1.2 GHZ
 # The fast grade's layout settings, sourced last by flow/settings.tcl when
 # GRADE=fast. Each stands here with the paths that call for it.
+
+# SCAN CHAINS
+# Outside shift the scan inputs are timed on clk_core with the stream budget.
+# A chain that starts on a ring flop makes that input a crossing, bounded by
+# one period from the reference register's arrival, and at 833 ps it missed
+# by 65 ps after the tree. Every chain therefore starts on a core flop.
+set scan_chain_options --core-first
+
+# GLOBAL PLACEMENT
+# Two layouts at 833 ps left 0.1% of the die over the router's capacity, in
+# the reconstruction unit's adders and multiplexers near (185, 25) and
+# (123, 64), and one of them overflowed by two tracks. The placer makes room
+# for wires where its trial routes are crowded.
+set global_place_options -routability_driven

@@ -121,7 +121,7 @@ def ring_domain(unit):
     return any(name.startswith(RING_PREFIXES) for name in unit[0])
 
 
-def order(strip):
+def order(strip, core_first=False):
     # Up the west half of the strip and down the east half, so that both
     # ends of the chain lie at the south edge next to the scan ports.
     if not strip:
@@ -138,6 +138,17 @@ def order(strip):
     if last is None:
         sys.exit("scan_chains: a chain holds only ring-domain flops")
     path = path[:last] + path[last + 1:] + [path[last]]
+
+    # With core_first, scan_in meets a core flop too, for a grade whose
+    # period leaves no room for the input budget as a crossing. A flop of its
+    # own is taken before a synchronizer.
+    if core_first:
+        core = [index for index, unit in enumerate(path[:-1]) if not ring_domain(unit)]
+        single = [index for index in core if len(path[index][0]) == 1]
+        first = (single or core or [None])[0]
+        if first is None:
+            sys.exit("scan_chains: a chain has no core flop for both ends")
+        path = [path[first]] + path[:first] + path[first + 1:]
     return [name for names, _, _ in path for name in names]
 
 
@@ -149,10 +160,11 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
     parser.add_argument("--output", required=True)
     parser.add_argument("--balance", type=float, default=0.10)
+    parser.add_argument("--core-first", action="store_true", help="start every chain on a core flop")
     args = parser.parse_args()
 
     units, synchronizers = make_units(read_flops(args.flops), args.top, args.rtl)
-    chains = [order(strip) for strip in partition(units, args.chains)]
+    chains = [order(strip, args.core_first) for strip in partition(units, args.chains)]
     lengths = [len(chain) for chain in chains]
     if min(lengths) == 0 or max(lengths) > (1 + args.balance) * min(lengths):
         sys.exit(f"scan_chains: chain lengths {lengths} are out of balance")

@@ -47,6 +47,10 @@ proc set_cut_resistances {} {
   }
 }
 
+# PLACEMENT AND SCAN
+set global_place_options {}
+set scan_chain_options {}
+
 # CONSTRAINTS
 # Each speed grade's constraints stand in a folder of their own.
 set sdc_dir constraints
