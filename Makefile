@@ -143,7 +143,7 @@ check-grade-files-fault:
 # The layout is rebuilt through the ECO and streamed, the command judges every
 # group, the memory test's power run follows, and the own checks then run on
 # the final DEF and netlist. All of them run even after one fails.
-SIGNOFF_CHECKS := eq check-floorplan check-depth check-vt check-scan check-macro-slack
+SIGNOFF_CHECKS := eq check-floorplan check-depth check-vt check-scan check-macro-slack bench4
 SIGNOFF_FLAGS ?=
 
 .PHONY: power-mbist
