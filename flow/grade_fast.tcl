@@ -11,7 +11,7 @@ set scan_chain_options --core-first
 
 # GLOBAL PLACEMENT
 # Two layouts at 833 ps left 0.1% of the die over the router's capacity, in
-# the reconstruction unit's adders and multiplexers near (185, 25) and
+# the reconstruction unit's logic near (185, 25) and the window's near
 # (123, 64), and one of them overflowed by two tracks. The placer makes room
 # for wires where its trial routes are crowded.
 set global_place_options -routability_driven
