@@ -238,9 +238,15 @@ $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def flow/views_spef.tcl flow/set
 	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit flow/views_spef.tcl \
 	  > $(PNR_DIR)/views/spef.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/spef.log; exit 1; }
 
-$(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The stand-alone constraints hold what the sign-off helper gives on the
+# hand-off netlist and parasitics, so that a timer reads them without it. A
+# mode's file may source another of its folder.
+$(VIEW_SDCS): $(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc $(wildcard $(SDC_DIR)/*.sdc) /opt/signoff/sdc.tcl \
+                                  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_ss.spef flow/views_sdc.tcl flow/settings.tcl
+	@mkdir -p $(PNR_DIR)/views
+	@echo "stand-alone sdc $*: log in $(PNR_DIR)/views/sdc_$*.log"
+	@VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_ENV) $(PNR) flow/views_sdc.tcl \
+	  > $(PNR_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/sdc_$*.log; exit 1; }
 
 $(VIEWS_DIR)/README.rst: flow/views.rst
 	@mkdir -p $(@D)

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import re
 import struct
 import sys
@@ -641,6 +642,179 @@ def check_gds(path, plan, macro_lef, macros, faults):
             faults.append(f"GDS {MACRO} has no obstruction on {layer}")
 
 
+# STAND-ALONE SDC
+# A timer outside the sign-off installation lacks the helper, its procs and
+# the SDC's own folder, so none of them may be named.
+SDC_FOREIGN = [
+    (re.compile(r"^\s*source\b"), "sources a file"),
+    (re.compile(r"/opt/signoff"), "names the sign-off installation"),
+    (re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b"), "calls the sign-off helper"),
+    (re.compile(r"info script|::env"), "depends on where it is read"),
+]
+
+
+def check_sdc_text(path, faults):
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        for pattern, fault in SDC_FOREIGN:
+            if pattern.search(line):
+                faults.append(f"{path}:{number} {fault}: {line.strip()[:80]}")
+        # Object names in braces may hold a $, as in u_x.q$_DFF_P_/CLK.
+        outside = re.sub(r"\{[^{}]*\}", "", line)
+        for name in re.findall(r"\$(\w+)", outside):
+            faults.append(f"{path}:{number} uses the variable ${name}, which a timer lacks")
+
+
+def read_session(path):
+    """The report of a timer session on one SDC: its lines by kind, and whether it ran to the end."""
+    report = {"sdc": None, "helper": None, "complete": False, "messages": [], "errors": [], "slacks": {}, "worst": {},
+              "ended": False}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "sdc" and len(words) == 2:
+            report["sdc"] = words[1]
+        elif kind == "helper" and len(words) == 2:
+            report["helper"] = words[1]
+        elif line == "constraints complete":
+            report["complete"] = True
+        elif kind == "message":
+            report["messages"].append(line[8:])
+        elif kind == "error":
+            report["errors"].append(line[6:])
+        elif kind == "slack" and len(words) == 5:
+            report["slacks"][tuple(words[1:4])] = words[4]
+        elif kind == "worst" and len(words) == 4:
+            report["worst"][tuple(words[1:3])] = words[3]
+        elif line == "end":
+            report["ended"] = True
+        else:
+            raise Unparsed(path, number, line)
+    return report
+
+
+def effective_constraints(path):
+    """Constraint lines that the timer wrote after reading, and the reference pins of each clock."""
+    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    pins = {}
+    for line in lines:
+        match = re.search(r"-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^}]+)\}\]", line)
+        if match:
+            pins.setdefault(match.group(1), set()).add(match.group(2))
+    return lines, pins
+
+
+def check_sdc_sessions(path, sessions, against_helper, faults):
+    """Faults of the stand-alone session on one SDC, and the line that sums it up."""
+    stem = Path(path).stem
+    label = f"sdc {stem}"
+    standalone = Path(sessions) / f"{stem}.standalone"
+    helper = Path(sessions) / f"{stem}.helper"
+    if not standalone.is_file():
+        faults.append(f"{label}: not judged, no session report {standalone}")
+        return None
+
+    # ALONE
+    alone = read_session(standalone)
+    count = len(faults)
+    for message in alone["messages"]:
+        faults.append(f"{label}: reading gave {message[:200]}")
+    for error in alone["errors"]:
+        faults.append(f"{label}: the timer stopped: {error[:200]}")
+    if alone["errors"]:
+        return None
+    if alone["helper"] != "none":
+        faults.append(f"{label}: after reading, the session holds the helper's {alone['helper']}")
+    if not alone["complete"] or not alone["ended"] or not alone["slacks"]:
+        faults.append(f"{label}: not judged, the session report {standalone} stops early")
+    if not Path(f"{standalone}.sdc").is_file():
+        faults.append(f"{label}: not judged, no {standalone}.sdc")
+        return None
+    lines, pins = effective_constraints(f"{standalone}.sdc")
+    pin_text = ", ".join(f"{clock} at {' and '.join(sorted(found))}" for clock, found in sorted(pins.items()))
+    if not against_helper:
+        if len(faults) > count:
+            return f"{label}: {len(faults) - count} fault{'s' * (len(faults) - count > 1)}, listed below"
+        return f"{label}: read alone, {pin_text or 'no reference pins'}"
+
+    # AGAINST THE HELPER
+    if not helper.is_file() or not Path(f"{helper}.sdc").is_file():
+        faults.append(f"{label}: not judged, no session with the helper ({helper})")
+        return None
+    reference = read_session(helper)
+    if reference["errors"] or not reference["ended"] or not reference["complete"]:
+        faults.append(f"{label}: not judged, the session with the helper did not finish ({helper})")
+        return None
+    if reference["helper"] == "none":
+        faults.append(f"{label}: not judged, {reference['sdc']} did not load the helper")
+    reference_lines, reference_pins = effective_constraints(f"{helper}.sdc")
+    if pins != reference_pins:
+        faults.append(f"{label}: reference pins {pin_text or 'none'}, with the helper "
+                      + ", ".join(f"{clock} at {' and '.join(sorted(found))}"
+                                  for clock, found in sorted(reference_pins.items())))
+    differ = sorted(set(lines) ^ set(reference_lines))
+    if differ:
+        faults.append(f"{label}: {len(differ)} lines of the timer's constraints differ from those with the "
+                      f"helper, first: {differ[0][:160]}")
+    keys = set(alone["slacks"]) | set(reference["slacks"])
+    changed = [key for key in sorted(keys) if alone["slacks"].get(key) != reference["slacks"].get(key)]
+    for key in changed[:5]:
+        faults.append(f"{label}: slack of {' '.join(key)} {alone['slacks'].get(key, 'missing')} ps, "
+                      f"with the helper {reference['slacks'].get(key, 'missing')} ps")
+    if len(changed) > 5:
+        faults.append(f"{label}: {len(changed) - 5} more port slacks differ")
+    if alone["worst"] != reference["worst"] or len(alone["worst"]) != 4:
+        def listed(worst):
+            return ", ".join(f"{corner} {delay} {value} ps" for (corner, delay), value in sorted(worst.items()))
+        faults.append(f"{label}: worst slacks {listed(alone['worst']) or 'none'}, "
+                      f"with the helper {listed(reference['worst']) or 'none'}")
+    if len(faults) > count:
+        return f"{label}: {len(faults) - count} fault{'s' * (len(faults) - count > 1)}, listed below"
+    worst = alone["worst"]
+    return (f"{label}: {pin_text}; {len(keys)} port slacks and the worst slacks (setup "
+            f"{float(worst[('slow', 'max')]):+.3f} ps at SS, hold {float(worst[('fast', 'min')]):+.3f} ps at FF) "
+            f"as with the helper")
+
+
+# RELEASE
+# The content of a file is its lines without comments and spacing, so that a
+# tool's header or layout does not count.
+def content_digest(path):
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if words:
+            lines.append(" ".join(words))
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
+
+
+def read_release(path):
+    digests = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or not re.fullmatch(r"[0-9a-f]{64}", words[1]):
+            raise Unparsed(path, number, line)
+        digests[words[0]] = words[1]
+    return digests
+
+
+def check_release(path, files, faults):
+    recorded = read_release(path)
+    for key, name in files.items():
+        if key not in recorded:
+            faults.append(f"{path} records no {key} digest")
+            continue
+        digest = content_digest(name)
+        if digest != recorded[key]:
+            faults.append(f"{key} {name} content digest {digest[:16]}, the release's {recorded[key][:16]}")
+    return ", ".join(f"{key} as released ({recorded[key][:16]})" for key in files if key in recorded)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", required=True)
@@ -652,11 +826,20 @@ def main():
     parser.add_argument("--spef", nargs="*", default=[])
     parser.add_argument("--gds")
     parser.add_argument("--macro-lef", help="the kit's LEF of the macro, which the GDS must carry")
-    parser.add_argument("--sdc", nargs="*", default=[])
-    parser.add_argument("--constraints", default="constraints", help="folder of the SDCs that the views copy")
+    parser.add_argument("--sdc", nargs="*", default=[], help="stand-alone SDCs")
+    parser.add_argument("--sdc-sessions", help="folder of the timer sessions' reports on the SDCs")
+    parser.add_argument("--against-helper", action="store_true",
+                        help="compare each SDC's session with that of its source SDC, which loads the helper")
+    parser.add_argument("--release", help="content digests of the released LEF and pin plan")
+    parser.add_argument("--digest", nargs="+", help="print the content digest of each file and stop")
     parser.add_argument("--readme")
     parser.add_argument("--def", dest="def_file", help="final DEF, whose supply straps the LEF pins must cover")
     args = parser.parse_args()
+
+    if args.digest:
+        for path in args.digest:
+            print(f"{content_digest(path)}  {path}")
+        return 0
 
     if args.views:
         views = Path(args.views)
@@ -672,12 +855,16 @@ def main():
 
     faults = []
     named = [args.plan, args.outline, args.netlist, args.lef, args.gds, args.macro_lef, args.readme,
-             args.def_file, *args.liberty, *args.spef, *args.sdc]
+             args.def_file, args.release, *args.liberty, *args.spef, *args.sdc]
     missing = [str(path) for path in named if path is not None and not Path(path).is_file()]
     for path in missing:
         faults.append(f"missing file {path}")
     if args.gds and not args.macro_lef:
         faults.append("the GDS needs --macro-lef")
+    if args.sdc and not args.sdc_sessions:
+        faults.append("the SDCs are not judged without --sdc-sessions")
+    if args.views and not (args.against_helper and args.release):
+        faults.append("the views are judged with --against-helper and --release")
 
     checked = []
     try:
@@ -707,10 +894,16 @@ def main():
                 check_gds(args.gds, plan, args.macro_lef, macros, faults)
                 checked.append("GDS")
             for path in args.sdc:
-                original = Path(args.constraints) / Path(path).name
-                if not original.is_file() or original.read_bytes() != Path(path).read_bytes():
-                    faults.append(f"{path} is no copy of {original}")
+                check_sdc_text(path, faults)
+                if args.sdc_sessions:
+                    summary = check_sdc_sessions(path, args.sdc_sessions, args.against_helper, faults)
+                    print(f"views check: {summary or f'sdc {Path(path).stem}: faults listed below'}")
             checked.append(f"{len(args.sdc)} SDC")
+            if args.release:
+                files = {"pin_plan": args.plan}
+                if args.lef:
+                    files["lef"] = args.lef
+                checked.append(check_release(args.release, files, faults))
     except Unparsed as error:
         faults.append(str(error))
 

@@ -185,28 +185,102 @@ check-release-netlist-fault: $(RELEASE_NETLIST)
 	grep -q '^release netlist check: FAIL, grade fast has no release netlist' $(RELEASE_FAULT_DIR)/grade.txt
 
 # HAND-OFF VIEWS
-.PHONY: check-views check-views-fault
+.PHONY: check-views check-views-fault check-views-sdc-fault
+
+# Runs the timer on one SDC: $(1) the SDC, $(2) its report, $(3) 1 where the
+# file must stand alone, $(4) the netlist, $(5) the parasitics or nothing. A
+# session that stops leaves its report short, which the check counts as not
+# judged.
+view_sdc_session = rm -f $(2) $(2).sdc; \
+	VIEW_SDC=$(1) SDC_REPORT=$(2) SDC_STANDALONE=$(3) VIEW_NETLIST=$(4) VIEW_SPEF=$(5) $(PNR_ENV) \
+	  $(PNR) flow/views_sdc_time.tcl > $(2).log 2>&1 || echo "timer session on $(1) stopped, see $(2).log"
+
+# Each mode is timed twice on the hand-off netlist and parasitics, from the
+# grade's own SDC with the sign-off helper and from the stand-alone SDC in
+# the folder $(1) without it. The LEF and the pin plan must be release 1.0's
+# in both grades.
+VIEW_SDC_CHECKS = $(PNR_DIR)/views/sdc_check
+define view_sdc_sessions
+	@rm -rf $(VIEW_SDC_CHECKS)
+	@mkdir -p $(VIEW_SDC_CHECKS)
+	@for mode in $(MODES); do \
+	  $(call view_sdc_session,$(SDC_DIR)/$$mode.sdc,$(VIEW_SDC_CHECKS)/$$mode.helper,0,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_DIR)/$(TOP)_ss.spef); \
+	  $(call view_sdc_session,$(1)/$$mode.sdc,$(VIEW_SDC_CHECKS)/$$mode.standalone,1,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_DIR)/$(TOP)_ss.spef); \
+	done
+endef
+CHECK_VIEW_SDC = $(PYTHON) scripts/check_views.py --plan flow/pin_plan.csv --outline flow/outline.tcl \
+	--sdc-sessions $(VIEW_SDC_CHECKS) --against-helper
 
 check-views:
-	$(PYTHON) scripts/check_views.py --plan flow/pin_plan.csv --outline flow/outline.tcl --views $(VIEWS_DIR) \
-	  --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --def $(FINAL).def
+	$(call view_sdc_sessions,$(VIEWS_DIR))
+	$(CHECK_VIEW_SDC) --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --def $(FINAL).def \
+	  --release tests/cases/views_release.txt
+
+# The clk_core reference pin of the func SDC is swapped for that of shift,
+# which the comparison with the helper must find. This needs a layout, so CI
+# does not run it.
+VIEW_SDC_FAULT = $(PNR_DIR)/views/sdc_fault
+
+check-views-sdc-fault:
+	@rm -rf $(VIEW_SDC_FAULT)
+	@mkdir -p $(VIEW_SDC_FAULT)
+	@core() { grep -m1 -o 'clock clk_core -reference_pin \[get_pins {[^}]*}\]' $$1; }; \
+	func=$$(core $(VIEWS_DIR)/func.sdc); other=$$(core $(VIEWS_DIR)/shift.sdc); \
+	test -n "$$func" -a -n "$$other" -a "$$func" != "$$other"; \
+	FROM="$$func" TO="$$other" perl -pe 's/\Q$$ENV{FROM}\E/$$ENV{TO}/g' $(VIEWS_DIR)/func.sdc > $(VIEW_SDC_FAULT)/func.sdc; \
+	! cmp -s $(VIEWS_DIR)/func.sdc $(VIEW_SDC_FAULT)/func.sdc; \
+	cp $(VIEWS_DIR)/mbist.sdc $(VIEWS_DIR)/shift.sdc $(VIEW_SDC_FAULT)/
+	$(call view_sdc_sessions,$(VIEW_SDC_FAULT))
+	! $(CHECK_VIEW_SDC) --netlist $(VIEWS_DIR)/$(TOP).v --sdc $(foreach mode,$(MODES),$(VIEW_SDC_FAULT)/$(mode).sdc) \
+	  > $(VIEW_SDC_FAULT)/check.txt
+	cat $(VIEW_SDC_FAULT)/check.txt
+	grep -q '^views check: sdc func: reference pins clk_core at .*, with the helper clk_core at ' $(VIEW_SDC_FAULT)/check.txt
+	grep -q '^views check: sdc func: slack of ' $(VIEW_SDC_FAULT)/check.txt
+	grep -q '^views check: sdc mbist: clk_core at ' $(VIEW_SDC_FAULT)/check.txt
 
 # The small views pass as they stand. One pin moved by 0.48 um and one
-# missing setup arc must each fail.
+# missing setup arc must each fail, and the moved pin makes the LEF differ
+# from the one that the small release records.
 CHECK_SMALL_VIEWS = $(PYTHON) scripts/check_views.py --plan tests/cases/views_plan.csv --outline flow/outline.tcl \
-	--netlist tests/cases/views_small.v
+	--netlist tests/cases/views_small.v --release tests/cases/views_small_release.txt
+
+# The small stand-alone SDC is read alone on a small netlist. One that still
+# sources the helper and one whose reference pin is not in the netlist must
+# each fail.
+VIEW_SDC_FAULTS = $(CHECKS_DIR)/views_sdc
+CHECK_SMALL_SDC = $(PYTHON) scripts/check_views.py --plan tests/cases/views_plan.csv --outline flow/outline.tcl \
+	--netlist tests/cases/views_small.v --sdc-sessions $(VIEW_SDC_FAULTS) --sdc
 
 check-views-fault:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_small.lef --liberty tests/cases/views_small.lib
-	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_moved_pin.lef --liberty tests/cases/views_small.lib \
-	  > $(CHECKS_DIR)/views_moved_pin.txt || true
+	! $(CHECK_SMALL_VIEWS) --lef tests/cases/views_moved_pin.lef --liberty tests/cases/views_small.lib \
+	  > $(CHECKS_DIR)/views_moved_pin.txt
 	cat $(CHECKS_DIR)/views_moved_pin.txt
 	grep -q '^views check: LEF pin in_data\[1\] on M5 at (92.460, 0.042) on the south edge, plan: M5 at x 91.980' \
 	  $(CHECKS_DIR)/views_moved_pin.txt
-	grep -q '^views check: FAIL, 1 fault$$' $(CHECKS_DIR)/views_moved_pin.txt
-	$(CHECK_SMALL_VIEWS) --lef tests/cases/views_small.lef --liberty tests/cases/views_missing_arc.lib \
-	  > $(CHECKS_DIR)/views_missing_arc.txt || true
+	grep -q "^views check: lef tests/cases/views_moved_pin.lef content digest a504b1ede9448de2, the release's 62a3b8ffbfec884d$$" \
+	  $(CHECKS_DIR)/views_moved_pin.txt
+	grep -q '^views check: FAIL, 2 faults$$' $(CHECKS_DIR)/views_moved_pin.txt
+	! $(CHECK_SMALL_VIEWS) --lef tests/cases/views_small.lef --liberty tests/cases/views_missing_arc.lib \
+	  > $(CHECKS_DIR)/views_missing_arc.txt
 	cat $(CHECKS_DIR)/views_missing_arc.txt
 	grep -q '^views check: rze_func_ss: in_valid has no setup_rising arc to clk_core$$' $(CHECKS_DIR)/views_missing_arc.txt
 	grep -q '^views check: FAIL, 1 fault$$' $(CHECKS_DIR)/views_missing_arc.txt
+	@rm -rf $(VIEW_SDC_FAULTS)
+	@mkdir -p $(VIEW_SDC_FAULTS)
+	@for case in small helper missing_pin; do \
+	  $(call view_sdc_session,tests/cases/views_sdc_$$case.sdc,$(VIEW_SDC_FAULTS)/views_sdc_$$case.standalone,1,tests/cases/views_sdc_small.v,); \
+	done
+	$(CHECK_SMALL_SDC) tests/cases/views_sdc_small.sdc
+	! $(CHECK_SMALL_SDC) tests/cases/views_sdc_helper.sdc > $(CHECKS_DIR)/views_sdc_helper.txt
+	cat $(CHECKS_DIR)/views_sdc_helper.txt
+	grep -q '^views check: tests/cases/views_sdc_helper.sdc:16 sources a file: source /opt/signoff/sdc.tcl$$' \
+	  $(CHECKS_DIR)/views_sdc_helper.txt
+	grep -q "^views check: sdc views_sdc_helper: after reading, the session holds the helper's at_mean_arrival" \
+	  $(CHECKS_DIR)/views_sdc_helper.txt
+	! $(CHECK_SMALL_SDC) tests/cases/views_sdc_missing_pin.sdc > $(CHECKS_DIR)/views_sdc_missing_pin.txt
+	cat $(CHECKS_DIR)/views_sdc_missing_pin.txt
+	grep -q "^views check: sdc views_sdc_missing_pin: reading gave .*pin 'valid_q_reg/CLK' not found" \
+	  $(CHECKS_DIR)/views_sdc_missing_pin.txt
+	grep -q '^views check: sdc views_sdc_missing_pin: the timer stopped: ' $(CHECKS_DIR)/views_sdc_missing_pin.txt
