@@ -446,7 +446,8 @@ Hand-off views
 ``make views`` writes the hand-off views of the final layout into
 build/views, after ``make signoff`` has built the layout, and
 ``make check-views`` holds them to the pin plan and the netlist. Run 14 built
-and checked them from the layout of run 13.
+and checked them from the layout of run 13. With ``GRADE=fast`` the same
+targets make and check the views of the 1.2 GHz grade in build/fast/views.
 
 ==========================================  ================================================
 file                                        contents
@@ -463,7 +464,7 @@ file                                        contents
 ``rze_func_ss.lib``, ``_tt``, ``_ff``       timing models of func
 ``rze_shift_ss.lib``, ``_tt``, ``_ff``      timing models of shift, where the scan ports
                                             are timed
-``func.sdc``, ``mbist.sdc``, ``shift.sdc``  the block's constraints
+``func.sdc``, ``mbist.sdc``, ``shift.sdc``  the block's constraints, which stand alone
 ``README.rst``                              notes on the views
 ==========================================  ================================================
 
@@ -483,3 +484,18 @@ With that derate, the models agree with the block's own timing within 0.6 ps
 at every port, except 8.1 ps at ``in_ready`` in the shift SS model (run 14).
 mbist has no model of its own. It differs from func only by holding the BIST
 select.
+
+The hand-off SDCs need no file besides the netlist and the Liberty. Where
+the block's own SDCs call the sign-off helper for a port budget's reference
+pin, the hand-off SDCs name the register clock pin that the helper picked on
+the final layout, with the same delays. The port groups are written out,
+and ``mbist.sdc`` holds the lines of ``func.sdc`` instead of sourcing it.
+``make check-views`` reads each one without the helper and requires the same
+reference pins and port slacks as the block's SDC gives with it.
+
+The two speed grades share the LEF and the pin plan, and so the outline,
+pin shapes and pin labels of the GDS. The netlist, the SPEF, the Liberty,
+the SDCs and the cells and wires of the GDS are each grade's own.
+``make check-views`` fails when a grade's LEF or the pin plan differs from
+release 1.0's, whose content digests tests/cases/views_release.txt records
+from run 14.
