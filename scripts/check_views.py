@@ -708,7 +708,7 @@ def effective_constraints(path):
 
 
 def check_sdc_sessions(path, sessions, against_helper, faults):
-    """Faults of the stand-alone session on one SDC, and the line that sums it up."""
+    """Faults of the stand-alone session on one SDC, and the line that sums it up if it has none."""
     stem = Path(path).stem
     label = f"sdc {stem}"
     standalone = Path(sessions) / f"{stem}.standalone"
@@ -736,8 +736,6 @@ def check_sdc_sessions(path, sessions, against_helper, faults):
     lines, pins = effective_constraints(f"{standalone}.sdc")
     pin_text = ", ".join(f"{clock} at {' and '.join(sorted(found))}" for clock, found in sorted(pins.items()))
     if not against_helper:
-        if len(faults) > count:
-            return f"{label}: {len(faults) - count} fault{'s' * (len(faults) - count > 1)}, listed below"
         return f"{label}: read alone, {pin_text or 'no reference pins'}"
 
     # AGAINST THE HELPER
@@ -772,7 +770,7 @@ def check_sdc_sessions(path, sessions, against_helper, faults):
         faults.append(f"{label}: worst slacks {listed(alone['worst']) or 'none'}, "
                       f"with the helper {listed(reference['worst']) or 'none'}")
     if len(faults) > count:
-        return f"{label}: {len(faults) - count} fault{'s' * (len(faults) - count > 1)}, listed below"
+        return None
     worst = alone["worst"]
     return (f"{label}: {pin_text}; {len(keys)} port slacks and the worst slacks (setup "
             f"{float(worst[('slow', 'max')]):+.3f} ps at SS, hold {float(worst[('fast', 'min')]):+.3f} ps at FF) "
@@ -894,10 +892,14 @@ def main():
                 check_gds(args.gds, plan, args.macro_lef, macros, faults)
                 checked.append("GDS")
             for path in args.sdc:
+                before = len(faults)
                 check_sdc_text(path, faults)
                 if args.sdc_sessions:
                     summary = check_sdc_sessions(path, args.sdc_sessions, args.against_helper, faults)
-                    print(f"views check: {summary or f'sdc {Path(path).stem}: faults listed below'}")
+                    found = len(faults) - before
+                    if found or not summary:
+                        summary = f"sdc {Path(path).stem}: {found} fault{'s' * (found != 1)}, listed below"
+                    print(f"views check: {summary}")
             checked.append(f"{len(args.sdc)} SDC")
             if args.release:
                 files = {"pin_plan": args.plan}
