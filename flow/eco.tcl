@@ -25,10 +25,11 @@ if {$spef_dir ne "" && $round == 1} {
 }
 
 # HOLD MARGIN
-# Hold is mended to 5 ps and not to zero. The timer here read hold up to
-# 1.4 ps better than sign-off on the same layout, and the chip times the port
-# paths flat, with its own wires at the pins, which the block cannot see.
-set hold_margin 5
+# Hold is mended to a margin (5 ps unless a grade sets another) and not to
+# zero. The timer here read hold up to 1.4 ps better than sign-off on the same
+# layout, and the chip times the port paths flat, with its own wires at the
+# pins, which the block cannot see.
+set hold_margin $eco_hold_margin
 
 proc failing {} {
   set kinds {}

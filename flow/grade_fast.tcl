@@ -15,3 +15,11 @@ set scan_chain_options --core-first
 # (123, 64), and one of them overflowed by two tracks. The placer makes room
 # for wires where its trial routes are crowded.
 set global_place_options -routability_driven
+
+# ECO
+# The first whole sign-off of the grade read +4.2 ps of hold at FF in shift,
+# on the scan link from u_stripe_ctrl.rd_cfg_q[102] into the ring node's first
+# chain flop, where the ECO's timer had read its 5 ps margin. The ECO mends
+# hold to 8 ps, so that sign-off reads at least the 5 ps that the released
+# grade's ECO aims at for the chip's flat timing.
+set eco_hold_margin 8

@@ -47,9 +47,10 @@ proc set_cut_resistances {} {
   }
 }
 
-# PLACEMENT AND SCAN
+# PLACEMENT, SCAN AND ECO
 set global_place_options {}
 set scan_chain_options {}
+set eco_hold_margin 5
 
 # CONSTRAINTS
 # Each speed grade's constraints stand in a folder of their own.
