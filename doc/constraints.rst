@@ -27,6 +27,14 @@ constrain. ``clk_ring`` reaches nothing there and gets no clock.
 
 Synthesis and the layout flow read ``func.sdc``. Sign-off reads all three.
 
+The 1.2 GHz grade has its own three files in ``constraints_fast/``, which
+scripts/grade_files.py writes from these. ``clk_core`` and the three bounds of
+one core period (the reset pins and both crossing directions) are 833 ps
+there, and every other line is the same, because the port budgets are the
+switch's delays and do not follow our clock. The script stops if 941 stands
+anywhere else in func.sdc, and ``make check-grade-files`` fails when a
+committed file differs from what the script writes.
+
 Ports
 -----
 

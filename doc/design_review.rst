@@ -354,3 +354,101 @@ Findings
        lines 9 to 11 of the short stripe before the change, none after.
        Mutant 98 of draw 11 (a handed line judged with the registered end)
        changes no port and stays listed (run 12).
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan of the 1.2 GHz grade was reviewed against the requirements, both
+locked limits and the released design's figures and constraints, before the
+grade was built. The review rechecked the stream ports (458 ps of an input
+path and 413 ps of an output path for the block), the macro read (about
+388 ps of slack), the depth (14 of 15 cycles), the memory test (about 5,220
+cycles), the throughput (about 2,388 Mpixel/s at 99.46% of peak) and the
+macro power of 2.3 mW, and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A fast configuration that names the released design description runs
+       the bench at 0.941 ns, so the throughput reads 2,113.8 Mpixel/s
+       against the bar of 2,372 whatever the layout, and the power run's
+       period is 13% off the constraints'.
+     - serious
+     - design_fast.json, with ``clk_core`` at 0.833 ns, is the fast grade's
+       design description (scripts/grade_files.py writes it).
+     - Sign-off's goal on ``bench_throughput_mpps`` (2,387.8 Mpixel/s) and its
+       power check in runs 17 and 18.
+   * - G2
+     - func.sdc has ``create_clock -period 941`` and three bounds of one
+       period (reset pins, both crossing directions), and the own checks read
+       the released constraints and build folder, so the macro slack would be
+       judged 108 ps too kindly, possibly on the released layout.
+     - serious
+     - constraints_fast/ holds the grade's three modes with the period and
+       the three bounds at 833 ps, and ``make check-grade-files`` holds them
+       to the released files. Every own check first runs a guard
+       (scripts/check_grade.py) on the constraints, netlist, DEF, bench
+       period and sign-off configuration that it reads, against the grade's
+       design description and the grade file of its build folder.
+     - Sign-off's sdc check at 0.833 ns in runs 17 and 18. ``make
+       grade-guard-faults`` in CI: each of the seven own checks refuses the
+       released constraints or build when run for the fast grade.
+   * - G3
+     - A thermometer weight or a second estimator stage in shared RTL would
+       change the released netlist, whose views the chip integrated, and a
+       stage would move its depth from 14 to 15.
+     - serious
+     - No RTL change was needed: the fast grade met 833 ps with the released
+       RTL (run 15). The released grade builds release 1.0's design, and its
+       layout scripts take a grade's options only from flow/grade_fast.tcl.
+     - ``make check-release-netlist`` in CI: the released synthesis has
+       release 1.0's netlist digest, and a netlist with one cell changed
+       fails. The released layout rebuilt after the grade's script changes
+       has release 1.0's final DEF digest (run 19).
+   * - G4
+     - Sign-off allows 1.5 times ``cells`` in synthesized cells, 144,000 at
+       96,000.
+     - minor
+     - No change. Both grades keep the ceiling of twice the planned 48,000
+       placed cells, as in the released limits (R10).
+     - The placed counts in runs/index.rst.
+   * - G5
+     - The plan said that paths within 145 ps of the worst fail. Every slack
+       moves by exactly 108 ps, so paths under +108 ps at 941 ps fail, and
+       the worst starts near -70 ps.
+     - minor
+     - The plan is corrected.
+     - Run 15: the released placement has the same 519 ends under zero at
+       833 ps as under +108 ps at 941 ps.
+   * - G6
+     - The worst hold ends at FF (+9.4 ps) are scan links into the window's
+       and estimator's registers that useful skew would move, and skew
+       cannot help the phase loop's register that feeds itself.
+     - minor
+     - Stated in the plan. No useful skew was needed or used.
+     - Hold at FF in the fast grade's sign-off. Run 17 read +4.2 ps on a
+       scan link into the ring node, and the grade's ECO now mends hold to
+       8 ps (run 18).
+   * - G7
+     - 10 ns is 12.005 periods of 833 ps, so the ring edge drifts about 4 ps
+       a ring cycle against the core, and the locked bench's crossing and
+       reset runs see few relative phases.
+     - minor
+     - No change. The crossings are the released ones, and their phase
+       coverage comes from the 941 ps runs.
+     - The released grade's bench (``test=ring``, ``test=ring_reset``,
+       ``test=core_reset``), noted in the record of run 17.
+   * - G8
+     - Sign-off judges static drop on the workload alone, so the mbist drop
+       at 1.2 GHz needs a run of its own.
+     - minor
+     - ``make power-mbist`` repeats the power and drop checks with
+       ``test=mbist`` for the grade, and ``make signoff`` runs it.
+     - The fast grade's mbist power run: 0.84% on VDD in run 17 (estimate).

@@ -12,7 +12,7 @@ Ports
 =====================  =====  =====  ========================================================
 port                   dir    width  meaning
 =====================  =====  =====  ========================================================
-``clk_core``           in     1      core clock, 941 ps
+``clk_core``           in     1      core clock, 941 ps (833 ps in the 1.2 GHz grade)
 ``rst_core_n``         in     1      core reset, active low, asynchronous at the pin
 ``clk_ring``           in     1      ring clock, 10 ns, asynchronous to ``clk_core``
 ``rst_ring_n``         in     1      ring reset, active low, asynchronous at the pin

@@ -546,3 +546,79 @@ Budgets
 * Cells: 48,000 placed, tracked by our own count. SLVT at most 25% of cells.
 * IR drop: 3% per rail, with every macro counted at 2.0 mW, fed from the M9
   pins.
+
+Speed grade 1.2 GHz
+-------------------
+
+A second grade of the block runs ``clk_core`` at 833 ps (1.2 GHz) at SS,
+0.63 V and 100 C, with the same function, ports, memories, modes, outline,
+pin plan and macro row. The 1.0625 GHz grade stays as released and is built
+from the same sources. ``make GRADE=fast`` selects the grade's design
+description (design_fast.json), constraints (constraints_fast/), sign-off
+configuration (signoff/rze_fast.toml) and layout settings
+(flow/grade_fast.tcl), and builds into build/fast.
+
+Budgets
+~~~~~~~
+
+================================  ==============  ==============
+item                              941 ps grade    833 ps grade
+================================  ==============  ==============
+``clk_core``, func and mbist      941 ps          833 ps
+``clk_ring``, scan shift          10 ns           10 ns
+one-period bounds                 941 ps          833 ps
+uncertainty setup/hold, OCV       30/10 ps, 5%    30/10 ps, 5%
+input budget, block's share       375, 566 ps     375, 458 ps
+output budget, block's share      420, 521 ps     420, 413 ps
+macro read, expected slack        about 496 ps    about 388 ps
+throughput bar                    2,100 Mpixel/s  2,372 Mpixel/s
+macro power, each                 2.0 mW          2.3 mW
+================================  ==============  ==============
+
+The one-period bounds are the reset pins and both crossing directions. The
+stream budgets are the switch's crossbar and register delays, which do not
+follow our clock, so they stay in picoseconds and the block's share of each
+port path shrinks by the 108 ps. The macro power and the throughput bar
+scale with the clock (2.0 mW x 1.2 / 1.0625 is 2.26 mW). The bench's
+output rate is a fixed number of pixels per core cycle, so its 2,113.8
+Mpixel/s at 941 ps becomes about 2,388 Mpixel/s at 833 ps. Depth (at most 15 cycles), the memory test (at
+most 12,000 cycles), scan, the SLVT share (at most 25%), the macro slack (at
+least 40 ps) and IR drop (3% per rail) keep their released bars, since they
+count cycles or shares.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slack moves by exactly 108 ps, so each path under +108 ps at 941 ps
+fails at 833 ps. The released placement has 519 such ends, three quarters of
+them in the direction estimator (balance weight and class compare), with the
+rest in the reconstructor, the phase interpolators and the window (run 15).
+Release 1.0's final layout would end near -70 ps.
+
+The grade synthesizes for its own period, which builds the estimator's
+multiply, compare and count for 833 ps, and its placement repairs to that
+period. That closed the grade with the released RTL and flow. Two layout
+changes followed from its paths and its congestion (run 16):
+
+* Each scan chain starts on a core flop. Outside shift the scan inputs take
+  the stream budget on ``clk_core``, and a chain that starts in the ring node
+  turns its input into a crossing whose launch counts the tree's latency at
+  the reference register.
+* Global placement is routability driven, because the denser placement at
+  833 ps left 0.1% of the die above the router's capacity in the
+  reconstructor and the window.
+
+The levers held back were SLVT cells in repair (the flow's repair keeps to
+LVT), useful skew, and RTL changes to the estimator. Useful skew at the
+estimator's and window's capture registers would cost hold on the scan links
+into them, whose worst ends lie about 9 ps above zero at FF, so skew beyond
+that needs hold cells, and it cannot help the phase loop's register, which
+feeds itself. An RTL change (a thermometer weight or a second estimator
+stage) would have to leave the released netlist as it is, as a parameter or
+a patch on a copy for the fast build, and a new stage would be reviewed
+first and take the depth to 15 of 15.
+
+The ring edge at 10 ns is 12.005 core periods, so in the bench it drifts
+about 4 ps a ring cycle against the core, and the crossing and reset runs
+see few relative phases. The crossings are the released ones, and their
+phase coverage comes from the 941 ps runs.

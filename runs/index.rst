@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slacks are at SS for setup
 and at FF for hold, in ps, with 5% OCV and the SDC's uncertainty. Area is
-standard cells and taps in um2, macros not counted.
+standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
+1.0625 GHz grade at 941 ps, and the rows from run 15 on name their grade.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,34 @@ standard cells and taps in um2, macros not counted.
      - 0
      - 7,786
      - `14_release.rst`
+   * - 15
+     - 7c096cf
+     - 1.2 GHz: released placement timed at 833 ps; the grade's first
+       layout to sign-off timing
+     - +3.2
+     - 0
+     - +8.7
+     - 0
+     - n/a
+     - n/a
+     - `15_fast_first_timing.rst`
+   * - 16
+     - e813e96
+     - 1.2 GHz: chain starts and routability, ECO stage (flow's timer)
+     - +23.8
+     - 0
+     - +9.2
+     - 0
+     - n/a
+     - n/a
+     - `16_fast_chains_routability.rst`
+   * - 17
+     - 3933a98, clean clone
+     - 1.2 GHz: whole sign-off, SIGNOFF PASS (not committed)
+     - +24.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,009
+     - `17_fast_signoff.rst`
