@@ -13,6 +13,33 @@ and bench figures from the bench runs named with them. Run 13 is the whole
 sign-off of release 1.0 (commit 9530a60), which printed ``SIGNOFF PASS``.
 Figures that rest on the macro's typical-only views are marked as estimates.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same pins, outline, macro row,
+modes and port budgets. Everything below holds for both, except where a
+figure names the 1.2 GHz grade. The views of each grade come from its own
+build (build/views and build/fast/views).
+
+======================  ===========================  ===========================
+item                    1.0625 GHz grade             1.2 GHz grade
+======================  ===========================  ===========================
+``clk_core``, func      941 ps                       833 ps
+one-period bounds       941 ps                       833 ps
+constraints             constraints/                 constraints_fast/
+mean ``clk_core``       295 / 212 / 166 ps           307 / 219 / 171 ps
+arrival, SS / TT / FF
+setup WNS, SS           +37.7 ps                     +23.5 ps
+hold WNS, FF            +9.4 ps                      +10.3 ps
+power, workload, TT     92.3 mW (estimate)           105.5 mW (estimate)
+figures from            run 13                       run 18
+======================  ===========================  ===========================
+
+The one-period bounds are those of the reset pins and of both crossing
+directions. The port budgets are in picoseconds and the same in both grades,
+so the chip's stream switch sees the same input and output budgets at either
+clock.
+
 Pins
 ----
 

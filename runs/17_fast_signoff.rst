@@ -54,10 +54,9 @@ DRC beyond stock, LVS              0, clean             0, clean
 
 The worst setup end is the estimator's class compare, as in run 16. The
 mutant survivors are 95 and 100 of the released grade's list (review rows S9
-and S10). The ``rtl`` check compared 1,010 of 26,233 points on random cycles
-against the released grade's 998, because synthesis for 833 ps also built
-some of the balance weight's registers from invariants, and it passed. The
-equivalence checker proves the final netlist equal to the RTL as a whole.
+and S10). The ``rtl`` check left 1,010 of 26,233 compare points to random
+cycles, against the released grade's 998, and passed. The equivalence
+checker proves the final netlist equal to the RTL as a whole.
 
 Hold
 ----

@@ -190,3 +190,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,009
      - `17_fast_signoff.rst`
+   * - 18
+     - 869ecbb, clean clone
+     - 1.2 GHz: whole sign-off, SIGNOFF PASS, recorded
+     - +23.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,071
+     - `18_fast_record.rst`

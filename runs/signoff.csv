@@ -14,3 +14,18 @@ rze,setup_slack_ns,0.037732
 rze,synth_cells,41152
 rze,timed_endpoints,53605
 rze,wire_length_um,319569
+rze_fast,bench_mbist_cycles,5223
+rze_fast,bench_throughput_mpps,2387.8
+rze_fast,cell_area_um2,8070.89
+rze_fast,core_area_um2,30730.1
+rze_fast,die_area_um2,31740.8
+rze_fast,excepted_endpoints,1630
+rze_fast,exceptions,13
+rze_fast,hold_slack_ns,0.01025
+rze_fast,max_delays_ns,10.833
+rze_fast,period_ns,0.833
+rze_fast,power_mw,105.492
+rze_fast,setup_slack_ns,0.023514
+rze_fast,synth_cells,42462
+rze_fast,timed_endpoints,53605
+rze_fast,wire_length_um,338193
