@@ -200,3 +200,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,071
      - `18_fast_record.rst`
+   * - 19
+     - efa331d, two clean clones
+     - both grades: release bars, own checks and views, SIGNOFF PASS
+     - +37.7 / +23.5
+     - 0
+     - +9.4 / +10.3
+     - 0
+     - 0
+     - 7,786 / 8,071
+     - `19_release.rst`

@@ -3,8 +3,9 @@
 Richmond-RZE is the raw-domain edge-directed zoom engine of the ISP. It takes
 a Bayer stripe of up to 2,048 pixels per line and resamples it by a zoom
 factor from 1.0 to 2.0 into a new Bayer mosaic, at two output pixels per cycle
-of a 1.0625 GHz core clock. Directional green reconstruction at six input sites
-per cycle feeds two bilinear phase interpolators. Seven line buffers of two
+of a 1.0625 GHz core clock, or 1.2 GHz in the fast speed grade. Directional
+green reconstruction at six input sites per cycle feeds two bilinear phase
+interpolators. Seven line buffers of two
 `fakeram_256x64` macros each hold the input rows, with a March C- memory test
 and sixteen scan chains. The block is built flat on ASAP7.
 
@@ -13,75 +14,99 @@ and sixteen scan chains. The block is built flat on ASAP7.
 The picture shows the routed design: the seven macro pairs along the north
 edge, the logic below them and every pin on the south edge.
 
+## Speed grades
+
+The block comes in two speed grades, built from the same RTL, pins, outline
+and macro row. `make` builds the 1.0625 GHz grade, release 1.0's design, into
+`build/`. `make GRADE=fast` builds the 1.2 GHz grade into `build/fast/`, with
+its own design description (`design_fast.json`), constraints
+(`constraints_fast/`), sign-off configuration (`signoff/rze_fast.toml`) and
+layout settings (`flow/grade_fast.tcl`). The grade's plan and budgets are in
+[doc/plan.rst](doc/plan.rst) (Speed grade 1.2 GHz).
+
 ## Status
 
-**Release 1.0 is commit 9530a60**, tagged `v1.0`. From a clean checkout of
-that commit with an empty build folder, at 4 threads:
+**Release 1.1 is commit efa331d**, tagged `v1.1`. It holds both grades.
+From clean checkouts of that commit with empty build folders, at 4 threads
+(run 19, [runs/19_release.rst](runs/19_release.rst)):
 
-* `make signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF PASS` for `rze` in
-  `func`, `mbist` and `shift` at SS, TT and FF, and every own check passed
-  on the same final layout (run 13, [runs/13_clean_signoff.rst](runs/13_clean_signoff.rst)).
-  `runs/signoff.csv` is recorded from it.
-* `signoff run signoff/rze.toml --release` passed (run 14).
-* `make views` built every hand-off view and `make check-views` passed
-  (run 14).
+* `make signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS` for `rze`
+  with the release bars, and every own check passed. The released grade's
+  synthesized netlist and final DEF have release 1.0's digests.
+* `make GRADE=fast signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS`
+  for `rze_fast` with the release bars, and every own check passed.
+* `make views` and `make check-views` passed for both grades. The hand-off
+  SDCs stand alone, and the fast grade's LEF and pin plan equal release
+  1.0's.
 
-The commits after 9530a60 add only the records of these runs and the
-documents that cite them. `signoff/pending` is empty. The RTL was frozen at
-083d12c. Three changes followed it, each named with its failing test in
-[doc/design_review.rst](doc/design_review.rst): the output FIFO's and the
-window's assertions now arm with the first reset (S7, netlist unchanged), and
-the buffer release at the end of a short stripe was fixed (S20).
+The commits after efa331d add only the record of run 19 and this README.
+
+The fast grade's figures were recorded by its whole sign-off from a clean
+checkout of commit 869ecbb (run 18, [runs/18_fast_record.rst](runs/18_fast_record.rst)),
+and the released grade's by run 13 on release 1.0 (commit 9530a60, tagged
+`v1.0`). `signoff/pending` is empty. The fast grade met 833 ps with the
+released RTL. Its synthesis maps for 833 ps, each scan chain starts on a core
+flop, its global placement is routability driven, and its ECO mends hold to
+8 ps (runs 15 to 18).
 
 ## Targets
 
-Every figure comes from run 13 (commit 9530a60) unless the source says
-otherwise. Runs are listed in [runs/index.rst](runs/index.rst).
+Runs are listed in [runs/index.rst](runs/index.rst). Released grade figures
+come from run 13 (commit 9530a60) and fast grade figures from run 18 (commit
+869ecbb), unless the source says otherwise.
 
-| target | limit | measured | source |
+| target | 1.0625 GHz grade | 1.2 GHz grade | source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | +37.7 ps in func and mbist, +4,736.8 ps in shift | sign-off, run 13 |
-| hold at FF, 10 ps uncertainty | 0 ps | +9.4 ps in every mode (+30.9, +17.1 ps at SS, TT in func) | sign-off, run 13 |
-| macro path setup slack at SS | at least 40 ps | 496.1 ps in func and mbist (estimate) | `make check-macro-slack`, run 13 |
-| throughput | at least 2,100 Mpixel/s | 2,113.8 Mpixel/s | bench `test=workload`, run 13 |
-| MBIST, all fourteen macros | at most 12,000 cycles | 5,208 cycles | bench `test=mbist`, run 13 |
-| depth from pair address register to `out_data` | at most 15 cycles | 14 | `make check-depth`, run 13 |
-| cells | about 48,000 placed | 41,152 synthesized, 51,177 placed | sign-off, run 13 |
-| SLVT share | at most 25% | 13.5% synthesized, 1.4% final | synthesis and `make check-vt`, run 13 |
-| scan | 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | `make check-scan`, run 13 |
-| outline | about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | doc/plan.rst, `make check-floorplan` and sign-off goals, run 13 |
-| static IR drop per rail, 2.0 mW per macro | 3% | 0.56% in func, 0.74% in mbist (estimates) | sign-off and its mbist power run, run 13 |
-| power at TT | | 92.3 mW workload, 83.1 mW mbist (estimates) | sign-off, run 13 |
-| signals on M1 to M7, power alone on M8 and M9 | | no signal above M7 | sign-off routing, run 13 |
-| DRC, LVS | clean | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | sign-off, runs 13 and 14 |
-| bench coverage | | 100% of lines, 99.8% of branches | sign-off, run 13 |
-| mutants caught, all and control | at least 85%, 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | sign-off, runs 12 and 13 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.7 ps in func and mbist, +4,736.8 ps in shift | 833 ps: +23.5 ps in func and mbist, +4,749.1 ps in shift | sign-off |
+| hold at FF, 10 ps uncertainty | +9.4 ps in every mode | +10.3 ps in every mode | sign-off |
+| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | `make check-macro-slack` |
+| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | bench `test=workload` |
+| MBIST, all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | bench `test=mbist` |
+| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | `make check-depth` |
+| cells, about 48,000 placed | 41,152 synthesized, 51,177 placed | 42,462 synthesized, 53,637 placed | sign-off |
+| SLVT share, at most 25% | 13.5% synthesized, 1.4% final | 12.6% synthesized, 1.5% final | synthesis and `make check-vt` |
+| scan: 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | 16 chains of 523 to 524, shifted through | `make check-scan` |
+| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | the same outline and pin plan | `make check-floorplan` and sign-off goals |
+| static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | sign-off and `make power-mbist` |
+| power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | sign-off |
+| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | sign-off routing |
+| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers, LVS clean | sign-off |
+| bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
+| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20 | sign-off, runs 12, 13 and 18 |
 
 Power, IR drop and every path through a macro rest on the macro's
-typical-only view and the locked 2.0 mW per macro, so they are estimates.
+typical-only view and the locked power per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
 * Mutants that survive and are listed, because no port can show them:
   95 and 100 of the default draw (review rows S9 and S10), and 17, 27 and 98
   of draw 11 (rows S16, S17 and S20). Each has its reason in the review
-  table and in runs 08 and 12.
-* Sign-off `rtl`: the 24 class registers of the direction estimator stand
-  under `[[retimed]]`, so 998 of 26,233 compare points rest on 20,000 random
-  cycles. The equivalence checker proves the final netlist equal to the RTL
-  as a whole (`make eq`).
-* The worst setup path (+37.7 ps) is the estimator's balance weight. The next
-  steps for margin are in run 13 (Worst paths). Hold is mended to 5 ps at the
-  flow's own timer (row S13).
+  table and in runs 08 and 12. The fast grade's draws 11 and 23 were not run.
+* Sign-off `rtl`: the estimator's class registers stand under `[[retimed]]`,
+  so 998 of 26,233 compare points (1,010 in the fast grade) rest on 20,000
+  random cycles. The equivalence checker proves each grade's final netlist
+  equal to the RTL as a whole (`make eq`).
+* The worst setup path of both grades is in the direction estimator: the
+  balance weight at 941 ps and the class compare at 833 ps. Neither grade uses
+  SLVT cells in repair, useful skew or an RTL change for margin. Hold is mended
+  to 5 ps (released) and 8 ps (fast) at the flow's own timer.
+* The fast grade's crossings and resets are checked by the bench at 833 ps
+  with a ring clock of 12.005 core periods, which gives few relative phases.
+  Their phase coverage comes from the 941 ps runs (review row G7).
+* The released grade's netlist is held to release 1.0's by its digest. A new
+  synthesis tool version changes the digest, and an equivalence proof against
+  release 1.0's RTL then has to stand in. That proof is not built.
 * Capture with `test_mode` high and `scan_en` low is not a timed mode, and no
   test patterns are generated here. Scan data inverts at each stage.
-* Power, IR drop and the macro paths rest on the macro's typical-only view
-  and the locked 2.0 mW per macro, so they are estimates.
 * Hand-off views: the abstract obstructs M8 as well as M1 to M7, because the
   block's own supply straps run there. The timing models' clock-to-output
-  arcs need the block's 5% derate at the level above. The shift SS model
-  differs from the block by 8.1 ps at `in_ready`, not traced. mbist has no
-  model of its own. No top has read the views (runs 10 and 14).
+  arcs need the block's 5% derate at the level above. The released shift SS
+  model differs from the block by 8.1 ps at `in_ready`, and the fast grade's
+  models by up to 5.4 ps of hold at `in_valid`, not traced. mbist has no
+  model of its own. The stand-alone SDCs name the reference registers of a
+  two-corner session, within 0.11 ps of the mean arrival of sign-off's own
+  choice. No top has read the views.
 * A stripe boundary costs about one line for a Y_START below 1 and about four
   for Y_START 2.0 (doc/plan.rst, The phase loop).
 * The RTL elaborates for six sites alone; four sites exist in the model.
@@ -98,16 +123,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench with coverage and mutants, the four-state bench with its
-random starts, the model's tests, the layout through global placement,
-equivalence of that netlist with the RTL, the early sign-off on the placed
-DEF, and the project's own checks with their planted faults.
+It holds the fast grade's generated files to the released ones, runs the
+bench with coverage and mutants, the four-state bench with its random starts,
+the model's tests, the layout through global placement, equivalence of that
+netlist with the RTL, the early sign-off on the placed DEF, the check that
+the released grade's netlist is release 1.0's, and the project's own checks
+with their planted faults, among them each check's refusal of the other
+grade's constraints or build.
 
 | target | what it does |
 |---|---|
 | `make signoff` | synthesis, the layout to GDS, the whole sign-off, the memory test's power run and the own checks on the final layout; `SIGNOFF_FLAGS=--record` records the figures |
-| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist, SPEF of each corner, SDCs) |
-| `make check-views` | holds the views to the pin plan and the netlist |
+| `make GRADE=fast ...` | any target for the 1.2 GHz grade, in `build/fast` |
+| `make grade-files` | writes the fast grade's design description, constraints and sign-off configuration from the released ones |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist, SPEF of each corner, stand-alone SDCs) |
+| `make check-views` | holds the views to the pin plan, the netlist and release 1.0's LEF, and reads the SDCs without the sign-off helper |
 | `make eco` | the layout through the ECO, with each mode's timing |
 
 `build/` holds every result and is never committed. A stage reruns when the
@@ -123,6 +153,7 @@ settings. The bench's entries in design.json reach no layout stage.
 | `tb/` | the self-checking testbench and its macro model |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | one SDC per mode: `func`, `mbist`, `shift` |
+| `constraints_fast/` | the 1.2 GHz grade's SDCs, written by `scripts/grade_files.py` |
 | `flow/` | the layout stages, the pin plan, the floorplan check and the hand-off views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
