@@ -73,6 +73,14 @@ mbist names the same registers as func in both grades. The fast clone's final
 DEF has the md5 of run 18's (``7e031bab...``), so the layout repeats exactly
 from a clean checkout at a fixed thread count.
 
+``make views-compare`` in the fast clone then held each timing model
+against the block's own paths at the ports. After the 5% derate that the
+level above applies, the models agree within 0.6 ps of clock to output,
+except in the func SS model, whose clock to ``in_ready`` is 9.9 ps later
+than the block's. Every model asks more hold at ``in_valid`` than the block
+needs, by 5.2 ps at SS, 3.6 ps at TT and 2.6 ps at FF. Both differences lie
+on the safe side, and neither was traced.
+
 Not run
 -------
 

@@ -102,9 +102,11 @@ typical-only view and the locked power per macro, so they are estimates.
 * Hand-off views: the abstract obstructs M8 as well as M1 to M7, because the
   block's own supply straps run there. The timing models' clock-to-output
   arcs need the block's 5% derate at the level above. The released shift SS
-  model differs from the block by 8.1 ps at `in_ready`, and the fast grade's
-  models by up to 5.4 ps of hold at `in_valid`, not traced. mbist has no
-  model of its own. The stand-alone SDCs name the reference registers of a
+  model differs from the block by 8.1 ps at `in_ready` (run 14). In the fast
+  grade the func SS model's clock to `in_ready` is 9.9 ps later than the
+  block's, and the models ask up to 5.2 ps more hold at `in_valid` (run 19),
+  both on the safe side. None of these is traced. mbist has no model of its
+  own. The stand-alone SDCs name the reference registers of a
   two-corner session, within 0.11 ps of the mean arrival of sign-off's own
   choice. No top has read the views.
 * A stripe boundary costs about one line for a Y_START below 1 and about four
