@@ -508,7 +508,18 @@ already, and the clock-to-output arcs do not: the level above must derate
 cell delays by 5% as the block's SDCs do (``set_timing_derate -early 0.95
 -late 1.05``), or it reads the outputs 5% optimistic for setup and hold.
 With that derate, the models agree with the block's own timing within 0.6 ps
-at every port, except 8.1 ps at ``in_ready`` in the shift SS model (run 14).
+at every port but two (runs 14, 19 and 20):
+
+* Late clock to ``in_ready``: 8.1 ps more than the block's worst path in the
+  released shift SS model, 9.9 ps in the fast func SS model. ``in_ready`` is
+  a NOR of two registers, and the later of the two paths shares more of the
+  clock tree with the output budget's reference register, so its
+  reconvergence credit makes the earlier path the worst in slack. The model
+  holds the latest arrival, which is what a top needs.
+* Hold at ``in_valid`` in the fast func models: 5.2 ps (SS), 3.6 ps (TT) and
+  2.6 ps (FF) more than the block needs at any endpoint. The cause is not
+  found; the difference lies on the safe side.
+
 mbist has no model of its own. It differs from func only by holding the BIST
 select.
 

@@ -210,3 +210,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,786 / 8,071
      - `19_release.rst`
+   * - 20
+     - ab2aa76, clean clones
+     - both grades repeated, CI, fast draws 11 and 23, models traced
+     - +23.5 (1.2 GHz)
+     - 0
+     - +10.3 (1.2 GHz)
+     - 0
+     - 0
+     - 8,071
+     - `20_repeat.rst`

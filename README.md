@@ -39,7 +39,11 @@ From clean checkouts of that commit with empty build folders, at 4 threads
   SDCs stand alone, and the fast grade's LEF and pin plan equal release
   1.0's.
 
-The commits after efa331d add only the record of run 19 and this README.
+The commits after efa331d add only run records, this README and the notes
+on the timing models in doc/integration.rst. Run 20 repeated both grades'
+layouts from fresh clones of ab2aa76 with the same final DEF digests, and
+the fast grade's whole sign-off printed `SIGNOFF PASS` again. `.ci/run` passed
+23 of 23 steps on ab2aa76 in a fresh clone with an empty HOME (run 20).
 
 The fast grade's figures were recorded by its whole sign-off from a clean
 checkout of commit 869ecbb (run 18, [runs/18_fast_record.rst](runs/18_fast_record.rst)),
@@ -70,9 +74,9 @@ come from run 13 (commit 9530a60) and fast grade figures from run 18 (commit
 | static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | sign-off and `make power-mbist` |
 | power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | sign-off |
 | signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | sign-off routing |
-| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers, LVS clean | sign-off |
+| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers (also with seeds 11 and 23, run 20), LVS clean | sign-off |
 | bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
-| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20 | sign-off, runs 12, 13 and 18 |
+| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | sign-off, runs 12, 13, 18 and 20 |
 
 Power, IR drop and every path through a macro rest on the macro's
 typical-only view and the locked power per macro, so they are estimates.
@@ -82,7 +86,8 @@ typical-only view and the locked power per macro, so they are estimates.
 * Mutants that survive and are listed, because no port can show them:
   95 and 100 of the default draw (review rows S9 and S10), and 17, 27 and 98
   of draw 11 (rows S16, S17 and S20). Each has its reason in the review
-  table and in runs 08 and 12. The fast grade's draws 11 and 23 were not run.
+  table and in runs 08 and 12. The fast grade's draws 11 and 23 give the
+  same figures and survivors as the released grade's (run 20).
 * Sign-off `rtl`: the estimator's class registers stand under `[[retimed]]`,
   so 998 of 26,233 compare points (1,010 in the fast grade) rest on 20,000
   random cycles. The equivalence checker proves each grade's final netlist
@@ -102,11 +107,12 @@ typical-only view and the locked power per macro, so they are estimates.
 * Hand-off views: the abstract obstructs M8 as well as M1 to M7, because the
   block's own supply straps run there. The timing models' clock-to-output
   arcs need the block's 5% derate at the level above. The released shift SS
-  model differs from the block by 8.1 ps at `in_ready` (run 14). In the fast
-  grade the func SS model's clock to `in_ready` is 9.9 ps later than the
-  block's, and the models ask up to 5.2 ps more hold at `in_valid` (run 19),
-  both on the safe side. None of these is traced. mbist has no model of its
-  own. The stand-alone SDCs name the reference registers of a
+  model's clock to `in_ready` is 8.1 ps later than the block's worst path,
+  and the fast func SS model's 9.9 ps: the model holds the latest of the two
+  registers' arrivals, and reconvergence credit makes the other path the
+  worst in slack (traced in run 20). The fast func models ask up to 5.2 ps
+  more hold at `in_valid` than the block needs; that cause is not found, and
+  it lies on the safe side. mbist has no model of its own. The stand-alone SDCs name the reference registers of a
   two-corner session, within 0.11 ps of the mean arrival of sign-off's own
   choice. No top has read the views.
 * A stripe boundary costs about one line for a Y_START below 1 and about four
