@@ -25,8 +25,15 @@ SDC_DIR := constraints_fast
 SIGNOFF_CONFIG := signoff/rze_fast.toml
 BUILD := build/fast
 GRADE_TCL := flow/grade_fast.tcl
+else ifeq ($(GRADE),eco)
+DESIGN := design_eco.json
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/rze_eco.toml
+BUILD := build/eco
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL :=
 else
-$(error GRADE is released or fast, not $(GRADE))
+$(error GRADE is released, fast or eco, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -55,7 +62,11 @@ endef
 include tools/tools.mk
 include tools/sim.mk
 include tools/bench4.mk
+ifeq ($(GRADE),eco)
+include eco/eco.mk
+else
 include flow/flow.mk
+endif
 include scripts/checks.mk
 
 # The layout flow names its last netlist and its placed DEF. Without them,
