@@ -165,6 +165,8 @@ addr     register        bits  meaning
 0x0B     X_START         7:0   first output column, 12.16 (0x0C to 0x0E up to bit 27)
 0x0F     Y_START         7:0   first output line, 14.16 (0x10 to 0x12 up to bit 29)
 0x13     FLAGS           6:0   0 LEFT, 1 RIGHT, 3:2 IN_CFA, 5:4 OUT_CFA, 6 LAST
+0x16     WHITE_LEVEL     7:0   clip level of every output pixel, 0 for no clip (0x17
+                               holds 13:8); added in release 1.2
 0x20     COMMAND         2:0   0 COMMIT, 1 BIST_START, 2 CLEAR; reads zero
 0x21     STATUS          6:0   read only: 0 OPEN, 1 BIST_BUSY, 2 BIST_DONE, 3 BIST_PASS,
                                5:4 QUEUED, 6 ACTIVE
@@ -189,6 +191,14 @@ register resets to zero.
   it. ACTIVE is high while a stripe is open at the writer, a received stripe
   waits for or is in the output side, the window holds a line, or the FIFO
   holds a beat. BIST_BUSY is high while the test waits and while it runs.
+* WHITE_LEVEL was added in release 1.2, as an ECO of the 1.0625 GHz grade. It
+  is a configuration register like IN_WIDTH to FLAGS: it is refused while a
+  command is open, copied by COMMIT with the rest and used for one stripe.
+  Every output pixel of the stripe greater than WHITE_LEVEL (compared
+  unsigned) leaves as WHITE_LEVEL, and the markers, beat counts and flow
+  control are unchanged. While it is zero the output is release 1.0's. The
+  1.2 GHz grade has no WHITE_LEVEL, and there 0x16 and 0x17 are unused like
+  0x14 and 0x15.
 * WRITE_REFUSED is set by every write refused with status 0x01. COMMAND
   must be exactly 0x01, 0x02 or 0x04, and an open command is checked first.
 * RESYNC is set with each beat dropped after a core reset, and LONG_STRIPE
