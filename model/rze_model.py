@@ -62,6 +62,7 @@ class Config:
     in_cfa: int = 0
     out_cfa: int = 0
     last: bool = False
+    white_level: int = 0
 
     def flags(self):
         return (int(self.left)
@@ -87,6 +88,10 @@ class Config:
             value &= (1 << bits) - 1
             result += [(value >> (8 * i)) & 0xFF for i in range(count)]
         return result
+
+    def level_bytes(self):
+        """WHITE_LEVEL bytes 0x16 and 0x17 as written on the ring."""
+        return [self.white_level & 0xFF, (self.white_level >> 8) & 0x3F]
 
     @classmethod
     def from_bytes(cls, data):
@@ -556,13 +561,26 @@ def line_issues(cfg, sites):
     return sum(1 if pair_fits_four(cfg, pair) else 2 for pair in range(pairs))
 
 
+# WHITE LEVEL
+
+def white_clip(value, level):
+    """An output pixel after the clip of its stripe. Level zero turns the clip off."""
+    level &= PIX_MAX
+    if level and value > level:
+        return level
+    return value
+
+
 # STRIPE AND STREAM
 
 def stripe_output(stripe):
     """Output beats of one stored stripe."""
+    level = stripe.cfg.white_level
     beats = []
     for snap in stripe_snapshots(stripe):
         pixel0, pixel1 = pair_from_snapshot(snap)
+        pixel0 = white_clip(pixel0, level)
+        pixel1 = white_clip(pixel1, level)
         beats.append(Beat(pack_pixels(pixel0, pixel1), snap.eol, snap.eos, snap.eof))
     return beats
 

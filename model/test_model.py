@@ -543,6 +543,108 @@ def test_committed_small_cases():
         assert [beat.word() for beat in output] == expected[:-1], name
 
 
+# WHITE LEVEL
+
+def highlight_image(width, height, seed):
+    """Random pixels with saturated and black blocks."""
+    rng = random.Random(seed)
+    image = random_image(width, height, seed)
+    for _ in range(width * height // 40):
+        top = rng.randrange(height)
+        left = rng.randrange(width)
+        level = rng.choice((0, PIX_MAX))
+        for r in range(top, min(height, top + 3)):
+            for c in range(left, min(width, left + 4)):
+                image[r][c] = level
+    return image
+
+
+def highlight_stripe(level, seed):
+    cfg = widest(Config(40, 10, 2, 11, 0xCCCD, 0x1800, 0x4000, in_cfa=2, out_cfa=1,
+                        white_level=level))
+    return cfg, highlight_image(40, 10, seed)
+
+
+def release_pixels(cfg, image):
+    """Output pixels of a stripe with the clip off."""
+    plain = Config(**dict(vars(cfg), white_level=0))
+    return [pixel for beat in model.image_output(plain, image) for pixel in beat.pixels]
+
+
+def clipped_pixels(cfg, image):
+    return [pixel for beat in model.image_output(cfg, image) for pixel in beat.pixels]
+
+
+def test_white_level_zero_after_clipped_stripe():
+    clipped, image = highlight_stripe(0x2000, seed=40)
+    plain = Config(**dict(vars(clipped), white_level=0))
+    beats = model.image_beats(image, last=False)
+    output, errors = model.run_stream([clipped, plain], beats + beats)
+    assert errors == [set(), set()]
+    half = len(output) // 2
+    release = model.image_output(plain, image)
+    assert output[half:] == release
+    assert output[:half] != release
+    assert [beat.pixels for beat in output[:half]] == \
+        [tuple(min(pixel, 0x2000) for pixel in beat.pixels) for beat in release]
+
+
+def test_white_level_one():
+    cfg, image = highlight_stripe(1, seed=41)
+    release = release_pixels(cfg, image)
+    output = clipped_pixels(cfg, image)
+    assert 0 in release and max(release) > 1
+    assert output == [min(pixel, 1) for pixel in release]
+    assert set(output) == {0, 1}
+
+
+def test_white_level_full_scale():
+    cfg, image = highlight_stripe(PIX_MAX, seed=42)
+    release = release_pixels(cfg, image)
+    assert release.count(PIX_MAX) > 0
+    assert clipped_pixels(cfg, image) == release
+    cfg.white_level = PIX_MAX - 1
+    output = clipped_pixels(cfg, image)
+    assert output.count(PIX_MAX) == 0
+    assert output.count(PIX_MAX - 1) == release.count(PIX_MAX) + release.count(PIX_MAX - 1)
+
+
+def test_white_level_mid_value():
+    cfg, image = highlight_stripe(0, seed=43)
+    release_beats = model.image_output(cfg, image)
+    release = [pixel for beat in release_beats for pixel in beat.pixels]
+    present = set(release)
+    level = min((value for value in present if value + 1 in present and value > 0x1800),
+                key=lambda value: abs(value - 0x2AAA))
+    cfg.white_level = level
+    beats = model.image_output(cfg, image)
+    assert len(beats) == len(release_beats)
+    assert [(b.eol, b.eos, b.eof) for b in beats] == [(b.eol, b.eos, b.eof) for b in release_beats]
+    for beat, plain in zip(beats, release_beats):
+        assert beat.pixels == tuple(level if pixel > level else pixel for pixel in plain.pixels)
+    assert any(min(beat.pixels) > level for beat in release_beats)
+    assert any((beat.pixels[0] > level) != (beat.pixels[1] > level) for beat in release_beats)
+    assert [pixel for beat in beats for pixel in beat.pixels].count(level) == \
+        sum(1 for pixel in release if pixel >= level)
+
+
+def test_committed_level_cases():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    for name in ("highlight", "levelswitch", "levelsmall"):
+        data = read_hex(os.path.join(folder, f"{name}.cfg.hex"))
+        levels = read_hex(os.path.join(folder, f"{name}.level.hex"))
+        assert data[-1] == 0x100 and len(data) % 20 == 1
+        assert levels[-1] == 0x10000 and len(levels) == len(data) // 20 + 1
+        configs = [Config.from_bytes(data[i:i + 20]) for i in range(0, len(data) - 1, 20)]
+        for cfg, level in zip(configs, levels):
+            cfg.white_level = level
+        assert any(cfg.white_level for cfg in configs)
+        words = read_hex(os.path.join(folder, f"{name}.in.hex"))
+        expected = read_hex(os.path.join(folder, f"{name}.out.hex"))
+        output, _ = model.run_stream(configs, [Beat.from_word(word) for word in words[:-1]])
+        assert [beat.word() for beat in output] == expected[:-1], name
+
+
 # VECTORS
 
 def test_vectors_file():
