@@ -68,6 +68,7 @@ else
 include flow/flow.mk
 endif
 include scripts/checks.mk
+include model/cases.mk
 
 # The layout flow names its last netlist and its placed DEF. Without them,
 # equivalence and the early check take the synthesized netlist.
@@ -93,7 +94,8 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault
+CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test check-cases check-cases-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault \
+            check-frozen-sources check-frozen-sources-fault eco-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -103,6 +105,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The ECO grade's bench, coverage and mutants, on the patched RTL and bench
+.PHONY: eco-bench
+eco-bench:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=eco bench
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.

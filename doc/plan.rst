@@ -622,3 +622,95 @@ The ring edge at 10 ns is 12.005 core periods, so in the bench it drifts
 about 4 ps a ring cycle against the core, and the crossing and reset runs
 see few relative phases. The crossings are the released ones, and their
 phase coverage comes from the 941 ps runs.
+
+White-level clip, release 1.2
+-----------------------------
+
+Next to a saturated highlight the reconstructor's high-pass term can lift an
+output pixel above the sensor's saturation level, while the ISP's highlight
+handling after the engine assumes that no pixel exceeds it. Release 1.2 adds
+WHITE_LEVEL (0x16 and 0x17, doc/interface.rst) to the stripe configuration.
+Every output pixel greater than the stripe's WHITE_LEVEL leaves the engine as
+WHITE_LEVEL, and zero turns the clip off, so that the output is release 1.0's
+while it is zero. The change is an ECO of the 1.0625 GHz grade on release
+1.0's routed database. The 1.2 GHz grade keeps release 1.1's function.
+
+Function
+~~~~~~~~
+
+WHITE_LEVEL is the first declared member of ``cfg_t``, so every released bit
+of the type keeps its index and name. It is a pending register of the ring
+node, reset with the other pending registers, and travels with the rest of
+the configuration through the command crossing and the two-entry queue.
+
+The level that clips a pixel is that of the pixel's own stripe. The output
+side starts the next stripe once every line of the one before has been
+issued by the window, while that stripe's last pairs are still in the
+datapath. The stripe controller therefore holds two levels on the ungated
+core clock, one for each parity of the stripe count. At a stripe start the
+new stripe's level goes into the entry of its parity, which is the low bit of
+the reader pointer. That bit is registered with each line beside its
+frame-end marker and travels with the line through the window (4 flops) and
+the reconstructor (9 flops) to cycle 12, where it selects the level for both
+interpolators. Two entries suffice because a pair reaches the round register
+12 cycles after it is issued, and the reader needs more than that to run a
+stripe of one line and start the next. The bench drives the shortest stripes
+that the geometry check allows between two others (``test=white_level``).
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+================================  ===========  =================
+item                              plan         release 1.2
+================================  ===========  =================
+new flops                         85           84
+cells added to the layout         about 250    652
+cells removed                     none         58
+released cells moved or resized   none         none
+utilization                       +0.2 points  57.7% to 58.0%
+depth, pair address to out_data   14           14
+================================  ===========  =================
+
+The 84 flops are 14 pending bits, 28 in the queue, 28 held levels, one line
+bit in the stripe controller, 4 in the window and 9 in the reconstructor. The
+parity needs no flop of its own. Each enabled flop comes with a select, and
+the copied cones repeat some released enable logic, so 593 cells come from
+the patched synthesis. The other 59 are 36 buffers on the long scan links
+into the new flops and 23 hold buffers. The 58 removed cells drove only the
+released round logic of the two ``pix`` registers.
+
+The clip sits in the round stage (cycle 13), so the depth stays 14 of 15. Its
+compare takes the value before rounding and lets the rounding bit decide a
+tie, which keeps the 14-bit compare off the rounding carry. The pix
+registers' worst setup slack is about 100 ps at SS after the ECO, and the
+released worst path (+37.7 ps in the direction estimator) is not touched.
+
+Method
+~~~~~~
+
+The frozen design's RTL, bench, constraints, layout scripts and synthesis
+script stay as released, and ``make`` still rebuilds release 1.0's routed
+database. eco/ holds a patch of the RTL and one of the bench, which make
+applies to copies in build/eco/src, and the ECO's own scripts.
+
+#. The patched RTL is synthesized with the frozen script.
+#. The fan-in cones of the new registers and of the two ``pix`` registers are
+   copied from that netlist into the routed database, with each leaf on the
+   released net of its register. The ring response is patched at the end of
+   its released cone: where the node executes a request at 0x16 or 0x17, a
+   select takes the patched byte, write status and error bits, and the 25-way
+   read select stays. Cells that drive nothing afterwards are removed.
+#. Each new flop takes the clock net of a released register of its own unit
+   and enable: the pending level that of ``u_ring.cfg_q``, the queue and held
+   levels the ungated core clock of the queue and read-side configuration, and
+   each stripe bit that of the marker flop beside it.
+#. The fill is removed, every released cell is locked, and the new cells are
+   placed in free sites beside their fan-in and fan-out.
+#. The new flops become scan flops, 5 or 6 to a chain (chains of 529), each
+   spliced after a nearby flop of its chain, and the ECO writes its own chain
+   file.
+#. The changed nets are routed incrementally, setup and hold are mended on
+   the new paths with released cells untouched, and the layout is refilled.
+
+The sign-off configuration ``rze_eco`` compares the final layout with release
+1.0's final DEF and names each removed cell and each added flop.

@@ -171,3 +171,6 @@ views-compare: $(VIEW_LIBS)
 	done
 
 
+
+# The four-state bench adds the white-level run to the released ones.
+BENCH4_RUNS := $(BENCH4_RUNS) frameend,white_level
