@@ -220,3 +220,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,071
      - `20_repeat.rst`
+   * - 21
+     - 209f02d
+     - white-level ECO: trial patch through the final layout, frozen and slack groups
+     - +37.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - n/a
+     - `21_eco_trial.rst`
