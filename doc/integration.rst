@@ -40,6 +40,44 @@ directions. The port budgets are in picoseconds and the same in both grades,
 so the chip's stream switch sees the same input and output budgets at either
 clock.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0625 GHz grade with the white-level clip (WHITE_LEVEL at
+0x16 and 0x17, doc/interface.rst), made as an ECO on release 1.0's routed
+database. The 1.2 GHz grade lacks the clip and keeps release 1.1's function,
+so there 0x16 and 0x17 stay unused. The views of release 1.2 come from
+build/eco/views (``make GRADE=eco views``), and differ from release 1.0's as
+follows:
+
+==================  ============================================================
+view                release 1.2 against release 1.0
+==================  ============================================================
+LEF, pin plan       equal (digests 519539399cd99a2b and a91c29c42aac9782)
+GDS                 the same outline and macro row, with 652 cells added and 58
+                    removed in the core, and 1,041 nets rerouted
+netlist             84 more flops and 51,771 placed cells, the same 124 ports
+SPEF                the rerouted nets, the rest as routed in release 1.0
+Liberty             the same pins and arcs in every view. Port slacks in the
+                    views' own sessions moved by at most 33 ps, on the ring
+                    ports (``ring_out_valid`` setup -33 ps, ``ring_in_data``
+                    hold +33 ps at SS), and by at most 23 ps on the stream and
+                    scan ports (``scan_out`` at SS)
+stand-alone SDCs    the same constraints, with other reference registers:
+                    ``u_writer.word_q[21]`` and ``u_ring.cfg_q[148]`` in func
+                    and mbist, ``u_interp1.row_q[1][11]`` in shift
+==================  ============================================================
+
+The ring node's 14 new pending flops hang on the ring clock net of the
+configuration registers, and the added load moves the ring node's clock
+arrival, which the ring port arcs show. The ring's budgets are 4.5 ns of its
+10 ns period, so the shift matters to no port. The reference registers are
+chosen, as in release 1.0, as those nearest the mean clock arrival of each
+clock's port registers, and the new pending flop ``u_ring.cfg_q[148]`` is now
+that register for ``clk_ring``. The figures come from the views that
+``make GRADE=eco views`` built from run 22's layout and from release 1.0's
+views built in the same folder, timed in the views' own sessions.
+
 Pins
 ----
 
