@@ -230,3 +230,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - n/a
      - `21_eco_trial.rst`
+   * - 22
+     - 5779fe4, clean clone
+     - white-level ECO: whole sign-off, SIGNOFF PASS, recorded
+     - +37.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,863
+     - `22_eco_signoff.rst`

@@ -14,6 +14,21 @@ rze,setup_slack_ns,0.037732
 rze,synth_cells,41152
 rze,timed_endpoints,53605
 rze,wire_length_um,319569
+rze_eco,bench_mbist_cycles,5208
+rze_eco,bench_throughput_mpps,2113.8
+rze_eco,cell_area_um2,7862.85
+rze_eco,core_area_um2,30730.1
+rze_eco,die_area_um2,31740.8
+rze_eco,excepted_endpoints,1646
+rze_eco,exceptions,13
+rze_eco,hold_slack_ns,0.00484
+rze_eco,max_delays_ns,10.941
+rze_eco,period_ns,0.941
+rze_eco,power_mw,92.5069
+rze_eco,setup_slack_ns,0.037732
+rze_eco,synth_cells,42363
+rze_eco,timed_endpoints,54109
+rze_eco,wire_length_um,329139
 rze_fast,bench_mbist_cycles,5223
 rze_fast,bench_throughput_mpps,2387.8
 rze_fast,cell_area_um2,8070.89
