@@ -1,6 +1,6 @@
 diff -Naur a/tb/rze_tb.sv b/tb/rze_tb.sv
 --- a/tb/rze_tb.sv	2026-12-22 03:51:55.238809043 +0000
-+++ b/tb/rze_tb.sv	2026-12-22 04:20:16.478553678 +0000
++++ b/tb/rze_tb.sv	2026-12-22 05:45:48.292305162 +0000
 @@ -116,11 +116,12 @@
  
    // WATCHDOG
@@ -84,7 +84,7 @@ diff -Naur a/tb/rze_tb.sv b/tb/rze_tb.sv
      ring_idle(ring_cycles);
      #1.3;
      rst_ring_n = 1'b1;
-@@ -1867,19 +1879,471 @@
+@@ -1867,19 +1879,479 @@
      check_idle(8'h00, "cold_start");
    endtask
  
@@ -526,11 +526,14 @@ diff -Naur a/tb/rze_tb.sv b/tb/rze_tb.sv
 +  task automatic test_white_level();
 +    int highlight;
 +    int highlights;
++    int ties;
++    int tie_stripes;
 +    int tight;
 +    int tights;
 +    int x;
 +    int stripes;
 +    load_level_case("highlight", highlight, highlights);
++    load_level_case("levelties", ties, tie_stripes);
 +    load_level_case("levelswitch", tight, tights);
 +    load_level_case("levelsmall", x, stripes);
 +    if (stripes != 2) fail("levelsmall needs two stripes");
@@ -540,6 +543,11 @@ diff -Naur a/tb/rze_tb.sv b/tb/rze_tb.sv
 +    note("levels 0, 1, 16383 and two mid values on a highlight stripe");
 +    run_levels("highlight", highlight, highlights, 10, 10, 1'b1);
 +    check_idle(8'h00, "highlight");
++
++    // Each level is one below outputs of its stripe that were rounded up, which must leave clipped.
++    note("levels one below rounded outputs whose rounding carried");
++    run_levels("levelties", ties, tie_stripes, 0, 0, 1'b0);
++    check_idle(8'h00, "levelties");
 +
 +    note("stripes of other levels back to back, the shortest ones between longer ones");
 +    run_tight(tight, tights, 0);
@@ -569,7 +577,7 @@ diff -Naur a/tb/rze_tb.sv b/tb/rze_tb.sv
      case (test_name)
        "workload": begin
          watchdog_ns = 100000.0;
-@@ -1942,8 +2406,48 @@
+@@ -1942,8 +2414,48 @@
          watchdog_ns = 100000.0;
          test_cold_start();
        end

@@ -787,6 +787,65 @@ def case_highlight():
               f"{both} beats with both pixels clipped, {one} with one")
 
 
+def output_areas(cfg, image):
+    """Sums of the output pixels before rounding, as (area, pixel of the beat).
+
+    The area is top (64 - fy) + bot fy. A rounding carries when its half bit
+    is set, and the pixel is then one above the area's integer part.
+    """
+    areas = []
+    for snap in model.stripe_snapshots(model.Stripe(cfg, [list(row) for row in image])):
+        stages = model.pair_stages(snap)
+        for k in range(2):
+            area = stages["top"][k] * (64 - snap.fy) + stages["bot"][k] * snap.fy
+            assert stages["out"][k] == clamp14((area + 2048) >> 12)
+            areas.append((area, k))
+    return areas
+
+
+def case_levelties():
+    """One highlight stripe at levels one below its own outputs, where some of
+    those outputs come from a carried rounding and tie with the level before
+    rounding."""
+    case = Case("levelties", levels=True)
+    cfg = legal(Config(in_width=64, in_height=10, out_width=2, out_height=1, step=step_for(1250),
+                       x_start=0x01800, y_start=0x06000, in_cfa=1, out_cfa=2))
+    image = mosaic(scene_highlight(64, 10, seed=331), cfg.in_cfa)
+    pixels = output_pixels(model.image_output(cfg, image))
+    areas = output_areas(cfg, image)
+    carried = [((area >> 12) + 1, k) for area, k in areas if area & 2048]
+
+    # one value from each of 12 equal spans of the range, pixels 0 and 1 in turn
+    spans = 12
+    values = []
+    for index in range(spans):
+        low = 2 + (PIX_MAX - 1) * index // spans
+        high = 2 + (PIX_MAX - 1) * (index + 1) // spans
+        candidates = {value for value, k in carried if k == index % 2 and low <= value < high}
+        assert candidates, (low, high, index % 2)
+        centre = (low + high) // 2
+        values.append(min(candidates, key=lambda value: (-pixels.count(value),
+                                                         -carried.count((value, index % 2)),
+                                                         abs(value - centre), value)))
+
+    for index, value in enumerate(values):
+        last = index == len(values) - 1
+        case.add_image(Config(**dict(vars(cfg), white_level=value - 1, last=last)), image)
+    output, _ = case.write()
+
+    # ties checked against the levels as written
+    count = len(output) // spans
+    for index, stripe_cfg in enumerate(case.configs):
+        level = stripe_cfg.white_level
+        beats = output[index * count:(index + 1) * count]
+        ties = [k for area, k in areas if area >> 12 == level and area & 2048]
+        assert index % 2 in ties, (index, level)
+        assert output_pixels(beats) == [model.white_clip(pixel, level) for pixel in pixels]
+        print(f"  level {level:#06x}: {pixels.count(level + 1)} pixels at level + 1, "
+              f"{ties.count(0)} in pixel 0 and {ties.count(1)} in pixel 1 from a carried rounding, "
+              f"{sum(1 for pixel in pixels if pixel > level)} clipped")
+
+
 def case_levelswitch():
     """Stripes of other levels back to back, with the shortest stripes the geometry
     check allows between longer ones, first complete and then ended after one row."""
@@ -905,6 +964,7 @@ def generate_all():
     case_thresholds()
     case_wide()
     case_highlight()
+    case_levelties()
     case_levelswitch()
     case_levelsmall()
     return 0
