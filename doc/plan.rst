@@ -655,7 +655,9 @@ the reconstructor (9 flops) to cycle 12, where it selects the level for both
 interpolators. Two entries suffice because a pair reaches the round register
 12 cycles after it is issued, and the reader needs more than that to run a
 stripe of one line and start the next. The bench drives the shortest stripes
-that the geometry check allows between two others (``test=white_level``).
+that the geometry check allows between longer ones (in the run
+``test=frameend,white_level``), and no two stripes' lines came closer than
+about 14 cycles there.
 
 Cost and timing
 ~~~~~~~~~~~~~~~

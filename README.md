@@ -7,7 +7,9 @@ of a 1.0625 GHz core clock, or 1.2 GHz in the fast speed grade. Directional
 green reconstruction at six input sites per cycle feeds two bilinear phase
 interpolators. Seven line buffers of two
 `fakeram_256x64` macros each hold the input rows, with a March C- memory test
-and sixteen scan chains. The block is built flat on ASAP7.
+and sixteen scan chains. The block is built flat on ASAP7. Release 1.2 adds
+a per-stripe white level (WHITE_LEVEL), which clips every output pixel, to the
+1.0625 GHz grade as an ECO of its routed layout.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
 
@@ -24,64 +26,85 @@ its own design description (`design_fast.json`), constraints
 layout settings (`flow/grade_fast.tcl`). The grade's plan and budgets are in
 [doc/plan.rst](doc/plan.rst) (Speed grade 1.2 GHz).
 
+`make GRADE=eco` builds release 1.2 into `build/eco/`: the 1.0625 GHz grade
+with the white level, made as an ECO on release 1.0's routed database, whose
+outline, pins, macro row, placement and clock tree stay. `rtl/`, `tb/`,
+`constraints/`, `flow/` and the synthesis script stay as released, and
+`make` still rebuilds release 1.0's layout. `eco/` holds the RTL and bench
+patches, which make applies to copies in `build/eco/src`, and the ECO's own
+layout scripts. The ECO has its own design description (`design_eco.json`)
+and sign-off configuration (`signoff/rze_eco.toml`), with the released
+limits. The change is planned in [doc/plan.rst](doc/plan.rst) (White-level
+clip, release 1.2). The 1.2 GHz grade lacks the white level.
+
 ## Status
 
-**Release 1.1 is commit efa331d**, tagged `v1.1`. It holds both grades.
-From clean checkouts of that commit with empty build folders, at 4 threads
-(run 19, [runs/19_release.rst](runs/19_release.rst)):
+Release 1.1 (commit efa331d, tagged `v1.1`) holds both speed grades. The
+white-level ECO of the 1.0625 GHz grade printed `SIGNOFF PASS` for `rze_eco`
+in its whole sign-off from a clean checkout (run 22), and every own check
+passed on its layout. In the same checkout the released grade's synthesized
+netlist and final DEF kept release 1.0's digests.
 
-* `make signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS` for `rze`
-  with the release bars, and every own check passed. The released grade's
-  synthesized netlist and final DEF have release 1.0's digests.
-* `make GRADE=fast signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS`
-  for `rze_fast` with the release bars, and every own check passed.
-* `make views` and `make check-views` passed for both grades. The hand-off
-  SDCs stand alone, and the fast grade's LEF and pin plan equal release
-  1.0's.
-
-The commits after efa331d add only run records, this README and the notes
-on the timing models in doc/integration.rst. Run 20 repeated both grades'
-layouts from fresh clones of ab2aa76 with the same final DEF digests, and
-the fast grade's whole sign-off printed `SIGNOFF PASS` again. `.ci/run` passed
-23 of 23 steps on ab2aa76 in a fresh clone with an empty HOME (run 20).
-
-The fast grade's figures were recorded by its whole sign-off from a clean
-checkout of commit 869ecbb (run 18, [runs/18_fast_record.rst](runs/18_fast_record.rst)),
-and the released grade's by run 13 on release 1.0 (commit 9530a60, tagged
-`v1.0`). `signoff/pending` is empty. The fast grade met 833 ps with the
-released RTL. Its synthesis maps for 833 ps, each scan chain starts on a core
-flop, its global placement is routability driven, and its ECO mends hold to
-8 ps (runs 15 to 18).
+The ECO's figures were recorded by its whole sign-off from a clean checkout
+of commit 5779fe4 (run 22, [runs/22_eco_signoff.rst](runs/22_eco_signoff.rst)),
+the released grade's by run 13 on release 1.0 (commit 9530a60, tagged `v1.0`)
+and the 1.2 GHz grade's by run 18 on commit 869ecbb (release 1.1 is commit
+efa331d, tagged `v1.1`). `signoff/pending` is empty, and no bench item is
+pending.
 
 ## Targets
 
 Runs are listed in [runs/index.rst](runs/index.rst). Released grade figures
-come from run 13 (commit 9530a60) and fast grade figures from run 18 (commit
-869ecbb), unless the source says otherwise.
+come from run 13 (commit 9530a60), fast grade figures from run 18 (commit
+869ecbb) and release 1.2's from run 22 (commit 5779fe4), unless the source
+says otherwise.
 
-| target | 1.0625 GHz grade | 1.2 GHz grade | source |
-|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.7 ps in func and mbist, +4,736.8 ps in shift | 833 ps: +23.5 ps in func and mbist, +4,749.1 ps in shift | sign-off |
-| hold at FF, 10 ps uncertainty | +9.4 ps in every mode | +10.3 ps in every mode | sign-off |
-| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | `make check-macro-slack` |
-| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | bench `test=workload` |
-| MBIST, all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | bench `test=mbist` |
-| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | `make check-depth` |
-| cells, about 48,000 placed | 41,152 synthesized, 51,177 placed | 42,462 synthesized, 53,637 placed | sign-off |
-| SLVT share, at most 25% | 13.5% synthesized, 1.4% final | 12.6% synthesized, 1.5% final | synthesis and `make check-vt` |
-| scan: 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | 16 chains of 523 to 524, shifted through | `make check-scan` |
-| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | the same outline and pin plan | `make check-floorplan` and sign-off goals |
-| static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | sign-off and `make power-mbist` |
-| power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | sign-off |
-| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | sign-off routing |
-| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers (also with seeds 11 and 23, run 20), LVS clean | sign-off |
-| bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
-| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | sign-off, runs 12, 13, 18 and 20 |
+| target | 1.0625 GHz grade, release 1.0 | 1.2 GHz grade, release 1.1 | 1.0625 GHz grade with white level, release 1.2 | source |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.7 ps in func and mbist, +4,736.8 ps in shift | 833 ps: +23.5 ps in func and mbist, +4,749.1 ps in shift | 941 ps: +37.7 ps in func and mbist, +4,729.3 ps in shift | sign-off |
+| hold at FF, 10 ps uncertainty | +9.4 ps in every mode | +10.3 ps in every mode | +4.8 ps in every mode | sign-off |
+| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | 496.1 ps (estimate) | `make check-macro-slack` |
+| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | 2,113.8 Mpixel/s | bench `test=workload` |
+| MBIST, all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | 5,208 cycles | bench `test=mbist` |
+| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | 14 | `make check-depth` |
+| cells, about 48,000 placed | 41,152 synthesized, 51,177 placed | 42,462 synthesized, 53,637 placed | 42,363 synthesized, 51,771 placed | sign-off |
+| SLVT share, at most 25% | 13.5% synthesized, 1.4% final | 12.6% synthesized, 1.5% final | 14.2% synthesized, 1.5% final | synthesis and `make check-vt` |
+| scan: 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | 16 chains of 523 to 524, shifted through | 16 chains of 529, shifted through | `make check-scan` |
+| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | the same outline and pin plan | the same outline and pin plan | `make check-floorplan` and sign-off goals |
+| static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | 0.56% func, 0.74% mbist (estimates) | sign-off and `make power-mbist` |
+| power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | 92.5 mW workload, 83.3 mW mbist (estimates) | sign-off |
+| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | sign-off routing |
+| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers (also with seeds 11 and 23, run 20), LVS clean | 0 beyond the stock markers, LVS clean | sign-off |
+| bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
+| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 29 of 30, 18 of 20; draw 11: 27 of 30, 19 of 20 (run 22), then 28 of 30, 19 of 20 with the tie test; draw 23: 30 of 30, 20 of 20 | sign-off, runs 12, 13, 18, 20, 22 and 23 |
+
+Release 1.2's own targets, from the trial patch of run 21, are met in run 22:
+652 cells added (at most 700), 58 removed (at most 60), none moved or
+resized, and 1,041 nets rerouted (at most 1,100).
 
 Power, IR drop and every path through a macro rest on the macro's
 typical-only view and the locked power per macro, so they are estimates.
 
 ## Open items and known weaknesses
+
+* Release 1.2: survivor 19 of the default mutant draw is the reset value of
+  the reconstructor's stripe bit in the round stage, which only a cycle
+  without a valid pair sees, so no port shows it (run 22). Six hand-made
+  mutants that move the stripe bit one pipeline stage or change its reset
+  value were not caught either. The stripe controller hands out no line of a
+  stripe before every line of the one before is done, and stripes came no
+  closer than about 14 cycles in the bench, so two held levels and a
+  one-cycle shift of the bit show at no port. That rests on reasoning and the
+  bench's shortest stripes, not on a proof.
+* Release 1.2: the white-level tests share the run `test=frameend,white_level`
+  with the released frameend test, because the bench allows twelve runs.
+* Release 1.2 adds 652 cells against the plan's estimate of 250, because each
+  enabled flop comes with a select and the copied cones repeat some released
+  enable logic (51 cells repeat the window's reload enable). Hold at FF is
+  +4.8 ps against release 1.0's +9.4 ps, on a new scan link. The ring node's
+  clock arrival moved with the 14 pending flops on its leaf, so the ring
+  port arcs of the views differ by up to 33 ps from release 1.0's
+  (doc/integration.rst, Release 1.2).
 
 * Mutants that survive and are listed, because no port can show them:
   95 and 100 of the default draw (review rows S9 and S10), and 17, 27 and 98
@@ -135,9 +158,11 @@ It holds the fast grade's generated files to the released ones, runs the
 bench with coverage and mutants, the four-state bench with its random starts,
 the model's tests, the layout through global placement, equivalence of that
 netlist with the RTL, the early sign-off on the placed DEF, the check that
-the released grade's netlist is release 1.0's, and the project's own checks
-with their planted faults, among them each check's refusal of the other
-grade's constraints or build.
+the released grade's netlist is release 1.0's, the check that the frozen
+sources keep their digests, the regeneration of every case file, release
+1.2's bench with coverage and mutants, and the project's own checks with
+their planted faults, among them each check's refusal of the other grade's
+constraints or build.
 
 | target | what it does |
 |---|---|
@@ -146,7 +171,10 @@ grade's constraints or build.
 | `make grade-files` | writes the fast grade's design description, constraints and sign-off configuration from the released ones |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist, SPEF of each corner, stand-alone SDCs) |
 | `make check-views` | holds the views to the pin plan, the netlist and release 1.0's LEF, and reads the SDCs without the sign-off helper |
-| `make eco` | the layout through the ECO, with each mode's timing |
+| `make eco` | the layout through the ECO rounds, with each mode's timing |
+| `make GRADE=eco ...` | any target for release 1.2, in `build/eco`; `eco-layout` runs the white-level ECO on release 1.0's routed database |
+| `make eco-bench` | release 1.2's bench, coverage and mutants on the patched RTL and bench |
+| `make check-cases` | regenerates every case file and compares it with the committed one |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of what it reads changes: RTL files, constraints, flow scripts and
@@ -160,11 +188,12 @@ settings. The bench's entries in design.json reach no layout stage.
 | `rtl/` | SystemVerilog, one module per file, top `rze` |
 | `tb/` | the self-checking testbench and its macro model |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
+| `eco/` | release 1.2's RTL and bench patches and the scripts of its layout ECO |
 | `constraints/` | one SDC per mode: `func`, `mbist`, `shift` |
 | `constraints_fast/` | the 1.2 GHz grade's SDCs, written by `scripts/grade_files.py` |
 | `flow/` | the layout stages, the pin plan, the floorplan check and the hand-off views |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table, the records and short sign-off excerpts |
 | `tools/` | everything that names a tool |
 
