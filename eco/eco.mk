@@ -174,3 +174,18 @@ views-compare: $(VIEW_LIBS)
 
 # The four-state bench adds the white-level run to the released ones.
 BENCH4_RUNS := $(BENCH4_RUNS) frameend,white_level
+
+# LAYOUT PICTURE
+# The cells that the ECO added, in its final layout beside the macros. Fill
+# and taps are left out of the comparison with release 1.0's final DEF.
+def_cells = awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ {print $$2}' $(1) | sort
+
+.PHONY: eco-image
+eco-image: $(FINAL).def $(RELEASED_PNR)/final.def eco/layout_image.tcl
+	@mkdir -p $(PNR_DIR)/image
+	comm -13 <($(call def_cells,$(RELEASED_PNR)/final.def)) <($(call def_cells,$(FINAL).def)) \
+	  > $(PNR_DIR)/image/added_cells.txt
+	@echo "added cells: $$(wc -l < $(PNR_DIR)/image/added_cells.txt)"
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL).def \
+	  ADDED_CELLS=$(PNR_DIR)/image/added_cells.txt LAYOUT_IMAGE=$(CURDIR)/doc/layout_eco.png \
+	  $(OPENROAD) -no_init -exit eco/layout_image.tcl

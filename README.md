@@ -15,6 +15,11 @@ a per-stripe white level (WHITE_LEVEL), which clips every output pixel, to the
 
 The picture shows the routed design: the seven macro pairs along the north
 edge, the logic below them and every pin on the south edge.
+[doc/layout_eco.png](doc/layout_eco.png) shows the 652 cells that release
+1.2's ECO added, beside the macros (`make GRADE=eco eco-image` draws it):
+the new registers of the ring node, stripe controller, window and
+reconstructor with their cones left of centre, the interpolators' clip logic
+to their right, and single scan link buffers along the chains.
 
 ## Speed grades
 
