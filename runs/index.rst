@@ -240,3 +240,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,863
      - `22_eco_signoff.rst`
+   * - 23
+     - d249fc9, three clean clones
+     - release 1.2: release bars, own checks, views, digests, draws 11 and 23, CI
+     - +37.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,863
+     - `23_release.rst`

@@ -44,11 +44,22 @@ clip, release 1.2). The 1.2 GHz grade lacks the white level.
 
 ## Status
 
-Release 1.1 (commit efa331d, tagged `v1.1`) holds both speed grades. The
-white-level ECO of the 1.0625 GHz grade printed `SIGNOFF PASS` for `rze_eco`
-in its whole sign-off from a clean checkout (run 22), and every own check
-passed on its layout. In the same checkout the released grade's synthesized
-netlist and final DEF kept release 1.0's digests.
+**Release 1.2 is commit d249fc9**, tagged `v1.2`. It is release 1.1 with the
+white-level ECO of the 1.0625 GHz grade. From clean checkouts of that commit
+with empty build folders, at 4 threads (run 23,
+[runs/23_release.rst](runs/23_release.rst)):
+
+* `make GRADE=eco signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS` for
+  `rze_eco` with the release bars, and every own check passed on the ECO's
+  layout. In the same checkout the released grade's synthesized netlist and
+  final DEF kept release 1.0's digests.
+* `make GRADE=eco views check-views` passed. The ECO's LEF and pin plan
+  equal release 1.0's.
+* The 1.2 GHz grade's final DEF kept run 18's digest.
+* `.ci/run` passed 28 of 28 steps with an empty HOME.
+
+The commits after d249fc9 add only the run record, this README and the
+picture of the added cells.
 
 The ECO's figures were recorded by its whole sign-off from a clean checkout
 of commit 5779fe4 (run 22, [runs/22_eco_signoff.rst](runs/22_eco_signoff.rst)),
