@@ -73,9 +73,9 @@ UNARMED_FIFO := $(BENCH4_DIR)/fault/rze_out_fifo.sv
 .PHONY: bench4-unarmed
 bench4-unarmed:
 	@mkdir -p $(BENCH4_DIR)/fault
-	sed 's/checks_armed && !rst/!rst/' rtl/rze_out_fifo.sv > $(UNARMED_FIFO)
-	! cmp -s rtl/rze_out_fifo.sv $(UNARMED_FIFO)
-	@printf '%s\n' tb/kit_cells.sv $(subst rtl/rze_out_fifo.sv,$(UNARMED_FIFO),$(RTL_FILES)) $(BENCH4_FILES) \
+	sed 's/checks_armed && !rst/!rst/' $(filter %/rze_out_fifo.sv,$(RTL_FILES)) > $(UNARMED_FIFO)
+	! cmp -s $(filter %/rze_out_fifo.sv,$(RTL_FILES)) $(UNARMED_FIFO)
+	@printf '%s\n' tb/kit_cells.sv $(patsubst %/rze_out_fifo.sv,$(UNARMED_FIFO),$(RTL_FILES)) $(BENCH4_FILES) \
 	    > $(BENCH4_DIR)/fault/unarmed.f
 	status=0; $(call BENCH4_RANDOM_SIM,$(BENCH4_DIR)/fault/unarmed.f,$(BENCH4_FIFO_SEED),$(BENCH4_DIR)/fault/unarmed.log) \
 	    || status=$$?; test $$status -ne 0
