@@ -58,8 +58,9 @@ with empty build folders, at 4 threads (run 23,
 * The 1.2 GHz grade's final DEF kept run 18's digest.
 * `.ci/run` passed 28 of 28 steps with an empty HOME.
 
-The commits after d249fc9 add only the run record, this README and the
-picture of the added cells.
+The commits after d249fc9 add only the run record, this README, the picture
+of the added cells, and a fix that lets the four-state bench's planted fault
+of the output FIFO run on the ECO grade's patched sources as well.
 
 The ECO's figures were recorded by its whole sign-off from a clean checkout
 of commit 5779fe4 (run 22, [runs/22_eco_signoff.rst](runs/22_eco_signoff.rst)),
