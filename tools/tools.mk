@@ -38,7 +38,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 EQ_REAL = $(shell readlink -m $(EQ_DIR))
 
 $(EQ_DIR)/inputs.md5: FORCE
-	$(call content_stamp,$(RTL_FILES) $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eq_job.yaml tools/drop_outputs.py tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_RENAME_INPUTS) tools/eq_job.yaml tools/drop_outputs.py tools/tools.mk,$(TOOL_VERSIONS))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.md5
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/report.json $(EQ_REAL)/eq.log $@
@@ -47,6 +47,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.md5
 	    -o $(EQ_REAL)/in/ref.v --findings $(EQ_REAL)/in/ref.findings $(RTL_FILES) \
 	    > $(EQ_REAL)/ref.log 2>&1 || { tail -n 40 $(EQ_REAL)/ref.log; exit 1; }
 	python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_REAL)/in/netlist.v scan_out
+	$(if $(EQ_RENAME),$(EQ_RENAME) $(EQ_REAL)/in/netlist.v)
 	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages
 	sed -e "s|@TOP@|$(TOP)|" \
 	    -e "s|@LIBERTY@|$$(printf "'%s', " $(CELL_LIBS) $(MACRO_LIB) | sed 's/, $$//')|" \
