@@ -8,10 +8,11 @@ TOP := rze
 
 # SPEED GRADE
 # GRADE=released builds release 1.0's design at 1.0625 GHz, GRADE=fast the
-# speed grade 1.2 GHz, GRADE=eco release 1.2 (the white-level clip) and
-# GRADE=spare release 1.3 (release 1.2 with spare cells). Each grade has its own design description, constraints,
-# sign-off configuration and build folder, so both grades' databases stand side
-# by side. The fast grade's files are written by scripts/grade_files.py, and
+# speed grade 1.2 GHz, GRADE=eco release 1.2 (the white-level clip),
+# GRADE=spare release 1.3 (release 1.2 with spare cells) and GRADE=metal
+# release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares). Each
+# grade has its own design description, constraints, sign-off configuration
+# and build folder, so the grades' databases stand side by side. The fast grade's files are written by scripts/grade_files.py, and
 # its layout settings stand in flow/grade_fast.tcl.
 GRADE ?= released
 ifeq ($(GRADE),released)
@@ -40,8 +41,15 @@ SIGNOFF_CONFIG := signoff/rze_spare.toml
 BUILD := build/spare
 PNR_DIR := $(BUILD)/pnr
 GRADE_TCL :=
+else ifeq ($(GRADE),metal)
+DESIGN := design_metal.json
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/rze_metal.toml
+BUILD := build/metal
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL :=
 else
-$(error GRADE is released, fast, eco or spare, not $(GRADE))
+$(error GRADE is released, fast, eco, spare or metal, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -74,6 +82,8 @@ ifeq ($(GRADE),eco)
 include eco/eco.mk
 else ifeq ($(GRADE),spare)
 include spare/spare.mk
+else ifeq ($(GRADE),metal)
+include metal/metal.mk
 else
 include flow/flow.mk
 endif
