@@ -168,8 +168,8 @@ addr     register        bits  meaning
 0x16     WHITE_LEVEL     7:0   clip level of every output pixel, 0 for no clip (0x17
                                holds 13:8); added in release 1.2
 0x20     COMMAND         2:0   0 COMMIT, 1 BIST_START, 2 CLEAR; reads zero
-0x21     STATUS          6:0   read only: 0 OPEN, 1 BIST_BUSY, 2 BIST_DONE, 3 BIST_PASS,
-                               5:4 QUEUED, 6 ACTIVE
+0x21     STATUS          7:0   read only: 0 OPEN, 1 BIST_BUSY, 2 BIST_DONE, 3 BIST_PASS,
+                               5:4 QUEUED, 6 ACTIVE, 7 CLIPPED (release 1.4)
 0x22     RING_ERRORS     3:0   0 WRITE_REFUSED, 1 GEOMETRY, 2 BAD_COMMAND, 3 BAD_ADDRESS;
                                writing clears the bits written as 1
 0x23     CORE_ERRORS     6:0   read only: 0 SHORT_LINE, 1 LONG_LINE, 2 SHORT_STRIPE,
@@ -199,6 +199,16 @@ register resets to zero.
   control are unchanged. While it is zero the output is release 1.0's. The
   1.2 GHz grade has no WHITE_LEVEL, and there 0x16 and 0x17 are unused like
   0x14 and 0x15.
+* STATUS.CLIPPED was added in release 1.4, as a metal-only fix of release
+  1.3. It is set when a beat enters the output FIFO with a pixel that the
+  white-level clip changed, which is a pixel whose rounded value was greater
+  than its stripe's WHITE_LEVEL. A pixel equal to the level after rounding
+  does not set it, and a stripe at WHITE_LEVEL zero never does. The FIFO
+  holds 16 beats, so the flag can rise while up to 15 earlier beats wait to
+  be taken. CLIPPED holds until a CLEAR or a core reset. A ring reset does
+  not clear it, although its copy reads zero until the first refresh like the
+  rest of STATUS. It reads zero in releases 1.0 to 1.3 and in the 1.2 GHz
+  grade.
 * WRITE_REFUSED is set by every write refused with status 0x01. COMMAND
   must be exactly 0x01, 0x02 or 0x04, and an open command is checked first.
 * RESYNC is set with each beat dropped after a core reset, and LONG_STRIPE
@@ -238,7 +248,7 @@ the node sees the acknowledge low again. The core acts as follows:
   an entry is free.
 * BIST_START requests the memory test. A request while the test runs is
   ignored.
-* CLEAR clears CORE_ERRORS.
+* CLEAR clears CORE_ERRORS and STATUS.CLIPPED.
 
 Status crosses back by a second four-phase handshake that the node repeats
 without pause. The core holds its status word still while its acknowledge is
@@ -280,10 +290,10 @@ Core reset alone
 
 While the core is in reset, ``in_ready`` and ``out_valid`` are low. The
 reset clears the stripe queue, the line buffer bookkeeping, the datapath, the
-FIFO, CORE_ERRORS and the memory test results. The ring node and its pending
-registers are not affected. Because the switch is not reset with the core,
-three flags survive a core reset alone and are cleared only when both resets
-are asserted together:
+FIFO, CORE_ERRORS, STATUS.CLIPPED and the memory test results. The ring node
+and its pending registers are not affected. Because the switch is not reset
+with the core, three flags survive a core reset alone and are cleared only
+when both resets are asserted together:
 
 * Input stripe open, set by any beat taken without ``in_eos``. If it is set
   when the reset ends, the writer takes beats and drops them through the next
@@ -330,4 +340,6 @@ core reset in the middle of a handshake        see core reset alone
 ring reset in the middle of a handshake        the core copies all or nothing
 status read while the copy refreshes           the old or the new value (order free)
 a freed queue entry and a commit in one cycle  order free, the commit is queued
+CLEAR and a clipped beat entering the FIFO in  the CLEAR wins, CLIPPED ends cleared
+one cycle
 =============================================  ================================================

@@ -563,12 +563,24 @@ def line_issues(cfg, sites):
 
 # WHITE LEVEL
 
-def white_clip(value, level):
-    """An output pixel after the clip of its stripe. Level zero turns the clip off."""
+def white_over(value, level):
+    """True when the clip changes a rounded output pixel. Level zero turns the clip off."""
     level &= PIX_MAX
-    if level and value > level:
-        return level
+    return bool(level) and value > level
+
+
+def white_clip(value, level):
+    """An output pixel after the clip of its stripe."""
+    if white_over(value, level):
+        return level & PIX_MAX
     return value
+
+
+def clipped_beats(stripe):
+    """For each output beat of a stored stripe, whether the clip changed one of its pixels."""
+    level = stripe.cfg.white_level
+    return [any(white_over(pixel, level) for pixel in pair_from_snapshot(snap))
+            for snap in stripe_snapshots(stripe)]
 
 
 # STRIPE AND STREAM
@@ -597,6 +609,16 @@ def run_stream(configs, beats):
     if index != len(beats):
         raise ValueError("beats left after the last stripe")
     return output, errors
+
+
+def run_clipped(configs, beats):
+    """STATUS.CLIPPED after a sequence of stripes that follows a CLEAR or a core reset."""
+    clipped = False
+    index = 0
+    for cfg in configs:
+        stripe, index = receive_stripe(cfg, beats, index)
+        clipped = clipped or any(clipped_beats(stripe))
+    return clipped
 
 
 def image_output(cfg, image):

@@ -628,6 +628,47 @@ def test_white_level_mid_value():
         sum(1 for pixel in release if pixel >= level)
 
 
+def test_white_over():
+    assert not model.white_over(PIX_MAX, 0)
+    assert not model.white_over(0x1234, 0x1234)
+    assert model.white_over(0x1235, 0x1234)
+    assert not model.white_over(PIX_MAX, PIX_MAX)
+
+
+def test_clipped_level_zero_and_full_scale():
+    cfg, image = highlight_stripe(0, seed=44)
+    beats = model.image_beats(image, last=False)
+    assert PIX_MAX in release_pixels(cfg, image)
+    assert not model.run_clipped([cfg], beats)
+    cfg.white_level = PIX_MAX
+    assert not model.run_clipped([cfg], beats)
+    cfg.white_level = PIX_MAX - 1
+    assert model.run_clipped([cfg], beats)
+
+
+def test_clipped_beats_follow_the_clip():
+    cfg, image = highlight_stripe(0, seed=45)
+    release_beats = model.image_output(cfg, image)
+    largest = sorted(max(beat.pixels) for beat in release_beats)
+    level = largest[len(largest) // 2]
+    cfg.white_level = level
+    flags = model.clipped_beats(model.Stripe(cfg, [list(row) for row in image]))
+    output = model.image_output(cfg, image)
+    assert flags == [max(beat.pixels) > level for beat in release_beats]
+    assert flags == [beat != plain for beat, plain in zip(output, release_beats)]
+    assert any(flags) and not all(flags)
+    assert any(max(beat.pixels) == level and not flag for beat, flag in zip(release_beats, flags))
+
+
+def test_clipped_stream():
+    clipped, image = highlight_stripe(0x2000, seed=40)
+    plain = Config(**dict(vars(clipped), white_level=0))
+    beats = model.image_beats(image, last=False)
+    assert model.run_clipped([clipped, plain], beats + beats)
+    assert model.run_clipped([plain, clipped], beats + beats)
+    assert not model.run_clipped([plain, plain], beats + beats)
+
+
 def test_committed_level_cases():
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     for name in ("highlight", "levelswitch", "levelsmall"):
