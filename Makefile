@@ -115,7 +115,7 @@ early: $(EARLY_INPUT)
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
 CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test check-cases check-cases-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault \
-            check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault
+            check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault check-trim-fault metal-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -130,6 +130,11 @@ ci:
 .PHONY: eco-bench
 eco-bench:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=eco bench
+
+# The metal fix's bench, coverage and mutants, on its patched RTL and bench
+.PHONY: metal-bench
+metal-bench:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal bench
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.

@@ -22,6 +22,7 @@ endef
 # STAMPS
 # A step reruns when the content of its inputs changes.
 METAL_CHANGES := metal/changes.txt
+SPARE_MAP_BUILT := $(PNR_DIR)/spare_map.csv
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 $(PNR_DIR)/1_patch.md5: start-layout FORCE
@@ -116,6 +117,73 @@ check-floorplan-faults: $(CHECK_DEF)
 	$(PYTHON) flow/floorplan_faults.py --faults tests/cases/floorplan_faults.json \
 	  --def $(CHECK_DEF) --settings $(FLOW_SCRIPTS) --work $(PNR_DIR)/faults -- $(CHECK_FLOORPLAN)
 
+# HAND-OFF VIEWS
+# The released scripts make the same views from the fix's layout.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
+              $(VIEWS_DIR)/README.rst $(VIEWS_DIR)/scan_chains.csv $(VIEWS_DIR)/spare_map.csv
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds flow/views_gds.py
+	@mkdir -p $(@D) $(PNR_DIR)/views
+	@echo "hand-off gds: log in $(PNR_DIR)/views/gds.log"
+	@$(KLAYOUT) -zz -r flow/views_gds.py -rd platform=$(PLATFORM_DIR) -rd signoff_gds=$(FINAL).gds \
+	  -rd gds_file=$@ > $(PNR_DIR)/views/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/gds.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL).lef flow/abstract_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/abstract_lef.py --input $(FINAL).lef --output $@
+
+$(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def flow/views_spef.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(PNR_DIR)/views
+	@echo "hand-off netlist and parasitics: log in $(PNR_DIR)/views/spef.log"
+	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit flow/views_spef.tcl \
+	  > $(PNR_DIR)/views/spef.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/spef.log; exit 1; }
+
+$(VIEW_SDCS): $(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc $(wildcard $(SDC_DIR)/*.sdc) /opt/signoff/sdc.tcl \
+                                  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_ss.spef flow/views_sdc.tcl flow/settings.tcl
+	@mkdir -p $(PNR_DIR)/views
+	@echo "stand-alone sdc $*: log in $(PNR_DIR)/views/sdc_$*.log"
+	@VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_ENV) $(PNR) flow/views_sdc.tcl \
+	  > $(PNR_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/README.rst: flow/views.rst spare/views.rst metal/views.rst
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The chain file is release 1.3's; the spare map marks what a later fix may
+# still take.
+$(VIEWS_DIR)/scan_chains.csv: $(PNR_DIR)/scan_chains.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/spare_map.csv: $(SPARE_MAP_BUILT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PNR_DIR)/views/%.sdc: $(SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+settings_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/9_eco.odb $(VIEW_SPEFS) $(foreach mode,$(VIEW_MODES),$(PNR_DIR)/views/$(mode).sdc) \
+                           flow/timing_view.tcl flow/settings.tcl
+	@echo "timing view $*: log in $(PNR_DIR)/views/$*.log"
+	@VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  CORNERS=$(call settings_corner,$(call view_corner,$*)) VIEW_SDC=$(PNR_DIR)/views/$(call view_mode,$*).sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(PNR_ENV) $(PNR) flow/timing_view.tcl \
+	  > $(PNR_DIR)/views/$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/$*.log; exit 1; }
+
+.PHONY: views
+
 # SCAN CHAINS AND SPARE MAP
 # The used spares keep their scan links, so release 1.3's chain file stands.
 # The spare map of release 1.4 is generated from release 1.3's and the
@@ -125,8 +193,6 @@ $(PNR_DIR)/scan_chains.csv: $(START_PNR)/scan_chains.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
-SPARE_MAP_BUILT := $(PNR_DIR)/spare_map.csv
-
 $(SPARE_MAP_BUILT): $(FINAL).def spare/spare_map.csv metal/map.py
 	$(PYTHON) metal/map.py --start-map spare/spare_map.csv --def $(FINAL).def --output $@
 
@@ -135,3 +201,38 @@ spare-map: $(SPARE_MAP_BUILT)
 	cp $< metal/spare_map.csv
 
 metal-layout: $(PNR_DIR)/scan_chains.csv $(SPARE_MAP_BUILT)
+
+# The tap proof and the spare map join the own checks of sign-off.
+GRADE_CHECKS := taps check-metal-map
+
+# LAYOUT PICTURE
+# The used spares and the wiring that the fix routed, beside the macros
+.PHONY: metal-image
+metal-image: $(PNR_DIR)/3_route.def $(SPARE_MAP_BUILT) metal/layout_image.tcl
+	@mkdir -p $(PNR_DIR)/image
+	awk -F, '$$NF == "used" {print $$1}' $(SPARE_MAP_BUILT) > $(PNR_DIR)/image/used_cells.txt
+	@echo "used spares: $$(wc -l < $(PNR_DIR)/image/used_cells.txt)"
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/3_route.def \
+	  USED_CELLS=$(PNR_DIR)/image/used_cells.txt LAYOUT_IMAGE=$(CURDIR)/doc/layout_metal.png \
+	  $(OPENROAD) -no_init -exit metal/layout_image.tcl
+
+# SPARE MAP CHECK
+# The committed map must equal the one generated from the final DEF. Its
+# fault copy marks a used spare free, which the check must find.
+METAL_MAP ?= metal/spare_map.csv
+METAL_MAP_FAULT := $(PNR_DIR)/map_fault
+
+.PHONY: check-metal-map check-metal-map-fault
+check-metal-map: $(SPARE_MAP_BUILT)
+	@cmp -s $(METAL_MAP) $(SPARE_MAP_BUILT) || \
+	  { diff $(METAL_MAP) $(SPARE_MAP_BUILT) | head -n 20; echo "spare map check: FAIL, $(METAL_MAP) differs from the final DEF's"; exit 1; }
+	@echo "spare map check: PASS, $$(grep -c ',used$$' $(METAL_MAP)) spares used, $$(grep -c ',free$$' $(METAL_MAP)) free"
+
+check-metal-map-fault: $(SPARE_MAP_BUILT)
+	@rm -rf $(METAL_MAP_FAULT)
+	@mkdir -p $(METAL_MAP_FAULT)
+	awk -F, 'BEGIN {OFS = ","} $$NF == "used" && !done {$$NF = "free"; done = 1} {print}' metal/spare_map.csv \
+	  > $(METAL_MAP_FAULT)/spare_map.csv
+	! $(MAKE) --no-print-directory check-metal-map METAL_MAP=$(METAL_MAP_FAULT)/spare_map.csv > $(METAL_MAP_FAULT)/check.txt 2>&1
+	cat $(METAL_MAP_FAULT)/check.txt
+	grep -q '^spare map check: FAIL, ' $(METAL_MAP_FAULT)/check.txt

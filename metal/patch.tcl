@@ -85,16 +85,16 @@ foreach line [split [read $list_file] \n] {
   if {$line eq ""} {
     continue
   }
-  if {[llength $line] != 4 || [lindex $line 0] ni {cut connect avoid}} {
-    error "change list line $number: '$line' is not 'cut INST PIN NET', 'connect INST PIN NET' or 'avoid INST PIN NET'"
+  if {[llength $line] != 4 || [lindex $line 0] ni {cut connect avoid from}} {
+    error "change list line $number: '$line' is not 'cut', 'connect', 'avoid' or 'from', with INST PIN NET"
   }
   lassign $line action inst_name pin net_name
   set iterm [find_iterm $inst_name $pin]
-  if {$action eq "avoid"} {
+  if {$action in {avoid from}} {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
       error "change list line $number: the pin $inst_name/$pin is not on $net_name"
     }
-    dict lappend branch_pins $net_name "$inst_name/$pin"
+    dict lappend branch_pins $net_name "$action:$inst_name/$pin"
     continue
   }
   set old [$iterm getNet]

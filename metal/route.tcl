@@ -44,7 +44,10 @@ foreach line [split [string trim [read $nets_file]] \n] {
     tapped {
       dict set new_pins $name [lmap pin [lrange $line 3 end] {find_iterm $pin}]
       if {[lindex $line 2] ne "-"} {
-        dict set branch_pins $name [lmap pin [split [lindex $line 2] ,] {find_iterm $pin}]
+        foreach item [split [lindex $line 2] ,] {
+          lassign [split $item :] action pin
+          dict lappend branch_pins $name $action [find_iterm $pin]
+        }
       }
     }
     trimmed {}
@@ -57,9 +60,9 @@ close $nets_file
 
 # BRANCHES OF TAPPED NETS
 # A tapped net keeps its wiring. The new pins and the released pin of the
-# net nearest to them, leaving out those that the change list avoids, form a
-# branch net of the scratch layout, whose wiring is added to the tapped net's
-# afterwards.
+# net nearest to them form a branch net of the scratch layout, whose wiring is
+# added to the tapped net's afterwards. The change list may avoid a pin or
+# name the one to start from.
 set branches [dict create]
 set candidates_of [dict create]
 dict for {name iterms} $new_pins {
@@ -83,8 +86,13 @@ dict for {name iterms} $new_pins {
   }
   set ranked [lsort -integer -index 1 $ranked]
   if {[dict exists $branch_pins $name]} {
-    foreach avoided [dict get $branch_pins $name] {
-      set ranked [lsearch -all -inline -not -index 0 $ranked $avoided]
+    foreach {action pin} [dict get $branch_pins $name] {
+      set others [lsearch -all -inline -not -index 0 $ranked $pin]
+      if {$action eq "avoid"} {
+        set ranked $others
+      } else {
+        set ranked [concat [lsearch -all -inline -index 0 $ranked $pin] $others]
+      }
     }
   }
   if {![llength $ranked]} {

@@ -115,6 +115,24 @@ def main():
             if kinds[name][0] == "tapped" and name not in added:
                 raise SpliceError(f"the tapped net {name} has no branch")
 
+        # The DEF lists the supply pins first, and a database read from it
+        # keeps that order, which the abstract LEF follows. Release 1.3's
+        # database held them after the signal pins, so they move to the end
+        # of the section and the hand-off LEF keeps its content.
+        pin_start, pin_end = sections(patched, "PINS")
+        pins, pin_order = entries(patched, pin_start, pin_end)
+        supplies = [name for name in pin_order if "+ SPECIAL" in patched[pins[name][0]]]
+        if supplies:
+            moved = []
+            for name in supplies:
+                moved += patched[pins[name][0]:pins[name][1] + 1]
+            kept = [line for index, line in enumerate(patched[pin_start + 1:pin_end], pin_start + 1)
+                    if not any(pins[name][0] <= index <= pins[name][1] for name in supplies)]
+            patched = patched[:pin_start + 1] + kept + moved + patched[pin_end:]
+            via_start, via_end = sections(patched, "VIAS")
+            net_start, net_end = sections(patched, "NETS")
+            nets, _ = entries(patched, net_start, net_end)
+
         output = []
         index = 0
         spans = {span[0]: (name, span[1]) for name, span in nets.items()}

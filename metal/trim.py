@@ -138,15 +138,38 @@ def trim(statements, pins, widths, vias, held_layers):
     # and then every dead end that they leave.
     on_freed = [connected(rects, freed_pins) for rects in shapes]
     alive = {shape for shape in range(count) if on_kept[shape] or not on_freed[shape]}
-    # A patch (a RECT statement) is a dead end by nature, so it goes only
+    # A shape goes when every kept pin's wiring stays in one piece without
+    # it. A patch (a RECT statement) fills a wire's area, so it goes only
     # with every shape that it touches.
     patch = ["RECT" in statement and "VIA" not in statement.split()[-1] for statement in statements]
+    anchors = {shape for shape in range(count) if on_kept[shape]}
+
+    def joined(shapes_left):
+        if not anchors:
+            return True
+        start = next(iter(anchors))
+        seen, stack = {start}, [start]
+        while stack:
+            for other in neighbours[stack.pop()] & shapes_left:
+                if other not in seen:
+                    seen.add(other)
+                    stack.append(other)
+        return anchors <= seen
+
+    if not joined(alive):
+        raise TrimError("the kept pins' wiring falls apart once the freed pins' vias go")
+    # Only shapes next to what has gone are candidates, so that the trim
+    # follows the freed branches and leaves the rest of the wiring alone.
+    gone = set(range(count)) - alive
     changed = True
     while changed:
         changed = False
-        for shape in list(alive):
-            if not on_kept[shape] and not patch[shape] and len(neighbours[shape] & alive) <= 1:
+        for shape in sorted(alive, reverse=True):
+            if on_kept[shape] or patch[shape] or not neighbours[shape] & gone:
+                continue
+            if joined(alive - {shape}):
                 alive.discard(shape)
+                gone.add(shape)
                 changed = True
     for shape in list(alive):
         if patch[shape] and not neighbours[shape] & alive:

@@ -185,16 +185,17 @@ check-release-netlist-fault: $(RELEASE_NETLIST)
 	grep -q '^release netlist check: FAIL, grade fast has no release netlist' $(RELEASE_FAULT_DIR)/grade.txt
 
 # FROZEN SOURCES
-# Release 1.2 changes the design only through the patches in eco/, and
-# release 1.3 adds spare cells by the scripts in spare/, so the released RTL,
-# bench, constraints, layout scripts and synthesis script and release 1.2's
-# patches and scripts keep the content that the digest file lists. The
-# digest file is written by 'make frozen-sources-digest'; its lines for the
-# released files were made at release 1.1, and those of eco/ at release 1.3.
+# Release 1.2 changes the design only through the patches in eco/, release
+# 1.3 adds spare cells by the scripts in spare/, and release 1.4 changes
+# metal by the scripts in metal/, so the released RTL, bench, constraints,
+# layout scripts and synthesis script and the scripts of releases 1.2 and 1.3
+# keep the content that the digest file lists. The digest file is written by
+# 'make frozen-sources-digest'; its lines for the released files were made at
+# release 1.1, those of eco/ at release 1.3 and those of spare/ at release 1.4.
 FROZEN_DIGEST := tests/cases/frozen_sources.md5
 FROZEN_ROOT ?= .
 FROZEN_FAULT_DIR := $(BUILD)/frozen_sources_fault
-frozen_list = cd $(1) && md5sum $$(find rtl tb constraints flow eco -type f -not -path '*/__pycache__/*' | sort) tools/synth.tcl
+frozen_list = cd $(1) && md5sum $$(find rtl tb constraints flow eco spare -type f -not -path '*/__pycache__/*' | sort) tools/synth.tcl
 
 .PHONY: frozen-sources-digest check-frozen-sources check-frozen-sources-fault
 frozen-sources-digest:
@@ -210,9 +211,10 @@ check-frozen-sources:
 	  echo "frozen sources check: FAIL, the frozen files differ from $(FROZEN_DIGEST)"; exit 1; \
 	fi
 
-# Copies of the frozen files, one with a line added to the RTL package and
-# one with a line added to release 1.2's RTL patch
-frozen_copy = rm -rf $(1) && mkdir -p $(1)/tools && cp -r rtl tb constraints flow eco $(1)/ && cp tools/synth.tcl $(1)/tools/
+# Copies of the frozen files, one with a line added to the RTL package, one
+# with a line added to release 1.2's RTL patch and one with a line added to
+# release 1.3's spare plan
+frozen_copy = rm -rf $(1) && mkdir -p $(1)/tools && cp -r rtl tb constraints flow eco spare $(1)/ && cp tools/synth.tcl $(1)/tools/
 
 # $(1) the copy's folder, $(2) the changed file
 define frozen_fault
@@ -230,6 +232,7 @@ check-frozen-sources-fault:
 	mkdir -p $(FROZEN_FAULT_DIR)
 	$(call frozen_fault,$(FROZEN_FAULT_DIR)/rtl,rtl/rze_pkg.sv)
 	$(call frozen_fault,$(FROZEN_FAULT_DIR)/eco,eco/rtl.patch)
+	$(call frozen_fault,$(FROZEN_FAULT_DIR)/spare,spare/plan.py)
 
 # HAND-OFF VIEWS
 .PHONY: check-views check-views-fault check-views-sdc-fault
@@ -418,3 +421,23 @@ check-spares-fault:
 	$(call spare_fault,unparsed_component,reach,2)
 	grep -q '^spare reach check: FAIL, .*/unparsed_component/spare.def:22: unparsed in COMPONENTS: _0302_ ' \
 	  $(SPARE_FAULT_DIR)/unparsed_component.txt
+
+# TIE TRIM
+# Release 1.4 trims tie nets back to the pins that they keep. On the small
+# case the branch to the freed pin must go and the rest stay; where that
+# branch runs on M6, which the fix holds, the trim must refuse.
+TRIM_CASE := tests/cases/metal
+TRIM_FAULT_DIR := $(CHECKS_DIR)/trim_faults
+TRIM = $(PYTHON) metal/trim.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --pins $(TRIM_CASE)/trim.pins
+
+.PHONY: check-trim-fault
+check-trim-fault:
+	@rm -rf $(TRIM_FAULT_DIR)
+	@mkdir -p $(TRIM_FAULT_DIR)
+	$(TRIM) --def $(TRIM_CASE)/trim_good.def --output $(TRIM_FAULT_DIR)/good.def --report $(TRIM_FAULT_DIR)/good.txt
+	grep -qx 'tie: 2 of 5 statements removed, 1 freed pins' $(TRIM_FAULT_DIR)/good.txt
+	grep -qx '  NEW M2 ( 3000 1000 ) ( 6000 \* )' $(TRIM_FAULT_DIR)/good.txt
+	! $(TRIM) --def $(TRIM_CASE)/trim_held.def --output $(TRIM_FAULT_DIR)/held.def --report $(TRIM_FAULT_DIR)/held.txt \
+	  > $(TRIM_FAULT_DIR)/held.log
+	cat $(TRIM_FAULT_DIR)/held.log
+	grep -q "^trim: FAIL, trimming would remove .* on the held layers \['M6'\]" $(TRIM_FAULT_DIR)/held.log

@@ -93,8 +93,8 @@ reason = "pending registers and command code, held by the ring node while the co
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stripe_ctrl.stat_word_q"]
-reason = "status word, held by the core while its acknowledge is high and copied by the ring node once it sees the acknowledge; STATUS.CLIPPED is its bit 27 (u_stripe_ctrl.stat_word_q[27]), loaded and reset with the rest of the word and copied into u_ring.stat_copy_q[27] by the same enable"
+from = ["u_stripe_ctrl.stat_word_q", "spare_f15"]
+reason = "status word, held by the core while its acknowledge is high and copied by the ring node once it sees the acknowledge; STATUS.CLIPPED is its bit 27, the spare flop spare_f15 of the layout, loaded and reset with the rest of the word and copied into the ring node's copy (spare_f04) by the same enable"
 
 # EQUIVALENCE
 # Synthesis builds the class registers of the direction estimator from
@@ -117,15 +117,17 @@ workload = "$power_run"
 # FROZEN LAYOUT
 # The fix starts from release 1.3's final layout and changes metal and vias
 # alone. Base layers (every cell, fill included, in its place) and the held
-# layers must equal release 1.3's, and no exception is listed.
+# layers must equal release 1.3's, and no exception is listed. The routed fix
+# changes M1 to M5 and V1 to V4 (run 27), so every layer above them is held.
 [frozen]
 start = "build/spare/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # FIX TARGETS
 # A metal-only fix adds, removes, moves and resizes no cell. The rerouted nets
-# are at most the nets of the change list, tapped nets counted.
+# are at most the nets of the change list, tapped nets counted: 18 new, 14
+# tapped, one cut and 7 tie nets.
 [[goal]]
 figure = "cells_added"
 max = 0
