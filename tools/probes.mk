@@ -9,7 +9,9 @@ TAPS_CSV := metal/taps.csv
 TAPS_NETLIST := $(START_PNR)/final.v
 TAPS_RTL_DIR := $(START_SRC)/rtl
 TAPS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))')
-TAPS_HINTS := build/spare/synth/stages
+# Release 1.3 synthesizes release 1.2's patched RTL to the same netlist as
+# release 1.2, whose build the spare grade makes first, so its stages guide.
+TAPS_HINTS := build/eco/synth/stages
 
 # The fault gives over0 the other interpolator's clip. A wrong net that
 # differs only at a zero white level (eco_net_419, the compare ahead of its AND
