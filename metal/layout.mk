@@ -193,6 +193,8 @@ $(PNR_DIR)/scan_chains.csv: $(START_PNR)/scan_chains.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
+check-scan check-scan-fault: $(PNR_DIR)/scan_chains.csv
+
 $(SPARE_MAP_BUILT): $(FINAL).def spare/spare_map.csv metal/map.py
 	$(PYTHON) metal/map.py --start-map spare/spare_map.csv --def $(FINAL).def --output $@
 
