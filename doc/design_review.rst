@@ -636,3 +636,67 @@ finding, its fix and what covers it.
        release 1.2's counted; each touched leaf's slew is reported.
      - The frozen check's figures (run 24), the clock check's count of added
        flops on each touched leaf, and the clock report of run 24.
+
+Metal-only fix, release 1.4
+---------------------------
+
+The plan of STATUS.CLIPPED in metal on release 1.3's spares was reviewed
+against the requirements, the architecture, the spare plan, the released RTL,
+the spare map and the sign-off command's notes, before the change list was
+written. The rows below give each finding, its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A ``clip`` register in each interpolator and one spare flop for
+       ``over0 | over1`` leave the RTL with two registers that can differ and
+       the netlist with one, so a register-by-register comparison fails.
+     - serious
+     - The RTL names the registers that the netlist holds: one ``clip_q`` of
+       ``over0 | over1`` in rze.sv, chosen because both ``over`` nets lie
+       about 5 um from c15 and its datapath flops.
+     - Sign-off's equiv (against the resynthesized netlist) and rtl, and
+       ``make GRADE=metal eq`` (against the patched RTL), in runs 27 and 28.
+   * - M2
+     - The ECO method destroys and reroutes every net whose pins change, so a
+       tap on ``over``, ``pair_valid``, a reset or an enable would rewire all
+       its released sinks and could move its M6 and M7 shapes.
+     - serious
+     - A tapped net is held with every other net and gets only a branch,
+       routed in the scratch layout from its nearest released pin and
+       spliced onto its released wiring. Tapped nets count as rerouted.
+     - Sign-off's frozen check with V5 to V9, M6 to M9 and Pad held and 40
+       nets rerouted against a target of 40, and the tap table of every
+       tapped net's released sinks (run 27).
+   * - M3
+     - The sticky flag needs an ungated leaf, and the FIFO's nearby cluster
+       c15 holds only datapath flops.
+     - minor
+     - ``clipped_q`` takes f11 in c11, on ``clknet_leaf_40_clk_core``; its
+       four inputs are timed at their real lengths.
+     - The new paths' slack in the stage's timing (run 27) and sign-off's
+       slack; the bench's CLEAR and reset cases while the datapath is idle.
+   * - M4
+     - STATUS bit 7 has no term today, so the read term and the copy's load
+       and reset need 13 or more gates against c07's 10.
+     - minor
+     - The 0x21 decode exists inverted in the read mux and was proved equal,
+       so the read term and the copy take 8 of c07's gates. c05 and c06 were
+       not needed, and c12 holds the status word's stage.
+     - The tap proof (``make GRADE=metal taps``), equivalence, and the
+       bench's STATUS reads.
+   * - M5
+     - The clusters hold TIELO only, so a gate used with fewer inputs than it
+       has cannot take a 1.
+     - minor
+     - An unused input is tied to the gate's other live input (OAI22 A1 and
+       A2, NAND2 as an inverter). metal/changes.txt states the rule.
+     - Equivalence, and sign-off's structure check of floating and constant
+       pins.

@@ -132,6 +132,53 @@ figures come from the views that ``make GRADE=spare views`` built from run
 25's layout and from release 1.2's views built in the same folder, timed in
 the views' own sessions.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with STATUS.CLIPPED (bit 7 of 0x21) made in metal
+and vias from 22 of its spares (doc/plan.rst, Metal-only fix, release 1.4).
+Base layers, fill, pins, outline and clock tree are release 1.3's, and so is
+every wire of a net that the fix does not change. The views come from
+build/metal/views (``make GRADE=metal views``) and differ from release 1.3's
+as follows:
+
+==================  ============================================================
+view                release 1.4 against release 1.3
+==================  ============================================================
+LEF, pin plan       equal (digests 519539399cd99a2b and a91c29c42aac9782)
+GDS                 the same cells in the same places; M1 to M5 and V1 to V4
+                    change on the fix's 40 nets, every other layer is equal
+netlist             the same instances and ports; 22 spares connected (2 AOI22,
+                    6 INV, 4 NAND2, 4 NOR2, 2 OAI22 and the flops ``spare_f04``,
+                    ``spare_f11``, ``spare_f15``, ``spare_f23``), 18 new nets,
+                    ``out_data_q[7]`` of the ring node behind an OAI22
+chain file          release 1.3's: 16 chains of 533 stages, still inverting
+spare map           ``spare_map.csv`` with each spare's net and use (22 used,
+                    422 gates free, 60 flops free)
+SPEF                the fix's 40 nets, the rest as in release 1.3
+Liberty             the same pins and arcs. ``ring_out_valid`` is 6.0 ps later
+                    at SS in func and shift, through the tapped ring reset.
+                    In func and mbist the ``clk_core`` reference register is
+                    ``u_interp1.area_q[18]`` instead of
+                    ``u_writer.errors_q[5]``, which moves the stream and scan
+                    ports' slacks by -18.4 to +31.1 ps through reconvergence
+                    credit alone; in shift no port moved by more than 6.0 ps
+stand-alone SDCs    the same constraints, with the reference registers above
+                    (``u_writer.errors_q[2]`` in shift)
+==================  ============================================================
+
+The masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and M5, M1 only in
+the pads of V1 vias. Every other mask, base layers included, is release
+1.3's, so a chip already taped out with release 1.3 takes release 1.4 as a
+metal-only change of those nine masks. The chip's flow must keep the unused
+``spare_*`` cells, their tie nets and the ``link_hold_*`` cells as before.
+The used spares are ordinary logic from now on. Pattern generation reads the
+same chain file, and the four used spare flops now capture functional data.
+
+The port figures come from the views that ``make GRADE=metal views`` built
+from run 27's layout and from release 1.3's views built in the same folder,
+timed in the views' own sessions.
+
 Pins
 ----
 

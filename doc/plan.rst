@@ -927,8 +927,14 @@ cannot be fixed in metal alone. Two spares in series need the sum of their
 figures and must be timed, because the second one sees about 140 ps of slew,
 well above the 60 ps column. The worst released path (+37.7 ps at SS, clock
 941 ps) is below every figure in the table, including INVx3's 65 ps, so it
-cannot take any of the spare gates or a spare flop. After a fix, the timer's
-figures on the extracted layout decide.
+cannot take any of the spare gates or a spare flop. That holds for few
+paths, not for the design: on release 1.3's database the timer finds, of
+18,110 setup endpoints at SS in func (the same in mbist), 175 below 65 ps
+and 1,530 below 165 ps, all in ``clk_core`` and most in the direction
+estimator (122 and 882) and the reconstruction (36 and 268)
+(``make GRADE=metal endpoints``, run 27). Every other endpoint can take at
+least an INVx3, and the 16,580 above 165 ps can take a spare flop. After a
+fix, the timer's figures on the extracted layout decide.
 
 Cost
 ~~~~
@@ -974,3 +980,156 @@ spare/map.tcl writes the spare map from the final database: every spare's
 master, cluster, place and, for a flop, its leaf, the leaf's gate and its
 chain. The committed copy is spare/spare_map.csv. The sign-off configuration
 ``rze_spare`` compares the final layout with release 1.2's final DEF.
+
+Metal-only fix, release 1.4
+---------------------------
+
+Release 1.4 adds STATUS.CLIPPED (bit 7 of 0x21) to release 1.3 and makes it
+in metal and vias alone, from release 1.3's spares. Base layers, fill, pins,
+outline, clock tree and every wire that the fix does not need stay as
+release 1.3 built them. The 1.2 GHz grade is not changed.
+
+Function
+~~~~~~~~
+
+CLIPPED is set by a pair written to the output FIFO in which the white-level
+clip changed a pixel, which is exactly release 1.2's ``over`` of either
+interpolator. A pixel equal to the level after rounding does not set it, and
+with WHITE_LEVEL at zero it is never set. CLEAR clears it with CORE_ERRORS,
+and a CLEAR wins over a clipped pair in the same cycle. A core reset clears
+it and a ring reset does not, but the ring node's copy reads zero after a
+ring reset until the first status refresh. Releases 1.0 to 1.3 and the 1.2
+GHz grade read the bit as zero.
+
+Registers
+~~~~~~~~~
+
+The flag follows the error path, one register a stage. The two ``over`` nets
+leave their AND2x2 gates about 5 um from cluster c15, which holds the only
+datapath spare flops near the interpolators (f20 to f23), so one register of
+``over0 | over1`` serves both lanes and the RTL names that one register.
+
+===================================  ============  ===============  =====================================
+register (RTL)                       clock         spare            next state
+===================================  ============  ===============  =====================================
+``clip_q``                           datapath      ``spare_f23``    ``over0 | over1``
+``u_out_fifo.clipped_q``             core, ungated ``spare_f11``    0 on ``rst | err_clear``, else set by
+                                                                    ``pair_valid & clip_q``
+``u_stripe_ctrl.stat_word_q[27]``    core, ungated ``spare_f15``    loaded and reset with the status word
+``u_ring.stat_copy_q[27]``           ring          ``spare_f04``    loaded with the copy, ring reset
+===================================  ============  ===============  =====================================
+
+``clip_q`` has no reset, since the FIFO reads it only with ``pair_valid``,
+which the reset clears. ``clipped_q`` stands on ``clknet_leaf_40_clk_core``,
+an ungated leaf about 15 um from the FIFO's output register (finding M3), so a
+CLEAR or reset while the datapath clock is off still reaches it. The status
+word's new bit 27 is its top bit, so the other bits and their registers keep
+their names. The RTL change is metal/rtl.patch, applied after release 1.2's
+patches.
+
+Tapped nets
+~~~~~~~~~~~
+
+Every released net that the fix taps was first proved equal, or
+complementary, to its RTL signal on release 1.3's netlist, with the
+equivalence checker on probe ports (``make GRADE=metal taps``, metal/taps.csv,
+28 nets, EQUIVALENT). ``over`` exists in both lanes, so the fix can be made
+in metal. Four terms have no net: ``rst | err_clear``, the status word's
+enable without the reset, the copy's enable without the ring reset, and
+``exec_read`` with the 0x21 decode. The status word's and the copy's enables
+exist with their resets folded in, which is what their registers' muxes
+need, and the 0x21 decode exists inverted (``_37949_``), so the read term
+takes 4 gates instead of the 13 of a decode from the address (finding M4).
+
+Change list
+~~~~~~~~~~~
+
+metal/changes.txt names each spare pin and the net it joins, the released
+net that is cut, and the branch pins that are avoided. The clusters hold
+TIELO only, so an input that must follow another is tied to the gate's
+other live input, and a NAND2 with both inputs on one net serves as an
+inverter (finding M5). Spare flops have QN only, so every register keeps its
+value in true form at D and its QN gives the complement to the next stage.
+
+=======  =====  =============================================================
+cluster  stage  spares
+=======  =====  =============================================================
+c15      1      NOR2 and INV of the two ``over`` nets, flop f23
+c11      2      OAI22 (hold term), INV, NOR2 (clear), flop f11
+c12      2, 3   NAND2 (``rst | err_clear``, beside err_clear's loads); INV,
+                NAND2, INV and AOI22 (status word mux), flop f15
+c07      4      NOR2, INV, NAND2 and AOI22 (copy mux), flop f04; NOR2,
+                NAND2, INV and OAI22 (read term ORed into ``out_data_q[7]``)
+=======  =====  =============================================================
+
+22 spares are used: 18 gates (2 AOI22, 6 INV, 4 NAND2, 4 NOR2, 2 OAI22) and
+4 flops. 40 nets change: 18 new, 14 tapped, one cut (``eco_net_595``,
+release 1.2's ``out_byte[7]``, which now feeds the OR instead of
+``out_data_q[7]``) and 7 tie nets. The used flops keep their scan links and
+scan enable branches, so the chains keep 533 stages and their inversion.
+``make GRADE=metal spare-map`` writes metal/spare_map.csv, release 1.3's map
+with each spare's net and use.
+
+Routing method
+~~~~~~~~~~~~~~
+
+The stage works on release 1.3's final DEF in sessions of its own, from the
+scripts in metal/:
+
+#. ``1_patch``: the change list applied. New and cut nets lose their wiring.
+   A tie net within M1 to M5 is routed again in full, and one with wiring
+   above M5 (c15's ``tie0``) keeps it.
+#. ``2_trim``: that tie net trimmed back to the pins it keeps. Only shapes
+   next to what has gone may go, and only while the kept pins' wiring stays
+   in one piece. A trim that would remove a shape on M6 or above stops.
+#. ``3_route``: a scratch layout in which every other net becomes a special
+   net with its shapes as special wiring, so the router cannot move it. A
+   tapped net keeps its wiring and gets a branch net of its new pins and its
+   nearest released pin (finding M2). The router works on M2 to M5 only. A
+   branch pin whose only access is taken is replaced by the next nearest.
+#. ``4_splice``: the routed nets' wiring spliced into the patched DEF. A
+   branch's wiring is added to its tapped net's released wiring, so no
+   released shape of a tapped net changes.
+#. ``9_metal``: the spliced DEF read back, the design rules checked over
+   every changed net's box with 2 um around it, and the database saved.
+
+At five released pins a branch met the released wiring in an end-of-line
+spacing fault that the scratch layout could not see, because there the
+released wiring belongs to another net. The change list avoids those pins or
+names the driver instead.
+
+Masks
+~~~~~
+
+The fix changes M1 to M5 and V1 to V4 (M1 only in the pads of V1 vias). V5
+to V9, M6 to M9 and Pad are held, and the sign-off configuration lists them
+as held layers. Base layers do not change: no cell is added, removed, moved,
+resized or swapped.
+
+Timing
+~~~~~~
+
+The new paths meet setup at SS with 153.3 ps and hold at FF with 25.8 ps
+(the timer, run 27), so no hold cell is needed. The tap table
+(``make GRADE=metal tap-timing-after``) gives the worst setup slack at SS
+through every released sink of a tapped net, before and after.
+
+===================  ========  ====================  ===================
+tapped net           sinks     worst change (ps)     least slack after
+===================  ========  ====================  ===================
+``eco_net_420``      14        -8.7                  101.3
+``eco_net_494``      14        -8.8                  94.0
+``net1866``          46        -4.6                  419.6
+``_08036_``          4         -16.4                 410.0
+``net1046``          28        -17.4                 271.3
+``_08299_``          9         -28.8                 499.0
+ring node's nets     6 to 29   -32.2 to -74.5        4,881.6
+spare flops' QN      1 each    -27.2 to -73.2        680.2
+===================  ========  ====================  ===================
+
+The clip paths, the only tapped paths with less than 165 ps, lose 8.7 and
+8.8 ps. Every other tapped sink keeps at least 271 ps. The loss comes from
+the branch wire and pin on drivers that were sized for their released loads,
+and the plan's aim of a few picoseconds is met only on ``net1866``.
+Sign-off's setup and hold are those of release 1.3 in every mode, since no
+tapped path is among the worst.

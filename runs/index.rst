@@ -280,3 +280,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,936
      - `26_release.rst`
+   * - 27
+     - cdef99b to f0bbc81
+     - metal-only fix: tap proof, held-net routing, three change lists, first sign-off groups, targets set
+     - +37.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,936
+     - `27_metal_first.rst`

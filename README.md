@@ -11,7 +11,9 @@ and sixteen scan chains. The block is built flat on ASAP7. Release 1.2 adds
 a per-stripe white level (WHITE_LEVEL), which clips every output pixel, to the
 1.0625 GHz grade as an ECO of its routed layout. Release 1.3 adds spare
 gates, ties and spare scan flops to release 1.2's base layers, so that a later
-fix can be made in metal and vias alone.
+fix can be made in metal and vias alone. Release 1.4 is such a fix: a
+read-only status bit, STATUS.CLIPPED, made from 22 of release 1.3's spares in
+M1 to M5 and V1 to V4.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
 
@@ -27,6 +29,9 @@ clusters and the hold cells of their scan links (`make GRADE=spare
 spare-image`): a grid of three rows below the macro row, with points moved
 beside the ring node, stripe controller and output units and into narrow
 chain strips, and one cluster in each macro channel.
+[doc/layout_metal.png](doc/layout_metal.png) shows the 22 spares that release
+1.4 uses and the wires that it routed, around the stripe controller, the
+ring node and the output units (`make GRADE=metal metal-image`).
 
 ## Speed grades
 
@@ -60,6 +65,19 @@ and patched sources, and has its own sign-off configuration
 (`spare/spare_map.csv`) lists every spare for a later fix. The change is
 planned in [doc/plan.rst](doc/plan.rst) (Spare cells, release 1.3). The 1.2
 GHz grade has no spares.
+
+`make GRADE=metal` builds release 1.4 into `build/metal/`: release 1.3's final
+DEF, which `make GRADE=spare` builds first, with STATUS.CLIPPED made from its
+spares by the change list `metal/changes.txt` and the scripts in `metal/`.
+Every net that the fix does not change is held while the changed nets are
+routed, a tapped net keeps its released wiring and gains a branch, and no
+cell is added, removed, moved or resized. `rtl/`, `tb/`, `constraints/`,
+`flow/`, the synthesis script, `eco/` and `spare/` stay as they are. The RTL
+and bench changes are patches in `metal/`, applied after release 1.2's to
+copies in `build/metal/src`. The fix has its own design description
+(`design_metal.json`) and sign-off configuration (`signoff/rze_metal.toml`)
+with the released limits. It is planned in [doc/plan.rst](doc/plan.rst)
+(Metal-only fix, release 1.4). The 1.2 GHz grade does not have the bit.
 
 ## Status
 
@@ -154,10 +172,13 @@ typical-only view and the locked power per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
-* Release 1.3: no path of the released design can take a spare in metal
-  alone. A spare at full reach needs 65 ps (INVx3) to 165 ps (a spare flop) of
-  setup slack at SS, and the worst released path has +37.7 ps (doc/plan.rst,
-  Spare delays). Paths in the macro channels, with over 400 ps, can.
+* Release 1.3: a spare at full reach needs 65 ps (INVx3) to 165 ps (a spare
+  flop) of setup slack at SS, so the worst released path (+37.7 ps) can take
+  none. That holds for few paths: on release 1.3's database the timer finds
+  175 of 18,110 setup endpoints in func and mbist below 65 ps and 1,530 below
+  165 ps, all in `clk_core` and most in the direction estimator and the
+  reconstruction; every other endpoint can take at least an INVx3 (run 27,
+  doc/plan.rst, Spare delays).
 * Release 1.3 has 40 clusters against the plan's 37: three gate-only clusters
   restore the reach where grid points moved into narrow chain strips. The
   ring node's cluster stands about 16 um (Manhattan) from the ring's median
@@ -175,8 +196,8 @@ typical-only view and the locked power per macro, so they are estimates.
   They do not check that a spare's scan enable branch is near, the number of
   clusters, or the leaves' slew; sign-off's clock slew check and the clock
   report of run 24 cover the slew. The incremental route of this base-layer
-  stage moved 371 nets, so released wires are not held here; holding them is
-  the later metal-only fix's job. The metal-only fix itself is not built.
+  stage moved 371 nets, so released wires are not held there; release 1.4's
+  stage holds them.
 * Release 1.3: the mutant draws 11 and 23 and the four-state bench's and the
   other checks' faults were not rerun on the spare layout, since its RTL and
   bench are release 1.2's and those checks' inputs are unchanged.
@@ -253,11 +274,12 @@ bench with coverage and mutants, the four-state bench with its random starts,
 the model's tests, the layout through global placement, equivalence of that
 netlist with the RTL, the early sign-off on the placed DEF, the check that
 the released grade's netlist is release 1.0's, the check that the frozen
-sources (release 1.2's `eco/` among them) keep their digests, the
+sources (release 1.2's `eco/` and release 1.3's `spare/` among them) keep their digests, the
 regeneration of every case file, release 1.2's bench with coverage and
-mutants, and the project's own checks with their planted faults, among them
-each check's refusal of the other grade's constraints or build and the spare
-checks' faults on a small layout.
+mutants, release 1.4's bench with coverage and mutants, and the project's own
+checks with their planted faults, among them each check's refusal of the
+other grade's constraints or build, the spare checks' faults on a small
+layout and the tie trim's refusal to cut a held layer.
 
 | target | what it does |
 |---|---|
@@ -273,6 +295,12 @@ checks' faults on a small layout.
 | `make GRADE=spare check-spares` | the spare checks (reach and mix, ties, spare flop clocks, chains, the spare map) on the spare layout; `make check-spares-fault` runs their planted faults on a small case |
 | `make GRADE=spare spare-map` | writes the spare map of the spare layout to `spare/spare_map.csv` |
 | `make GRADE=spare clock-report` | clock skew and the slew of every leaf that took a spare flop, before and after the spare stage |
+| `make GRADE=metal ...` | any target for release 1.4, in `build/metal`; plain `make GRADE=metal` builds the fix's layout on release 1.3's final DEF |
+| `make GRADE=metal taps` | proves the tapped nets of `metal/taps.csv` equal to their RTL signals on release 1.3's netlist; `taps-fault` must see a swapped net fail |
+| `make GRADE=metal tap-timing-after` | the setup slack at SS through every released sink of each tapped net, before and after the fix |
+| `make GRADE=metal endpoints` | release 1.3's setup endpoints below each spare's needed slack, by group, unit and register |
+| `make GRADE=metal spare-map` | writes release 1.4's spare map, with each spare's net and use, to `metal/spare_map.csv` |
+| `make metal-bench` | release 1.4's bench, coverage and mutants on its patched RTL and bench |
 | `make check-cases` | regenerates every case file and compares it with the committed one |
 
 `build/` holds every result and is never committed. A stage reruns when the
@@ -289,6 +317,7 @@ settings. The bench's entries in design.json reach no layout stage.
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
 | `eco/` | release 1.2's RTL and bench patches and the scripts of its layout ECO |
 | `spare/` | release 1.3's spare stage: the cluster planner, the layout scripts, the splice and the spare map |
+| `metal/` | release 1.4's RTL and bench patches, the change list, the tap table, and the scripts of its metal-only stage |
 | `constraints/` | one SDC per mode: `func`, `mbist`, `shift` |
 | `constraints_fast/` | the 1.2 GHz grade's SDCs, written by `scripts/grade_files.py` |
 | `flow/` | the layout stages, the pin plan, the floorplan check and the hand-off views |
@@ -306,4 +335,7 @@ scan, power and layers. `make views` builds the views after `make signoff`.
 Release 1.3's views (`make GRADE=spare views`) add the chain file, with 16
 chains of 533, and the spare map; the chip's flow must keep the `spare_*`
 cells, their ties and the `link_hold_*` cells (doc/integration.rst, Release
-1.3).
+1.3). Release 1.4's views (`make GRADE=metal views`) carry the same chain
+file and a spare map that marks the 22 used spares; its masks differ from
+release 1.3's in M1 to M5 and V1 to V4 alone (doc/integration.rst, Release
+1.4).
