@@ -67,7 +67,7 @@ def read_netlist(path):
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     instances = []
     assigns = []
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.M | re.S)
     body = text[text.index(");") + 2:]
     for statement in body.split(";"):
         statement = statement.strip()
