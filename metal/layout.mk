@@ -227,7 +227,7 @@ METAL_MAP_FAULT := $(PNR_DIR)/map_fault
 .PHONY: check-metal-map check-metal-map-fault
 check-metal-map: $(SPARE_MAP_BUILT)
 	@cmp -s $(METAL_MAP) $(SPARE_MAP_BUILT) || \
-	  { diff $(METAL_MAP) $(SPARE_MAP_BUILT) | head -n 20; echo "spare map check: FAIL, $(METAL_MAP) differs from the final DEF's"; exit 1; }
+	  { diff $(METAL_MAP) $(SPARE_MAP_BUILT) | head -n 20 || true; echo "spare map check: FAIL, $(METAL_MAP) differs from the final DEF's"; exit 1; }
 	@echo "spare map check: PASS, $$(grep -c ',used$$' $(METAL_MAP)) spares used, $$(grep -c ',free$$' $(METAL_MAP)) free"
 
 check-metal-map-fault: $(SPARE_MAP_BUILT)
