@@ -290,3 +290,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,936
      - `27_metal_first.rst`
+   * - 28
+     - 5c63f4e, clean clone
+     - release 1.4: whole sign-off recorded, SIGNOFF PASS, every own check passed
+     - +37.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,936
+     - `28_metal_signoff.rst`

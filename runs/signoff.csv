@@ -44,6 +44,21 @@ rze_fast,setup_slack_ns,0.023514
 rze_fast,synth_cells,42462
 rze_fast,timed_endpoints,53605
 rze_fast,wire_length_um,338193
+rze_metal,bench_mbist_cycles,5208
+rze_metal,bench_throughput_mpps,2113.8
+rze_metal,cell_area_um2,7936.01
+rze_metal,core_area_um2,30730.1
+rze_metal,die_area_um2,31740.8
+rze_metal,excepted_endpoints,1650
+rze_metal,exceptions,13
+rze_metal,hold_slack_ns,0.004644
+rze_metal,max_delays_ns,10.941
+rze_metal,period_ns,0.941
+rze_metal,power_mw,92.6124
+rze_metal,setup_slack_ns,0.037224
+rze_metal,synth_cells,41752
+rze_metal,timed_endpoints,54313
+rze_metal,wire_length_um,330755
 rze_spare,bench_mbist_cycles,5208
 rze_spare,bench_throughput_mpps,2113.8
 rze_spare,cell_area_um2,7936.01
