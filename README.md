@@ -81,6 +81,17 @@ with the released limits. It is planned in [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
+Release 1.4, STATUS.CLIPPED made in metal on release 1.3's spares, passed its
+whole sign-off from a clean checkout of commit 5c63f4e with an empty build
+folder, at 4 threads (run 28, [runs/28_metal_signoff.rst](runs/28_metal_signoff.rst)):
+`make GRADE=metal signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF PASS` for
+`rze_metal` (28 passed), and every own check passed, the tap proof and the
+spare map check among them. In the same checkout releases 1.0, 1.2 and 1.3
+kept their final DEF digests. The first builds, the tap proof, the routing
+method and the three change lists are in run 27
+([runs/27_metal_first.rst](runs/27_metal_first.rst)). One item is open and
+listed in `signoff/pending`: the tap losses (open items below).
+
 **Release 1.3 is commit e5705cf**, tagged `v1.3`. It is release 1.2 with
 spare cells in its base layers. From clean checkouts of that commit with
 empty build folders, at 4 threads (run 26,
@@ -132,27 +143,28 @@ pending.
 
 Runs are listed in [runs/index.rst](runs/index.rst). Released grade figures
 come from run 13 (commit 9530a60), fast grade figures from run 18 (commit
-869ecbb), release 1.2's from run 22 (commit 5779fe4) and release 1.3's from
-run 25 (commit a50f278), unless the source says otherwise.
+869ecbb), release 1.2's from run 22 (commit 5779fe4), release 1.3's from
+run 25 (commit a50f278) and release 1.4's from run 28 (commit 5c63f4e),
+unless the source says otherwise.
 
-| target | 1.0625 GHz grade, release 1.0 | 1.2 GHz grade, release 1.1 | 1.0625 GHz grade with white level, release 1.2 | release 1.2 with spare cells, release 1.3 | source |
-|---|---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.7 ps in func and mbist, +4,736.8 ps in shift | 833 ps: +23.5 ps in func and mbist, +4,749.1 ps in shift | 941 ps: +37.7 ps in func and mbist, +4,729.3 ps in shift | 941 ps: +37.2 ps in func and mbist, +4,728.9 ps in shift | sign-off |
-| hold at FF, 10 ps uncertainty | +9.4 ps in every mode | +10.3 ps in every mode | +4.8 ps in every mode | +4.6 ps in every mode | sign-off |
-| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | 496.1 ps (estimate) | 496.1 ps (estimate) | `make check-macro-slack` |
-| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | 2,113.8 Mpixel/s | 2,113.8 Mpixel/s | bench `test=workload` |
-| MBIST, all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | 5,208 cycles | 5,208 cycles | bench `test=mbist` |
-| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | 14 | 14 | `make check-depth` |
-| cells, about 48,000 placed | 41,152 synthesized, 51,177 placed | 42,462 synthesized, 53,637 placed | 42,363 synthesized, 51,771 placed | 42,363 synthesized, 52,377 placed (584 spares and 22 link hold cells added) | sign-off |
-| SLVT share, at most 25% | 13.5% synthesized, 1.4% final | 12.6% synthesized, 1.5% final | 14.2% synthesized, 1.5% final | 14.2% synthesized, 1.5% final | synthesis and `make check-vt` |
-| scan: 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | 16 chains of 523 to 524, shifted through | 16 chains of 529, shifted through | 16 chains of 533, shifted through | `make check-scan` |
-| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | the same outline and pin plan | the same outline and pin plan | the same outline and pin plan | `make check-floorplan` and sign-off goals |
-| static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | 0.56% func, 0.74% mbist (estimates) | 0.56% func, 0.74% mbist (estimates) | sign-off and `make power-mbist` |
-| power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | 92.5 mW workload, 83.3 mW mbist (estimates) | 92.6 mW workload, 83.3 mW mbist (estimates) | sign-off |
-| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | sign-off routing |
-| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers (also with seeds 11 and 23, run 20), LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | sign-off |
-| bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
-| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 29 of 30, 18 of 20; draw 11: 27 of 30, 19 of 20 (run 22), then 28 of 30, 19 of 20 with the tie test; draw 23: 30 of 30, 20 of 20 | 29 of 30, 18 of 20; other draws not rerun, since the RTL and bench are release 1.2's | sign-off, runs 12, 13, 18, 20, 22, 23 and 25 |
+| target | 1.0625 GHz grade, release 1.0 | 1.2 GHz grade, release 1.1 | 1.0625 GHz grade with white level, release 1.2 | release 1.2 with spare cells, release 1.3 | release 1.3 with STATUS.CLIPPED in metal, release 1.4 | source |
+|---|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.7 ps in func and mbist, +4,736.8 ps in shift | 833 ps: +23.5 ps in func and mbist, +4,749.1 ps in shift | 941 ps: +37.7 ps in func and mbist, +4,729.3 ps in shift | 941 ps: +37.2 ps in func and mbist, +4,728.9 ps in shift | 941 ps: +37.2 ps in func and mbist, +4,727.9 ps in shift | sign-off |
+| hold at FF, 10 ps uncertainty | +9.4 ps in every mode | +10.3 ps in every mode | +4.8 ps in every mode | +4.6 ps in every mode | +4.6 ps in every mode | sign-off |
+| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | 496.1 ps (estimate) | 496.1 ps (estimate) | 496.1 ps (estimate) | `make check-macro-slack` |
+| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | 2,113.8 Mpixel/s | 2,113.8 Mpixel/s | 2,113.8 Mpixel/s | bench `test=workload` |
+| MBIST, all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | 5,208 cycles | 5,208 cycles | 5,208 cycles | bench `test=mbist` |
+| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | 14 | 14 | 14 | `make check-depth` |
+| cells, about 48,000 placed | 41,152 synthesized, 51,177 placed | 42,462 synthesized, 53,637 placed | 42,363 synthesized, 51,771 placed | 42,363 synthesized, 52,377 placed (584 spares and 22 link hold cells added) | 41,752 synthesized, 52,377 placed (22 spares connected, no cell added) | sign-off |
+| SLVT share, at most 25% | 13.5% synthesized, 1.4% final | 12.6% synthesized, 1.5% final | 14.2% synthesized, 1.5% final | 14.2% synthesized, 1.5% final | 12.5% synthesized, 1.5% final | synthesis and `make check-vt` |
+| scan: 16 chains, longest within 10% of shortest | 16 chains of 523 to 524, shifted through | 16 chains of 523 to 524, shifted through | 16 chains of 529, shifted through | 16 chains of 533, shifted through | 16 chains of 533, shifted through | `make check-scan` |
+| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0%, die 31,741 um2 | the same outline and pin plan | the same outline and pin plan | the same outline and pin plan | the same outline and pin plan | `make check-floorplan` and sign-off goals |
+| static IR drop per rail, 3% | 0.56% func, 0.74% mbist, at 2.0 mW per macro (estimates) | 0.64% func, 0.84% mbist, at 2.3 mW per macro (estimates) | 0.56% func, 0.74% mbist (estimates) | 0.56% func, 0.74% mbist (estimates) | 0.56% func, 0.74% mbist (estimates) | sign-off and `make power-mbist` |
+| power at TT | 92.3 mW workload, 83.1 mW mbist (estimates) | 105.5 mW workload, 94.6 mW mbist (estimates) | 92.5 mW workload, 83.3 mW mbist (estimates) | 92.6 mW workload, 83.3 mW mbist (estimates) | 92.6 mW workload, 83.3 mW mbist (estimates) | sign-off |
+| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7; the fix changes M1 to M5 and V1 to V4 | sign-off routing |
+| DRC, LVS | 0 beyond the stock markers (also with seeds 11 and 23), LVS clean | 0 beyond the stock markers (also with seeds 11 and 23, run 20), LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | sign-off |
+| bench coverage | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off |
+| mutants caught, all and control, at least 85% and 70% | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 30 of 30, 18 of 20; draw 11: 28 of 30, 19 of 20; draw 23: 30 of 30, 20 of 20 | 29 of 30, 18 of 20; draw 11: 27 of 30, 19 of 20 (run 22), then 28 of 30, 19 of 20 with the tie test; draw 23: 30 of 30, 20 of 20 | 29 of 30, 18 of 20; other draws not rerun, since the RTL and bench are release 1.2's | 29 of 30, 18 of 20; other draws not rerun | sign-off, runs 12, 13, 18, 20, 22, 23 and 25 |
 
 Release 1.2's own targets, from the trial patch of run 21, are met in run 22:
 652 cells added (at most 700), 58 removed (at most 60), none moved or
@@ -165,13 +177,49 @@ within 33.8 um (limit 50), 80 ties of at most 13 pins with no floating input,
 64 spare flops on 37 leaves (31 on ungated core leaves, 2 on the ring node's,
 at most 2 a leaf) and 4 in each chain's strip. The timer's clock skew moved
 by at most 1.0 ps, and sign-off's clock skew figure went from 16.5 to
-16.4 ps.
+16.4 ps. Release 1.4's own targets, no cell added, removed, moved or resized
+and at most the change list's 40 nets rerouted, are met in run 28: 0, 0, 0,
+0 and 40. V5 to V9, M6 to M9 and Pad equal release 1.3's, and its tapped
+nets (metal/taps.csv) were proved equal to their RTL signals before the
+change list was written.
 
 Power, IR drop and every path through a macro rest on the macro's
 typical-only view and the locked power per macro, so they are estimates.
 
 ## Open items and known weaknesses
 
+* Release 1.4: the plan's aim that no released path loses more than a few
+  picoseconds is not met (signoff/pending). The tap table gives the clip
+  paths, the only tapped paths below 165 ps, 8.7 and 8.8 ps lost (94.0 ps
+  left at SS), the status word's enable 17.4 ps (271.3 ps left), err_clear
+  28.8 ps and pair_valid 16.4 ps (over 400 ps left), the ring node's nets up
+  to 74.5 ps (4.88 ns left) and the used spare flops' own scan links up to
+  73.2 ps in func. The branch wire and pin load drivers sized for their
+  released loads; three change lists were built (run 27). Sign-off's worst
+  setup and hold are release 1.3's in every mode.
+* Release 1.4: the bench cannot tell from the pins whether a CLEAR or a
+  clipped beat wins when they meet in one cycle. The test makes them meet,
+  but a design in which the beat wins passed it on a scratch copy; the RTL's
+  priority (CLEAR wins) reaches the netlist through equivalence alone. The
+  mutant draw put one mutant in the new logic (caught); six hand-made
+  mutations on scratch copies were run, and five failed the test.
+* Release 1.4: the first STATUS read after a core reset alone shows the ring
+  node's old copy, CLIPPED included, until the next refresh, as for every
+  copied bit. The bench requires zero only from the refresh on.
+* Release 1.4: the layout's own rule check covers every changed net's box
+  with 2 um around it, as the router checks; sign-off's deck runs on a draw
+  of the die's windows and is not steered to the changed area. The change
+  list avoids five branch pins where a branch met released wiring in an
+  end-of-line fault, and takes c15's second inverter because freeing the
+  first would leave an M6 stub on its tie net.
+* Release 1.4: `make GRADE=metal eq` proves the final netlist only on a copy
+  in which the four used spare flops carry their registers' names; without
+  it the checker found no relation between the registers. Sign-off's equiv
+  and rtl pair them unaided.
+* Release 1.4's views: `ring_out_valid` is 6.0 ps later at SS through the
+  tapped ring reset, and in func and mbist another `clk_core` reference
+  register moves the stream and scan ports' slacks by -18.4 to +31.1 ps
+  through reconvergence credit (doc/integration.rst, Release 1.4).
 * Release 1.3: a spare at full reach needs 65 ps (INVx3) to 165 ps (a spare
   flop) of setup slack at SS, so the worst released path (+37.7 ps) can take
   none. That holds for few paths: on release 1.3's database the timer finds
