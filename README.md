@@ -136,8 +136,8 @@ The ECO's figures were recorded by its whole sign-off from a clean checkout
 of commit 5779fe4 (run 22, [runs/22_eco_signoff.rst](runs/22_eco_signoff.rst)),
 the released grade's by run 13 on release 1.0 (commit 9530a60, tagged `v1.0`)
 and the 1.2 GHz grade's by run 18 on commit 869ecbb (release 1.1 is commit
-efa331d, tagged `v1.1`). `signoff/pending` is empty, and no bench item is
-pending.
+efa331d, tagged `v1.1`). `signoff/pending` holds release 1.4's row alone,
+and no bench item is pending.
 
 ## Targets
 
