@@ -1112,7 +1112,9 @@ Timing
 The new paths meet setup at SS with 153.3 ps and hold at FF with 25.8 ps
 (the timer, run 27), so no hold cell is needed. The tap table
 (``make GRADE=metal tap-timing-after``) gives the worst setup slack at SS
-through every released sink of a tapped net, before and after.
+through every released sink of a tapped net, before and after, and
+metal/tap_table.csv holds it for func and mbist (``make GRADE=metal
+tap-table``). By net:
 
 ===================  ========  ====================  ===================
 tapped net           sinks     worst change (ps)     least slack after
