@@ -300,3 +300,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,936
      - `28_metal_signoff.rst`
+   * - 29
+     - 53ed209, clean clones
+     - release 1.4: release bars, own checks, views, digests, CI
+     - +37.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,936
+     - `29_release.rst`

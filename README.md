@@ -81,18 +81,31 @@ with the released limits. It is planned in [doc/plan.rst](doc/plan.rst)
 
 ## Status
 
-Release 1.4, STATUS.CLIPPED made in metal on release 1.3's spares, passed its
-whole sign-off from a clean checkout of commit 5c63f4e with an empty build
-folder, at 4 threads (run 28, [runs/28_metal_signoff.rst](runs/28_metal_signoff.rst)):
-`make GRADE=metal signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF PASS` for
-`rze_metal` (28 passed), and every own check passed, the tap proof and the
-spare map check among them. In the same checkout releases 1.0, 1.2 and 1.3
-kept their final DEF digests. The first builds, the tap proof, the routing
-method and the three change lists are in run 27
-([runs/27_metal_first.rst](runs/27_metal_first.rst)). One item is open and
-listed in `signoff/pending`: the tap losses (open items below).
+**Release 1.4 is commit 53ed209**, tagged `v1.4`. It is release 1.3 with
+STATUS.CLIPPED made in metal and vias from release 1.3's spares. From clean
+checkouts of that commit with empty build folders, at 4 threads (run 29,
+[runs/29_release.rst](runs/29_release.rst)):
 
-**Release 1.3 is commit e5705cf**, tagged `v1.3`. It is release 1.2 with
+* `make GRADE=metal signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS`
+  for `rze_metal` with the release bars (29 passed, record 17 of 17), and
+  every own check passed, the tap proof and the spare map check among them.
+  In the same checkout releases 1.0, 1.2 and 1.3 kept their final DEF
+  digests, and release 1.4's final DEF was run 28's.
+* `make GRADE=metal views check-views` passed. The LEF and pin plan equal
+  release 1.0's.
+* The 1.2 GHz grade's final DEF kept run 18's digest.
+* `.ci/run` passed 31 of 31 steps with an empty HOME.
+
+Release 1.4's figures were recorded by its whole sign-off from a clean
+checkout of commit 5c63f4e (run 28,
+[runs/28_metal_signoff.rst](runs/28_metal_signoff.rst)). The first builds,
+the tap proof, the routing method and the three change lists are in run 27
+([runs/27_metal_first.rst](runs/27_metal_first.rst)). One item is open and
+listed in `signoff/pending`: the tap losses (open items below). The commits
+after 53ed209 add the release record, this README and the committed tap
+table (`metal/tap_table.csv`).
+
+Release 1.3 is commit e5705cf, tagged `v1.3`. It is release 1.2 with
 spare cells in its base layers. From clean checkouts of that commit with
 empty build folders, at 4 threads (run 26,
 [runs/26_release.rst](runs/26_release.rst)):
