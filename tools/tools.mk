@@ -7,7 +7,7 @@ EQUIV := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
 
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MACRO_LIB := $(NLDM)/fakeram_256x64.lib
+MACRO_LIB ?= $(NLDM)/fakeram_256x64.lib
 CELL_LIBS := $(foreach vt,LVT SLVT RVT,\
     $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -16,15 +16,18 @@ CELL_LIBS := $(foreach vt,LVT SLVT RVT,\
     $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
 # SYNTHESIS
+# A grade with other macros gives its own script.
+SYNTH_SCRIPT ?= tools/synth.tcl
+
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,$(TOP) $(RTL_FILES) $(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl,$(TOP) $(RTL_FILES) $(TOOL_VERSIONS))
 
 # A run writes into next/ and replaces the results only when it succeeds, so a
 # failed run leaves the last good netlist for the layout stages.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/next
 	mkdir -p $(SYNTH_DIR)/next
-	$(SYNTH) tools/synth.tcl $(TOP) $(SDC_FUNC) $(SYNTH_DIR)/next $(RTL_FILES) \
+	$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(SDC_FUNC) $(SYNTH_DIR)/next $(RTL_FILES) \
 	    > $(SYNTH_DIR)/next/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/next/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/next/synth.log | cut -c 1-300 >> $(SYNTH_DIR)/next/summary.txt
 	rm -rf $(SYNTH_DIR)/stages
