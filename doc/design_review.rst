@@ -700,3 +700,78 @@ written. The rows below give each finding, its fix and what covers it.
        A2, NAND2 as an inverter). metal/changes.txt states the rule.
      - Equivalence, and sign-off's structure check of floating and constant
        pins.
+
+Derivative with 256x128 line buffers, release 1.5
+-------------------------------------------------
+
+The plan of the derivative (seven ``fakeram_256x128`` line buffers instead of
+fourteen ``fakeram_256x64``, built as ``rze_wide``) was reviewed against the
+requirements, the derivative's locked limits, the released plan, interface and
+RTL, and the macros' abstracts and Liberty, before its RTL was written. The
+rows below give each finding, its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The released writer keeps ``in_ready`` high while its word register
+       is free, so it takes the first two beats of a row before the row's
+       buffer is granted. With four beats a word the register stays free
+       until the fourth beat, so the derivative would take four beats before
+       the grant and fail release 1.4's row-start check.
+     - serious
+     - The port behaviour stays release 1.4's. The writer holds ``in_ready``
+       low after the second beat of a row until the grant.
+     - Release 1.4's bench on the derivative with its buffer release watch
+       (the row-start check), and the derivative's run of a row start whose
+       two beats arrive before the grant.
+   * - W2
+     - A facing-pair channel of 256x128 macros serves two buffers: two 56-bit
+       read words, the 112-bit write bus, the addresses and enables, about
+       250 signals at its south end against about 140 in release 1.0. M1 to
+       M4 are blocked over the macros, and the same pin density per micron
+       does not size the channel's mouth. A 7 um channel has about 202 free
+       vertical tracks on M5 and M7.
+     - serious
+     - The half select stands in the channel, so 56 bits a buffer leave it.
+       The channel is sized from the mouth's signal count against the
+       vertical tracks of M5 and M7 in its width, less the straps: at least
+       8.5 um for 250 signals, and 10.5 um with the router's 20% reserve. The
+       first placement compares facing pairs with one channel per macro by
+       global-route overflow at the mouths.
+     - The channel derivation in the plan (section Macro channels) and the
+       global-route congestion report of the first placement.
+   * - W3
+     - Sign-off adds the locked figure to each macro's Liberty power, about
+       2.99 mW at 941 ps for both kit macros. At the 4.0 mW a macro first
+       planned, the derivative would
+       count 7 x 6.99 = 48.9 mW, lighter than release 1.0's 69.9 mW (run 13)
+       for the same memory.
+     - minor
+     - The locked figure is 7.0 mW, so each 256x128 macro counts as the two
+       256x64 macros that it replaces, 69.9 mW in all, drawn by half as many
+       macros.
+     - Sign-off's IR drop on the workload and the mbist power run on the
+       derivative.
+   * - W4
+     - The requirements state IR drop at 2.0 mW per active macro and a March
+       test of all fourteen macros, and the derivative's limits have no
+       die-area goal.
+     - minor
+     - None to the targets. The derivative's March test covers all seven of
+       its macros, and 7.0 mW a macro, which counts each macro as the two it
+       replaces, is stricter than 2.0 mW. The die-area goal is added from 52%
+       utilization at the derivative's RTL freeze, and the floorplan check
+       holds the outline until then. The cell ceiling stays twice the planned
+       48,000.
+     - The floorplan check and, after RTL freeze, the locked die goal.
+
+The review did not reach scan chain balance, the clock-tap offsets up the
+84 um channels, or a core reset while a word is partly assembled. The last is
+added to the bench.

@@ -343,3 +343,33 @@ a freed queue entry and a commit in one cycle  order free, the commit is queued
 CLEAR and a clipped beat entering the FIFO in  the CLEAR wins, CLIPPED ends cleared
 one cycle
 =============================================  ================================================
+
+Derivative with 256x128 line buffers, release 1.5
+-------------------------------------------------
+
+Release 1.5 holds each of the seven line buffers in one ``fakeram_256x128``
+instead of a pair of ``fakeram_256x64``. Its ports, pins, clocks, resets,
+streams, ring protocol, commands and registers are release 1.4's, with
+WHITE_LEVEL and STATUS.CLIPPED, except for BIST_FAIL below. That includes the
+input flow control. The writer takes the first two beats of a row before the
+row's buffer is granted and holds ``in_ready`` low after them until it is, as
+in release 1.4.
+
+=======  ==============  ====  =========================================================
+addr     register        bits  meaning
+=======  ==============  ====  =========================================================
+0x24     BIST_FAIL       6:0   read only: fail flag of the macro of buffer 6 to 0; bit 7
+                               reads zero
+0x25     BIST_FAIL       7:0   reads zero
+=======  ==============  ====  =========================================================
+
+Buffer ``b`` (0 to 6) is held in ``u_linebuf.g_buffer[b].u_sram.u_macro``,
+and its fail flag is bit ``b`` of 0x24. BIST_PASS is high when none of the
+seven flags is set.
+
+The memory test is release 1.4's March C- on all seven macros at once, with
+both backgrounds 128 bits wide, so it also tests bits 127:112, which the
+writer holds at zero. It takes 2 x 10 x 256 = 5,120 core cycles plus the
+pipeline fill, as in release 1.4. In the bench it must end within 12,000
+core cycles, counted as for release 1.4 from the COMMAND write to the STATUS
+read that shows the test done. Its start, waiting rules and results are release 1.4's.

@@ -1009,15 +1009,15 @@ leave their AND2x2 gates about 5 um from cluster c15, which holds the only
 datapath spare flops near the interpolators (f20 to f23), so one register of
 ``over0 | over1`` serves both lanes and the RTL names that one register.
 
-===================================  ============  ===============  =====================================
-register (RTL)                       clock         spare            next state
-===================================  ============  ===============  =====================================
-``clip_q``                           datapath      ``spare_f23``    ``over0 | over1``
-``u_out_fifo.clipped_q``             core, ungated ``spare_f11``    0 on ``rst | err_clear``, else set by
-                                                                    ``pair_valid & clip_q``
-``u_stripe_ctrl.stat_word_q[27]``    core, ungated ``spare_f15``    loaded and reset with the status word
-``u_ring.stat_copy_q[27]``           ring          ``spare_f04``    loaded with the copy, ring reset
-===================================  ============  ===============  =====================================
+===================================  ==============  ===============  =====================================
+register (RTL)                       clock           spare            next state
+===================================  ==============  ===============  =====================================
+``clip_q``                           datapath        ``spare_f23``    ``over0 | over1``
+``u_out_fifo.clipped_q``             core, ungated   ``spare_f11``    0 on ``rst | err_clear``, else set by
+                                                                      ``pair_valid & clip_q``
+``u_stripe_ctrl.stat_word_q[27]``    core, ungated   ``spare_f15``    loaded and reset with the status word
+``u_ring.stat_copy_q[27]``           ring            ``spare_f04``    loaded with the copy, ring reset
+===================================  ==============  ===============  =====================================
 
 ``clip_q`` has no reset, since the FIFO reads it only with ``pair_valid``,
 which the reset clears. ``clipped_q`` stands on ``clknet_leaf_40_clk_core``,
@@ -1135,3 +1135,277 @@ the branch wire and pin on drivers that were sized for their released loads,
 and the plan's aim of a few picoseconds is met only on ``net1866``.
 Sign-off's setup and hold are those of release 1.3 in every mode, since no
 tapped path is among the worst.
+
+Derivative with 256x128 line buffers, release 1.5
+-------------------------------------------------
+
+Release 1.5 is a second product derived from release 1.4. Each of the seven
+line buffers is one ``fakeram_256x128`` (16.72 um by 84 um) instead of a pair
+of ``fakeram_256x64`` (16.72 um by 42 um each). The macro area stays
+9,831.36 um2, and the macro count falls from fourteen to seven, so the
+macros' address and write data connections, the BIST comparators, the macro
+clock taps and the fail bits halve in number. Function, ports, clocks, modes
+and every target are release 1.4's unless this section says otherwise. The
+white level and STATUS.CLIPPED are synthesized from RTL here, not added by
+ECO and metal fix.
+
+The level is ``rze_wide``. ``make GRADE=wide`` builds it into build/wide with
+its own sign-off configuration, and every released build keeps building with
+its digests. The change is confined to the memory side: the package
+constants, the macro wrapper, the line buffer, the writer's word assembly,
+the stripe controller's write bus and fail register, and the BIST. The
+window, estimator, reconstructor, interpolators and FIFO are release 1.4's,
+and the window still reads a 56-bit word.
+
+Row format
+~~~~~~~~~~
+
+A row of up to 2,048 pixels is held as 256 macro words of eight pixels in
+bits 111:0, with pixel 0 in bits 13:0. Bits 127:112 are written as zero and
+exercised by the BIST. The window still addresses a row as 512 read words of
+four pixels. Read word ``2k`` is bits 55:0 of macro word ``k`` and read word
+``2k+1`` is bits 111:56.
+
+Writes
+~~~~~~
+
+The writer assembles four beats (eight pixels) into a 112-bit word, and the
+stripe controller writes it with one access. The macro has no write mask, so
+every write is a whole word. The writer keeps release 1.4's two-beat word
+register and adds a 56-bit register that holds each even word of a row. The
+macro word is written when the odd word follows, as the pair of both, or when
+the row's last word is even, with zeros above it. The writer thus holds 140
+bits of row state instead of the 196 that a four-beat register would take.
+
+* A line whose IN_WIDTH is 2, 4 or 6 mod 8 ends in a partial word. The last
+  word is written with the pixels that the line has and zeros above them.
+* A short line is completed with zero pixels as released (SHORT_LINE), so its
+  last stored word is completed with zeros and any words after it up to
+  IN_WIDTH are written as zeros.
+* A long line's dropped beats write nothing. The row's last word is the one
+  that holds pixel IN_WIDTH - 1.
+* A core reset while a word is partly assembled discards that word, and no
+  write follows. After a core reset alone the writer drops beats through
+  ``in_eos`` as released.
+
+A 2,048-pixel row takes 256 writes, half of release 1.4's 512.
+
+Reads
+~~~~~
+
+The macro is addressed by bits 8:1 of the window's 9-bit word address.
+Bit 0 is registered with the address in the macro's input registers. The
+read data register keeps all 128 bits and is clocked as released, only in the
+cycle after its macro was read. A registered copy of bit 0 is loaded with it
+and selects the half after the register, in the channel beside it, so 56 bits
+a buffer leave the channel. The macro's read path is release 1.4's, and the
+pipeline table above holds unchanged, with a depth of 14 of 15 cycles.
+
+Words ``2k`` and ``2k+1`` are read as two accesses of one macro word, as the
+window schedules them in release 1.4. We keep that, so the read count equals
+release 1.4's and the write count halves. At most seven macros are enabled
+in a cycle (six reads and one write), each 128 bits wide.
+
+Port behaviour
+~~~~~~~~~~~~~~
+
+What is seen at the ports is release 1.4's. The released writer takes the
+first two beats of a row before the row's buffer is granted, because its
+two-beat word register is still free, and then holds ``in_ready`` low (the
+interface specification, section Input flow control). With four beats a word
+the register would stay free until the fourth beat. The derivative's writer
+therefore holds ``in_ready`` low after the second beat of a row until the
+grant, as released (design review W1).
+
+Hazards
+~~~~~~~
+
+* The writer fills a buffer only when no present or later line of the stripe
+  being read needs it, as released, so a write and a read never meet on one
+  macro.
+* The window never reads a word that the writer has not completed. A line is
+  handed to the window only once its rows are stored or the stripe has ended,
+  so a partial last word is read only after it is written.
+* The two reads of one macro word are separate accesses, and no write to that
+  buffer can fall between them, because its row is still needed.
+
+Memory BIST
+~~~~~~~~~~~
+
+``rze_mbist`` runs release 1.4's March C- (ten operations per address, a
+solid and a checkerboard background) on all seven macros at once, with the
+backgrounds widened to 128 bits. The checkerboard writes 0x5555 in every
+16-bit group on even addresses and its inverse on odd ones. That is
+2 x 10 x 256 = 5,120 cycles plus the pipeline fill, against the limit of
+12,000, which is release 1.4's count because the macros have the same depth.
+
+Each macro has a 128-bit comparator and a sticky fail flag. Bit ``b`` of
+BIST_FAIL (0x24) is buffer ``b``'s macro. Bit 7 of 0x24 and all of 0x25 read
+zero. The BIST select stays a named flop (``u_mbist.bist_sel_q``), held at 1
+by case analysis in ``mbist`` and left free in ``func``. The map of macros to
+fail bits is handed off as released.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the released method. The core holds the synthesized
+standard cells and the macros at 52% utilization, at about 2.5:1 with the
+long edge south. It is a whole number of sites and rows, and its top lies on
+the M4 track grid, so that macros flush with it have their pins on track. The
+outline is derived from the first synthesis and again at RTL freeze, when the
+die goal joins the limits.
+
+The plan's first cut counts about 6,400 um2 of standard cells (release 1.0's
+6,148 um2, plus about 440 wider input register bits and 110 assembly bits in
+the writer and controller, plus the white level and the status bit) and
+9,831 um2 of macros. 52% then asks for a core near 31,200 um2, about 279 um by
+112 um at 2.5:1. The macros take 84 um of that height, which leaves a strip of
+about 28 um below the macro block and a region of about 120 um to 130 um by
+84 um east of it. The table gives the plan's estimates. The layout figures
+replace them at RTL freeze.
+
+=====================================  ==========================================  ==============
+item                                   plan's estimate                             measured
+=====================================  ==========================================  ==============
+standard cells                         about 6,400 um2                             at RTL freeze
+macros                                 9,831 um2 (seven of 16.72 x 84 um)          at RTL freeze
+core area                              about 31,200 um2                            at RTL freeze
+core                                   about 279 x 112 um                          at RTL freeze
+die (release 1.0's margins)            about 281 x 115 um                          at RTL freeze
+utilization, aspect                    52%, about 2.5:1                            at RTL freeze
+arrangement                            three facing pairs and a single macro       at RTL freeze
+facing-pair channel                    7 um first cut, 10.5 um by the track count  at RTL freeze
+macro block, facing pairs              about 145 um at 7 um, 157 um by the count   at RTL freeze
+macro block, one channel per macro     about 166 um at 7 um, 173 um at 8 um        at RTL freeze
+global-route overflow, channel mouths  none planned                                at RTL freeze
+block place                            west part of the north edge                 at RTL freeze
+=====================================  ==========================================  ==============
+
+Macro channels
+~~~~~~~~~~~~~~
+
+A channel holds its macros' input registers, read data registers, half
+selects, comparators and hold cells. A release 1.0 channel served one buffer
+pair, about 140 signals at its south end (one 56-bit read word, the 56-bit
+write bus, two addresses and the enables). A facing-pair channel here serves
+two buffers, with two 56-bit read words, the 112-bit write bus, the addresses
+and the enables, about 250 signals. A channel for a single macro serves one
+buffer, with one read word and the whole write bus, about 190 signals.
+
+M1 to M4 are blocked over the macros, and M4 and M6 run horizontally, so the
+channel's length is carried by M5 and M7. We count only their vertical tracks
+within the channel's width. M2 and M3 in the channel serve the pin access and
+local wiring of its densely placed cells, and M5 to M7 over the macros are
+left as a reserve, so the count is conservative. The track pitch is 0.048 um
+on M5 and 0.064 um on M7 (the ASAP7 technology LEF and track definitions).
+The released grid puts a VDD and VSS pair of 0.12 um M5 straps, 0.072 um
+apart, every 2.7 um, kept 0.54 um clear of each macro, and a pair of 0.544 um
+M7 straps, 0.224 um apart, every 10.8 um. A wire next to a strap must keep the
+wide-metal spacing of 0.072 um on both layers. A 0.12 um strap thus removes
+a band of 0.288 um, and the M5 pair removes 0.48 um, 10 tracks with none
+between its straps. The M7 pair removes 1.488 um, 23 or 24 tracks.
+
+=============================  ==========  ==========
+per micron of channel width    M5          M7
+=============================  ==========  ==========
+tracks                         20.8        15.6
+lost to straps                 3.7         2.2
+free                           17.1        13.4
+=============================  ==========  ==========
+
+That is about 30.5 free vertical tracks a micron. Counted over whole straps
+at their worst alignment to the tracks, a channel holds:
+
+==========  ===========  ================  ======================================
+width (um)  free tracks  with 20% reserve  holds with the reserve
+==========  ===========  ================  ======================================
+7.0         202          162               release 1.0's 140 signals
+8.0         238          190               one buffer's 190
+8.5         256          205               a facing pair's 250 only without it
+10.5        319          255               a facing pair's 250
+==========  ===========  ================  ======================================
+
+The routing stage's global router keeps 20% of every signal layer in reserve,
+so a channel is free of overflow only when its signals fit in 80% of its free
+tracks. Release 1.0's 7 um channel meets that with about 140 signals. A
+facing-pair channel needs 250 free tracks at least, which is 8.5 um, and
+10.5 um with the reserve. A 7 um facing-pair channel has 202 and cannot hold
+its 250 signals (design review W2). A channel of one buffer needs 8 um with
+the reserve.
+
+Both arrangements thus need wider channels than 7 um, and the count does not
+favour one channel per macro. Three facing pairs at 10.5 um and the single
+macro's channel at 8 um give a block of 7 x 16.72 + 3 x 10.5 + 8 = 156.5 um,
+while seven channels of 8 um give 173 um. The first placement compares the
+two by global-route overflow at the channel mouths and fixes the width.
+
+Macro block
+~~~~~~~~~~~
+
+* The macros stand upright along the north edge in buffer order from west to
+  east, as three facing pairs and one single macro. A macro placed R0 has its
+  pins on its west edge (M4) and one placed MY has them east, so each pair
+  faces its channel. Neither is mirrored in y, so every macro has its read
+  data pins 0 to 37 um above its south edge, its write data 39 to 76 um, its
+  address 78 to 80 um and its clock, chip enable and write enable at 83 to
+  84 um.
+* Read data thus leaves each channel at its south end toward the window. The
+  input registers stand at the height of their pins, and the controllers feed
+  them a whole cycle ahead, as released, so the climb of up to 80 um is a
+  register-to-register path of its own.
+* The block lies in the west part of the north edge, above the ``in_*`` pins.
+  The window sits below the block's south-east corner, and the estimator,
+  reconstructor and interpolators run east in the region beside the block and
+  in the strip below it, toward the output FIFO by the ``out_*`` pins. The
+  writer sits by the ``in_*`` pins and the ring node by the ring pins.
+* The placement run decides between this and a block centred on the north
+  edge by the read and write bus lengths and the spread of the datapath.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, with release 1.0's names and order.
+The released rule places them on the new width: M5 pins at the die edge on
+the M5 track grid, 32 tracks between neighbours, 128 tracks between groups,
+and ``clk_core`` at the centre of the edge. The 124 pins span about 207 um,
+which the narrower die holds.
+
+Power
+~~~~~
+
+The grid is the released structure: M1 rails, M5 and M6 straps over the
+logic, a macro grid over each macro's M4 supply pins, M7 straps spaced for
+signal tracks, and M8 and M9 for power alone with the supply pins on M9.
+
+Sign-off adds 7.0 mW to each ``fakeram_256x128``'s Liberty power (about
+2.99 mW at 941 ps, which is the same for both macros in the kit), so each
+macro counts as the two ``fakeram_256x64`` that it replaces. The macros count
+7 x (2.99 + 7.0) = 69.9 mW, as release 1.0's 14 x (2.99 + 2.0) = 69.9 mW
+(run 13), drawn by half as many macros. Each macro thus counts about 10 mW
+along its 84 um, the same power per area of macro as before. The mbist power
+run loads the macros hardest and is repeated with the workload run at every
+layout change. The figures of both runs are estimates, because the macro
+power rests on the typical-only view and the locked 7.0 mW.
+
+Clock taps
+~~~~~~~~~~
+
+The macro clock pins lie at the north end of each channel, 83 to 84 um above
+the block's south edge. The macro taps therefore run up the channels, one
+buffer every 50 um as released, and are planned 40 ps ahead of the input
+registers at FF, so that the read path and the input hold are both designed.
+The read data registers at the south end hang on the register tree. The tap
+offsets are measured after the tree.
+
+Budgets
+~~~~~~~
+
+* Macro read: 218 ps access, plus 10% derate for the typical-only view, the
+  short path to the read data register beside the pins, setup and 30 ps
+  uncertainty, about 330 ps of 941, as released. Every path into and out of a
+  macro keeps 40 ps of setup slack at SS in ``func`` and ``mbist``.
+* Macro input hold: 50 ps at every corner, met by the taps and delay cells at
+  the fast corner.
+* Ports, cells, SLVT share, scan and depth: release 1.4's budgets.
+* IR drop: 3% per rail in ``func`` and ``mbist``, with every macro counted at
+  7.0 mW on top of its Liberty power.
