@@ -208,15 +208,12 @@ metal-layout: $(PNR_DIR)/scan_chains.csv $(SPARE_MAP_BUILT)
 GRADE_CHECKS := taps check-metal-map
 
 # LAYOUT PICTURE
-# The used spares and the wiring that the fix routed, beside the macros
+# The wiring that the fix routed, over the die, the macro row and the placed
+# cells
 .PHONY: metal-image
-metal-image: $(PNR_DIR)/3_route.def $(SPARE_MAP_BUILT) metal/layout_image.tcl
-	@mkdir -p $(PNR_DIR)/image
-	awk -F, '$$NF == "used" {print $$1}' $(SPARE_MAP_BUILT) > $(PNR_DIR)/image/used_cells.txt
-	@echo "used spares: $$(wc -l < $(PNR_DIR)/image/used_cells.txt)"
+metal-image: $(PNR_DIR)/3_route.def metal/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/3_route.def \
-	  USED_CELLS=$(PNR_DIR)/image/used_cells.txt LAYOUT_IMAGE=$(CURDIR)/doc/layout_metal.png \
-	  $(OPENROAD) -no_init -exit metal/layout_image.tcl
+	  LAYOUT_IMAGE=$(CURDIR)/doc/layout_metal.png $(OPENROAD) -no_init -exit metal/layout_image.tcl
 
 # SPARE MAP CHECK
 # The committed map must equal the one generated from the final DEF. Its
