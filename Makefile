@@ -88,6 +88,7 @@ else
 include flow/flow.mk
 endif
 include scripts/checks.mk
+include scripts/pictures.mk
 include model/cases.mk
 
 # The layout flow names its last netlist and its placed DEF. Without them,

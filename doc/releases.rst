@@ -220,17 +220,24 @@ target                                   what it does
                                          spare/spare_map.csv
 ``make GRADE=spare clock-report``        clock skew and the slew of every leaf that took a
                                          spare flop, before and after the spare stage
-``make GRADE=spare spare-image``         draws doc/layout_spare.png
+``make spare-picture``                   draws doc/layout_spare.png
 =======================================  ==================================================
 
 .. image:: layout_spare.png
-   :alt: release 1.3's spare clusters beside the macro row
+   :alt: release 1.3's spare cells in green over its placed cells
 
-The picture shows release 1.3's 40 spare clusters and the hold cells of
-their scan links, with the die and the macros. They form a grid of three
-rows below the macro row, with points moved beside the ring node, the stripe
-controller and the output units and into narrow chain strips, and one
-cluster in each macro channel.
+The picture shows the whole die of release 1.3 with its outline, the macro
+row along the north edge, the pins on the south edge and the placed cells as
+grey outlines, without fill and taps. The 606 cells that the spare stage
+added are marked in green on top. These are the 520 cells of the 40 spare
+clusters, the 64 spare flops and the 22 hold cells of their scan links. The
+clusters form a grid of three rows below the macro row, with points moved
+beside the ring node, the stripe controller and the output units and into
+narrow chain strips, and one cluster stands in each of the seven macro
+channels. Each mark is at least 1.6 um square, so that a single cell shows
+at the scale of the die. ``make spare-picture`` draws it from release 1.3's
+final DEF (build/spare/pnr/final.def) and marks every ``spare_*`` and
+``link_hold_*`` instance.
 
 Targets and figures
 ~~~~~~~~~~~~~~~~~~~
@@ -358,17 +365,24 @@ target                                   what it does
                                          database
 ``make eco-bench``                       release 1.2's bench, coverage and mutants on the
                                          patched RTL and bench
-``make GRADE=eco eco-image``             draws doc/layout_eco.png
+``make eco-picture``                     draws doc/layout_eco.png
 =======================================  ==================================================
 
 .. image:: layout_eco.png
-   :alt: the cells that release 1.2's ECO added, beside the macro row
+   :alt: the cells that release 1.2's ECO added, in green over its placed cells
 
-The picture shows the 652 cells that release 1.2's ECO added, with the die
-and the macros. The new registers of the ring node, stripe controller,
-window and reconstructor stand with their cones left of centre, the
-interpolators' clip logic to their right, and single scan link buffers
-along the chains.
+The picture shows the whole die of release 1.2 with its outline, the macro
+row along the north edge, the pins on the south edge and the placed cells as
+grey outlines, without fill and taps. The 652 cells that the ECO added are
+marked in green on top. These are 84 registers, 509 logic cells, 36 scan
+link buffers and 23 hold buffers. The new registers of the ring node,
+stripe controller, window and reconstructor stand with their cones left of
+centre, the interpolators' clip logic to their right, and single scan link
+buffers along the chains. Each mark is at least 1.6 um square, so that a
+single cell shows at the scale of the die. ``make eco-picture`` draws it
+from release 1.2's final DEF (build/eco/pnr/final.def) and marks every
+standard cell that release 1.0's final DEF (build/pnr/final.def) lacks,
+fill and taps aside.
 
 Targets and figures
 ~~~~~~~~~~~~~~~~~~~
