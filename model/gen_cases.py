@@ -898,6 +898,167 @@ def case_levelsmall():
     check_neighbour_levels(case)
 
 
+# DERIVATIVE WITH 256x128 LINE BUFFERS
+# A buffer word holds eight pixels, so a line of IN_WIDTH pixels ends in a
+# partial word unless IN_WIDTH is a multiple of 8.
+
+def partial_pixels(pixels):
+    return pixels % 8
+
+
+def random_pixels(rng, count):
+    return [rng.randrange(PIX_MAX + 1) for _ in range(count)]
+
+
+def case_wide_widths():
+    """Stripes of every line length mod 8, whose last words the right border map reads."""
+    case = Case("wide_widths")
+    stripes = [
+        dict(width=334, height=10, zoom=1370, x_start=0x00000, y_start=0x00000, left=True, right=True),
+        dict(width=18, height=8, zoom=1000, x_start=0x30000, y_start=0x08000, left=False, right=True),
+        dict(width=20, height=8, zoom=1500, x_start=0x00000, y_start=0x0C000, left=True, right=True),
+        dict(width=22, height=9, zoom=1990, x_start=0x02000, y_start=0x04000, left=True, right=False),
+        dict(width=24, height=8, zoom=1200, x_start=0x04000, y_start=0x10000, left=True, right=True),
+        dict(width=130, height=10, zoom=2000, x_start=0x00000, y_start=0x00000, left=True, right=True),
+        dict(width=204, height=9, zoom=1000, x_start=0x30000, y_start=0x18000, left=False, right=True),
+        dict(width=46, height=8, zoom=1370, x_start=0x38000, y_start=0x02000, left=False, right=True),
+    ]
+    for index, spec in enumerate(stripes):
+        cfg = legal(Config(in_width=spec["width"], in_height=spec["height"], out_width=2, out_height=1,
+                           step=step_for(spec["zoom"]), x_start=spec["x_start"], y_start=spec["y_start"],
+                           left=spec["left"], right=spec["right"], in_cfa=index % 4,
+                           out_cfa=(index + 1) % 4, last=index == len(stripes) - 1))
+        case.add_image(cfg, mosaic(scene_natural(spec["width"], spec["height"], seed=401 + index), cfg.in_cfa))
+    case.write()
+    assert {partial_pixels(cfg.in_width) for cfg in case.configs} == {0, 2, 4, 6}
+    for cfg in case.configs:
+        last_column = (cfg.x_start + (cfg.out_width - 1) * cfg.step) >> 16
+        if cfg.right:
+            assert last_column + 3 > cfg.in_width - 1, cfg
+        print(f"  IN_WIDTH {cfg.in_width}: {partial_pixels(cfg.in_width)} pixels in the last word, "
+              f"output {cfg.out_width} x {cfg.out_height}, last column read {last_column}")
+
+
+def case_wide_partial():
+    """Short lines that end inside a word and are completed with zeros, some in reused buffers."""
+    rng = random.Random(411)
+    case = Case("wide_partial")
+    expected_errors = []
+
+    def stripe_cfg(width, height, zoom, y_start, in_cfa, last=False):
+        return legal(Config(in_width=width, in_height=height, out_width=2, out_height=1,
+                            step=step_for(zoom), x_start=0x01000, y_start=y_start,
+                            in_cfa=in_cfa, out_cfa=3 - in_cfa, last=last))
+
+    def rows_of(cfg, seed, rows=None):
+        return mosaic(scene_natural(cfg.in_width, rows or cfg.in_height, seed), cfg.in_cfa)
+
+    # lines ending after 6, 18, 28, 2 and 32 pixels, the last three in reused buffers
+    cfg = stripe_cfg(64, 12, 1250, 0x00000, 0)
+    ends = {2: 6, 5: 18, 8: 28, 9: 2, 10: 32}
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 412)):
+        beats += line_beats(row[:ends.get(r, len(row))], eos=r == cfg.in_height - 1)
+    case.add(cfg, beats)
+    expected_errors.append({model.SHORT_LINE})
+
+    # a line of 22 pixels whose last word is partial, ended after 10 and 4 pixels
+    cfg = stripe_cfg(22, 10, 1370, 0x08000, 1)
+    ends = {1: 10, 8: 4}
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 413)):
+        beats += line_beats(row[:ends.get(r, len(row))], eos=r == cfg.in_height - 1)
+    case.add(cfg, beats)
+    expected_errors.append({model.SHORT_LINE})
+
+    # in_eos without in_eol after 14 pixels of line 5, while the output reaches row 11
+    cfg = stripe_cfg(44, 12, 1500, 0x10000, 2)
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 414, rows=6)):
+        if r == 5:
+            beats += line_beats(row[:14], eol=False, eos=True)
+        else:
+            beats += line_beats(row)
+    case.add(cfg, beats)
+    expected_errors.append({model.SHORT_LINE, model.SHORT_STRIPE})
+    assert (cfg.y_start + (cfg.out_height - 1) * cfg.step) >> 16 >= cfg.in_height - 2
+
+    # long lines of 26 pixels whose dropped beats would fill the rest of the partial word, the
+    # second of them the stripe's last line
+    cfg = stripe_cfg(26, 8, 1000, 0x04000, 3)
+    extra = {3: 14, 7: 6}
+    beats = []
+    for r, row in enumerate(rows_of(cfg, 415)):
+        beats += line_beats(row + random_pixels(rng, extra.get(r, 0)), eos=r == cfg.in_height - 1)
+    case.add(cfg, beats)
+    expected_errors.append({model.LONG_LINE})
+
+    # good stripe
+    cfg = stripe_cfg(64, 8, 1370, 0x06000, 0, last=True)
+    case.add_image(cfg, rows_of(cfg, 416))
+    expected_errors.append(set())
+
+    _, errors = case.write()
+    assert errors == expected_errors, errors
+
+
+def case_wide_longest():
+    """Lines of 2,048 pixels and a little less, and long lines whose dropped beats pass word 255."""
+    rng = random.Random(421)
+    case = Case("wide_longest")
+    expected_errors = []
+
+    # zoom 2.0 across the whole line, both borders mirrored
+    cfg = legal(Config(in_width=2048, in_height=10, out_width=4096, out_height=1, step=0x8000,
+                       x_start=0, y_start=0x80000, in_cfa=1, out_cfa=2), largest=False)
+    cfg.out_height = largest_output(cfg)[1]
+    legal(cfg, largest=False)
+    case.add_image(cfg, mosaic(scene_natural(2048, 10, seed=422), cfg.in_cfa))
+    expected_errors.append(set())
+
+    # 2,046 pixels, six of them in word 255
+    cfg = legal(Config(in_width=2046, in_height=8, out_width=2046, out_height=1, step=0x10000,
+                       x_start=0, y_start=0x40000, in_cfa=2, out_cfa=3), largest=False)
+    cfg.out_height = largest_output(cfg)[1]
+    legal(cfg, largest=False)
+    case.add_image(cfg, mosaic(scene_natural(2046, 8, seed=423), cfg.in_cfa))
+    expected_errors.append(set())
+
+    # 2,048 pixels with 32, 6, 16 and 10 pixels past the end of lines 1, 4, 6 and 7
+    cfg = legal(Config(in_width=2048, in_height=8, out_width=2048, out_height=5, step=0x10000,
+                       x_start=0, y_start=0, in_cfa=3, out_cfa=0), largest=False)
+    extra = {1: 32, 4: 6, 6: 16, 7: 10}
+    beats = []
+    for r, row in enumerate(mosaic(scene_natural(2048, 8, seed=424), cfg.in_cfa)):
+        beats += line_beats(row + random_pixels(rng, extra.get(r, 0)), eos=r == cfg.in_height - 1)
+    case.add(cfg, beats)
+    expected_errors.append({model.LONG_LINE})
+
+    # 2,042 pixels without LEFT, two of them in word 255
+    cfg = legal(Config(in_width=2042, in_height=8, out_width=2, out_height=1, step=step_for(1500),
+                       x_start=0x38000, y_start=0x50000, left=False, in_cfa=0, out_cfa=1, last=True))
+    case.add_image(cfg, mosaic(scene_natural(2042, 8, seed=425), cfg.in_cfa))
+    expected_errors.append(set())
+
+    _, errors = case.write()
+    assert errors == expected_errors, errors
+    for cfg in case.configs:
+        print(f"  {cfg.in_width} x {cfg.in_height} to {cfg.out_width} x {cfg.out_height}, "
+              f"{partial_pixels(cfg.in_width)} pixels in the last word")
+
+
+def case_wide_reset():
+    """Two short stripes with partial last words, for core resets while a word is assembled."""
+    case = Case("wide_reset")
+    first = legal(Config(in_width=44, in_height=8, out_width=2, out_height=1, step=step_for(1500),
+                         x_start=0x01000, y_start=0x02000, in_cfa=1, out_cfa=0, last=True))
+    case.add_image(first, mosaic(scene_natural(44, 8, seed=431), first.in_cfa))
+    second = legal(Config(in_width=54, in_height=9, out_width=2, out_height=1, step=step_for(1200),
+                          x_start=0x38000, y_start=0x06000, left=False, in_cfa=2, out_cfa=3))
+    case.add_image(second, mosaic(scene_natural(54, 9, seed=432), second.in_cfa))
+    case.write()
+
+
 # CHECK
 
 def generated_files(folder):
@@ -967,6 +1128,10 @@ def generate_all():
     case_levelties()
     case_levelswitch()
     case_levelsmall()
+    case_wide_widths()
+    case_wide_partial()
+    case_wide_longest()
+    case_wide_reset()
     return 0
 
 
