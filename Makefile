@@ -10,7 +10,8 @@ TOP := rze
 # GRADE=released builds release 1.0's design at 1.0625 GHz, GRADE=fast the
 # speed grade 1.2 GHz, GRADE=eco release 1.2 (the white-level clip),
 # GRADE=spare release 1.3 (release 1.2 with spare cells) and GRADE=metal
-# release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares). Each
+# release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares) and
+# GRADE=wide the derivative with seven 256x128 line-buffer macros. Each
 # grade has its own design description, constraints, sign-off configuration
 # and build folder, so the grades' databases stand side by side. The fast grade's files are written by scripts/grade_files.py, and
 # its layout settings stand in flow/grade_fast.tcl.
@@ -48,8 +49,15 @@ SIGNOFF_CONFIG := signoff/rze_metal.toml
 BUILD := build/metal
 PNR_DIR := $(BUILD)/pnr
 GRADE_TCL :=
+else ifeq ($(GRADE),wide)
+DESIGN := design_wide.json
+SDC_DIR := constraints_wide
+SIGNOFF_CONFIG := signoff/rze_wide.toml
+BUILD := build/wide
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL := wide/settings.tcl
 else
-$(error GRADE is released, fast, eco, spare or metal, not $(GRADE))
+$(error GRADE is released, fast, eco, spare, metal or wide, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -84,6 +92,8 @@ else ifeq ($(GRADE),spare)
 include spare/spare.mk
 else ifeq ($(GRADE),metal)
 include metal/metal.mk
+else ifeq ($(GRADE),wide)
+include wide/wide.mk
 else
 include flow/flow.mk
 endif
@@ -116,7 +126,8 @@ early: $(EARLY_INPUT)
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
 CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test check-cases check-cases-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault \
-            check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault check-trim-fault metal-bench
+            check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault check-trim-fault metal-bench \
+            wide-bench wide-bench-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -136,6 +147,14 @@ eco-bench:
 .PHONY: metal-bench
 metal-bench:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal bench
+
+# The derivative's bench, coverage and mutants, and its row-start fault
+.PHONY: wide-bench wide-bench-fault
+wide-bench:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide bench
+
+wide-bench-fault:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide rowstart-fault
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.
@@ -176,7 +195,7 @@ check-grade-files:
 check-grade-files-fault:
 	rm -rf $(GRADE_FAULT_DIR)
 	mkdir -p $(GRADE_FAULT_DIR)
-	cp -r design.json design_fast.json constraints constraints_fast signoff $(GRADE_FAULT_DIR)/
+	cp -r design.json design_fast.json design_wide.json constraints constraints_fast constraints_wide signoff $(GRADE_FAULT_DIR)/
 	sed -i 's/^create_clock -name clk_core -period 833/create_clock -name clk_core -period 941/' \
 	  $(GRADE_FAULT_DIR)/constraints_fast/func.sdc
 	! python3 scripts/grade_files.py --check --root $(GRADE_FAULT_DIR) > $(GRADE_FAULT_DIR)/check.txt
