@@ -88,7 +88,7 @@ def read_netlist(path):
     return instances, assigns
 
 
-def depth(instances, assigns, directions):
+def depth(instances, assigns, directions, macro=MACRO):
     # 0-1 search over nets: a register or the macro adds one stage.
     edges = collections.defaultdict(list)
     register_outputs = {}
@@ -105,14 +105,14 @@ def depth(instances, assigns, directions):
             raise SystemExit(f"check_depth: {cell} has no pins {unknown}")
         if cell.startswith("ICG"):
             continue
-        stage = 1 if (SEQUENTIAL.match(cell) or cell == MACRO) else 0
+        stage = 1 if (SEQUENTIAL.match(cell) or cell == macro) else 0
         for source in inputs:
             for target in outputs:
                 edges[source].append((target, stage))
         if SEQUENTIAL.match(cell):
             for net in outputs:
                 register_outputs[net] = name
-        if cell == MACRO:
+        if cell == macro:
             for net in pins.get(ADDRESS_PIN, []):
                 if net:
                     starts.add(net)
@@ -172,15 +172,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", help="Liberty files (default: the kit's SS views and the macro)")
     parser.add_argument("--limit", type=int, default=LIMIT)
+    parser.add_argument("--macro", default=MACRO, help="the line buffers' macro master")
     args = parser.parse_args()
 
     liberty = args.liberty
     if not liberty:
         folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-        liberty = sorted(glob.glob(f"{folder}/asap7sc7p5t_*VT_SS_nldm_2*.lib*")) + [f"{folder}/{MACRO}.lib"]
+        liberty = sorted(glob.glob(f"{folder}/asap7sc7p5t_*VT_SS_nldm_2*.lib*")) + [f"{folder}/{args.macro}.lib"]
     directions = liberty_directions(liberty)
     instances, assigns = read_netlist(args.netlist)
-    depths, registers = depth(instances, assigns, directions)
+    depths, registers = depth(instances, assigns, directions, args.macro)
     worst = max(depths.values())
     best = min(depths.values())
     print(f"address registers      {registers}")

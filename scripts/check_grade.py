@@ -226,13 +226,17 @@ class GradeCheck:
         problems += self.period_problems(fields["clk_core_ps"])
         self.report(f"grade file {path}", problems, f"{fields['grade']}, {CLOCK} {fields['clk_core_ps']:g} ps")
 
-    def check_sdc(self, path, label="sdc"):
+    def check_sdc(self, path, label="sdc", folder=None):
         try:
             period_ps = sdc_clock_ps(path)
         except InputError as error:
             self.report(f"{label} {path}", [str(error)], "")
             return
-        self.report(f"{label} {path}", self.period_problems(period_ps), f"{CLOCK} {period_ps:g} ps")
+        problems = self.period_problems(period_ps)
+        # Two grades at one period are told apart by their constraints folder alone.
+        if folder is not None and os.path.dirname(os.path.normpath(path)) != folder:
+            problems.append(f"not in the {self.grade} grade's {folder}")
+        self.report(f"{label} {path}", problems, f"{CLOCK} {period_ps:g} ps")
 
     def grade_folder(self, path):
         # The nearest folder above the path that holds a grade file
@@ -342,6 +346,7 @@ def main():
         if not args.build:
             parser.error("--build is needed to check")
         check = GradeCheck(args.grade, args.design, args.build)
+        sdc_folder = design_sdc_folder(args.design) if args.sdc else None
     except InputError as error:
         print(f"grade check: FAIL, {error}")
         return 1
@@ -350,7 +355,7 @@ def main():
           f"build folder {args.build}")
     check.check_build()
     for path in args.sdc:
-        check.check_sdc(path)
+        check.check_sdc(path, folder=sdc_folder)
     for path in args.file:
         check.check_file(path)
     if args.period_ns is not None:

@@ -83,7 +83,7 @@ def read_outline(path):
 
 
 # NETLIST
-def read_netlist(path):
+def read_netlist(path, macro=MACRO):
     """The top module's name, its ports as {bit: direction}, and its macro count."""
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
@@ -129,7 +129,7 @@ def read_netlist(path):
             continue
         match = re.fullmatch(r"(\S+) (\\\S+ |\S+ ?)\((.*)\)", body)
         if match:
-            macros += match.group(1) == MACRO
+            macros += match.group(1) == macro
             continue
         raise Unparsed(path, start, statement)
     if state != "after":
@@ -616,7 +616,7 @@ def read_gds(path):
     raise Unparsed(path, position, "no ENDLIB record")
 
 
-def check_gds(path, plan, macro_lef, macros, faults):
+def check_gds(path, plan, macro_lef, macro, macros, faults):
     structures = read_gds(path)
     referenced = {name for structure in structures.values() for name in structure["refs"]}
     tops = sorted(set(structures) - referenced)
@@ -624,22 +624,22 @@ def check_gds(path, plan, macro_lef, macros, faults):
         faults.append(f"GDS top cells {tops}, not {TOP} alone")
         return
     top = structures[TOP]
-    if top["refs"].get(MACRO, 0) != macros:
-        faults.append(f"GDS places {top['refs'].get(MACRO, 0)} {MACRO}, the netlist {macros}")
+    if top["refs"].get(macro, 0) != macros:
+        faults.append(f"GDS places {top['refs'].get(macro, 0)} {macro}, the netlist {macros}")
     for port in sorted(set(plan) - top["texts"]):
         faults.append(f"GDS has no label {port} in {TOP}")
 
     # MACRO ABSTRACT
-    abstract = read_lef(macro_lef)[MACRO]
-    cell = structures.get(MACRO, {"shapes": set(), "texts": set()})
+    abstract = read_lef(macro_lef)[macro]
+    cell = structures.get(macro, {"shapes": set(), "texts": set()})
     for layer in sorted({layer for pin in abstract["pins"].values() for layer, _ in pin["rects"]}):
         if (GDS_LAYERS[layer], PIN_PURPOSE) not in cell["shapes"]:
-            faults.append(f"GDS {MACRO} has no pin shapes on {layer}")
+            faults.append(f"GDS {macro} has no pin shapes on {layer}")
     for pin in sorted(set(abstract["pins"]) - cell["texts"]):
-        faults.append(f"GDS {MACRO} has no label {pin}")
+        faults.append(f"GDS {macro} has no label {pin}")
     for layer in sorted({layer for layer, _ in abstract["obstructions"]}):
         if (GDS_LAYERS[layer], OBSTRUCTION_PURPOSE) not in cell["shapes"]:
-            faults.append(f"GDS {MACRO} has no obstruction on {layer}")
+            faults.append(f"GDS {macro} has no obstruction on {layer}")
 
 
 # STAND-ALONE SDC
@@ -824,6 +824,7 @@ def main():
     parser.add_argument("--spef", nargs="*", default=[])
     parser.add_argument("--gds")
     parser.add_argument("--macro-lef", help="the kit's LEF of the macro, which the GDS must carry")
+    parser.add_argument("--macro", default=MACRO, help="the line buffers' macro master")
     parser.add_argument("--sdc", nargs="*", default=[], help="stand-alone SDCs")
     parser.add_argument("--sdc-sessions", help="folder of the timer sessions' reports on the SDCs")
     parser.add_argument("--against-helper", action="store_true",
@@ -869,7 +870,7 @@ def main():
         if not missing:
             plan = read_plan(args.plan)
             outline = read_outline(args.outline)
-            module, ports, macros = read_netlist(args.netlist)
+            module, ports, macros = read_netlist(args.netlist, args.macro)
             checked.append(f"netlist {len(ports)} ports")
             if module != TOP:
                 faults.append(f"the netlist's top is {module}, not {TOP}")
@@ -889,7 +890,7 @@ def main():
                 check_spef(path, ports, faults)
             checked.append(f"{len(args.spef)} SPEF")
             if args.gds:
-                check_gds(args.gds, plan, args.macro_lef, macros, faults)
+                check_gds(args.gds, plan, args.macro_lef, args.macro, macros, faults)
                 checked.append("GDS")
             for path in args.sdc:
                 before = len(faults)

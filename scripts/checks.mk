@@ -20,6 +20,13 @@ check-floorplan: check-floorplan-grade
 check-floorplan-grade: $(GRADE_FILE) $(CHECK_DEF)
 	@$(CHECK_GRADE) --file $(CHECK_DEF)
 
+# LINE BUFFER MACROS
+# A grade with other line buffer macros names their master, their number and
+# the files of their simulation model before this file is read.
+BUFFER_MACRO ?= fakeram_256x64
+BUFFER_MACROS ?= 14
+BUFFER_MACRO_MODEL ?= tb/rze_tb_pkg.sv,tb/fakeram_256x64.sv
+
 # The final file of the given suffix, else that of the furthest stage built
 latest_stage = $(or $(wildcard $(PNR_DIR)/final.$(1)),$(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.$(1)))))
 
@@ -29,11 +36,12 @@ latest_stage = $(or $(wildcard $(PNR_DIR)/final.$(1)),$(lastword $(sort $(wildca
 SCAN_NETLIST ?= $(call latest_stage,v)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
 SCAN_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+SCAN_PREPARE = $(PYTHON) scripts/scan_shift.py prepare --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
+	--macro-model $(BUFFER_MACRO)=$(BUFFER_MACRO_MODEL)
 
 check-scan:
 	@$(CHECK_GRADE) --file "$(SCAN_NETLIST)" --file $(SCAN_CHAINS)
-	$(PYTHON) scripts/scan_shift.py prepare --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
-	  --models $(SCAN_MODELS) --work $(CHECKS_DIR)/scan
+	$(SCAN_PREPARE) --netlist "$(SCAN_NETLIST)" --work $(CHECKS_DIR)/scan
 	$(call simulate_netlist,$(CHECKS_DIR)/scan,scan_tb)
 	$(PYTHON) scripts/scan_shift.py judge --work $(CHECKS_DIR)/scan
 
@@ -42,8 +50,7 @@ check-scan:
 check-scan-fault:
 	$(PYTHON) scripts/swap_scan_links.py --netlist "$(SCAN_NETLIST)" --chains $(SCAN_CHAINS) \
 	  --output $(CHECKS_DIR)/scan_fault/swapped.v 3:100 9:100
-	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_fault/swapped.v --chains $(SCAN_CHAINS) \
-	  --models $(SCAN_MODELS) --work $(CHECKS_DIR)/scan_fault
+	$(SCAN_PREPARE) --netlist $(CHECKS_DIR)/scan_fault/swapped.v --work $(CHECKS_DIR)/scan_fault
 	$(call simulate_netlist,$(CHECKS_DIR)/scan_fault,scan_tb)
 	$(PYTHON) scripts/scan_shift.py judge --work $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault.txt || true
 	cat $(CHECKS_DIR)/scan_fault.txt
@@ -62,7 +69,8 @@ MACRO_SLACK_MODES := func mbist
 # passes, so a run that stops early fails with a line of its own.
 MACRO_SLACK_RUN = \
 	log=$(CHECKS_DIR)/macro_slack_$$mode.log; status=0; \
-	MODE=$$mode SDC=$$sdc DEF="$(MACRO_SLACK_DEF)" SPEF="$(MACRO_SLACK_SPEF)" $(PNR_ENV) \
+	MODE=$$mode SDC=$$sdc DEF="$(MACRO_SLACK_DEF)" SPEF="$(MACRO_SLACK_SPEF)" \
+	  BUFFER_MACRO=$(BUFFER_MACRO) BUFFER_MACROS=$(BUFFER_MACROS) $(PNR_ENV) \
 	  $(PNR) scripts/macro_slack.tcl > $$log 2>&1 || status=$$?; \
 	grep -E '^(clocks|parasitics|macros|worst path|macro_slack_|macro slack check|\[ERROR|Error)' $$log || true; \
 	if [ $$status -ne 0 ] || ! grep -q "^macro slack check $$mode: PASS" $$log; then \
@@ -82,18 +90,29 @@ check-macro-slack:
 	done; \
 	test $$failed -eq 0
 
+MACRO_SLACK_TIGHT_SDC ?= tests/cases/macro_slack_tight.sdc
+
+# The tight clock must fail the slack, and a count of one macro must fail on
+# the grade's layout.
 check-macro-slack-fault:
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; mode=tight; sdc=tests/cases/macro_slack_tight.sdc; \
+	@failed=0; mode=tight; sdc=$(MACRO_SLACK_TIGHT_SDC); \
 	$(MACRO_SLACK_RUN); \
 	test $$failed -eq 1
 	grep -q '^macro slack check tight: FAIL, .* below 40 ps' $(CHECKS_DIR)/macro_slack_tight.log
+	status=0; $(MAKE) --no-print-directory check-macro-slack MACRO_SLACK_MODES=func BUFFER_MACROS=1 \
+	  MACRO_SLACK_DEF="$(MACRO_SLACK_DEF)" CHECKS_DIR=$(CHECKS_DIR)/macro_count > $(CHECKS_DIR)/macro_count.txt 2>&1 \
+	  || status=$$?; \
+	grep '^macro slack check' $(CHECKS_DIR)/macro_count.txt; test $$status -ne 0
+	grep -q '^macro slack check func: FAIL, $(BUFFER_MACROS) macros in .*, expected 1$$' $(CHECKS_DIR)/macro_count.txt
 
 # GRADE FAULTS
 # Each guarded check runs for the fast grade with one input of the released
 # grade, and must stop at its guard. The fast folder here holds only its grade
 # file and stand-ins from tests/cases, so no fast build is needed. The released
-# inputs are the netlists and DEF that CI synthesizes and places.
+# inputs are the netlists and DEF that CI synthesizes and places. The
+# derivative runs at the released period, so its guard must refuse released
+# constraints by their folder, which a few faults for the wide grade show.
 GUARD_FAULT_DIR := $(BUILD)/grade_guard_fault
 GUARD_FAULT_FAST := $(GUARD_FAULT_DIR)/fast
 GUARD_FAULT_SYNTH ?= $(SYNTH_NETLIST)
@@ -116,10 +135,18 @@ guard_bench4 = bench period 0.941 ns: clk_core 941 ps, the fast grade's is 833 p
 fault_power_mbist = power-mbist SIGNOFF_CONFIG=signoff/rze.toml
 guard_power_mbist = sign-off design design.json: not the fast grade's design_fast.json
 
-# $(1) fault
+GUARD_FAULT_WIDE_STANDIN := $(GUARD_FAULT_DIR)/wide/standin
+fault_wide_macro_slack = check-macro-slack SDC_DIR=constraints MACRO_SLACK_DEF=$(GUARD_FAULT_WIDE_STANDIN)/placed.def
+guard_wide_macro_slack = sdc constraints/func.sdc: not in the wide grade's constraints_wide
+fault_wide_depth = check-depth DEPTH_NETLIST=$(GUARD_FAULT_SYNTH)
+guard_wide_depth = input $(GUARD_FAULT_SYNTH): lies in $(BUILD), whose grade file names released
+fault_wide_power_mbist = power-mbist SIGNOFF_CONFIG=signoff/rze.toml
+guard_wide_power_mbist = sign-off design design.json: not the wide grade's design_wide.json
+
+# $(1) fault, $(2) grade
 define guard_fault
-	@echo "guard fault $(1): make GRADE=fast $(fault_$(1))"
-	@status=0; $(MAKE) --no-print-directory GRADE=fast BUILD=$(GUARD_FAULT_FAST) $(fault_$(1)) \
+	@echo "guard fault $(1): make GRADE=$(2) $(fault_$(1))"
+	@status=0; $(MAKE) --no-print-directory GRADE=$(2) BUILD=$(GUARD_FAULT_DIR)/$(2) $(fault_$(1)) \
 	  > $(GUARD_FAULT_DIR)/$(1).txt 2>&1 || status=$$?; \
 	grep '^grade check: FAIL' $(GUARD_FAULT_DIR)/$(1).txt || true; \
 	test $$status -ne 0 || { echo "guard fault $(1): the check passed"; exit 1; }
@@ -135,13 +162,18 @@ grade-guard-faults: $(GRADE_FILE)
 	mkdir -p $(GUARD_FAULT_STANDIN)
 	cp tests/cases/grade_placed.def $(GUARD_FAULT_STANDIN)/placed.def
 	cp tests/cases/grade_scan_chains.csv $(GUARD_FAULT_STANDIN)/scan_chains.csv
-	$(call guard_fault,macro_slack)
-	$(call guard_fault,vt)
-	$(call guard_fault,depth)
-	$(call guard_fault,scan)
-	$(call guard_fault,floorplan)
-	$(call guard_fault,bench4)
-	$(call guard_fault,power_mbist)
+	$(call guard_fault,macro_slack,fast)
+	$(call guard_fault,vt,fast)
+	$(call guard_fault,depth,fast)
+	$(call guard_fault,scan,fast)
+	$(call guard_fault,floorplan,fast)
+	$(call guard_fault,bench4,fast)
+	$(call guard_fault,power_mbist,fast)
+	mkdir -p $(GUARD_FAULT_WIDE_STANDIN)
+	cp tests/cases/grade_placed.def $(GUARD_FAULT_WIDE_STANDIN)/placed.def
+	$(call guard_fault,wide_macro_slack,wide)
+	$(call guard_fault,wide_depth,wide)
+	$(call guard_fault,wide_power_mbist,wide)
 
 # RELEASE NETLIST
 # The released grade must synthesize to release 1.0's netlist, whose md5 the
@@ -247,8 +279,11 @@ view_sdc_session = rm -f $(2) $(2).sdc; \
 
 # Each mode is timed twice on the hand-off netlist and parasitics, from the
 # grade's own SDC with the sign-off helper and from the stand-alone SDC in
-# the folder $(1) without it. The LEF and the pin plan must be release 1.0's
-# in both grades.
+# the folder $(1) without it. The LEF and the pin plan must be those of the
+# release that VIEWS_RELEASE records, release 1.0's for the released grades.
+VIEWS_PLAN ?= flow/pin_plan.csv
+VIEWS_OUTLINE ?= flow/outline.tcl
+VIEWS_RELEASE ?= tests/cases/views_release.txt
 VIEW_SDC_CHECKS = $(PNR_DIR)/views/sdc_check
 define view_sdc_sessions
 	@rm -rf $(VIEW_SDC_CHECKS)
@@ -258,13 +293,13 @@ define view_sdc_sessions
 	  $(call view_sdc_session,$(1)/$$mode.sdc,$(VIEW_SDC_CHECKS)/$$mode.standalone,1,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_DIR)/$(TOP)_ss.spef); \
 	done
 endef
-CHECK_VIEW_SDC = $(PYTHON) scripts/check_views.py --plan flow/pin_plan.csv --outline flow/outline.tcl \
+CHECK_VIEW_SDC = $(PYTHON) scripts/check_views.py --plan $(VIEWS_PLAN) --outline $(VIEWS_OUTLINE) \
 	--sdc-sessions $(VIEW_SDC_CHECKS) --against-helper
 
 check-views:
 	$(call view_sdc_sessions,$(VIEWS_DIR))
-	$(CHECK_VIEW_SDC) --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --def $(FINAL).def \
-	  --release tests/cases/views_release.txt
+	$(CHECK_VIEW_SDC) --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/$(BUFFER_MACRO).lef --macro $(BUFFER_MACRO) \
+	  --def $(FINAL).def --release $(VIEWS_RELEASE)
 
 # The clk_core reference pin of the func SDC is swapped for that of shift,
 # which the comparison with the helper must find. This needs a layout, so CI

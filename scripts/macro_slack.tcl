@@ -20,13 +20,23 @@ proc worst_path {args} {
   return $worst
 }
 
+# LINE BUFFER MACROS
+set buffer_macro fakeram_256x64
+if {[info exists ::env(BUFFER_MACRO)]} {
+  set buffer_macro $::env(BUFFER_MACRO)
+}
+set buffer_macros 14
+if {[info exists ::env(BUFFER_MACROS)]} {
+  set buffer_macros $::env(BUFFER_MACROS)
+}
+
 # DESIGN
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x64.lef
+read_lef $lef_dir/$buffer_macro.lef
 read_def $::env(DEF)
 source flow/settings.tcl
 set_thread_count 2
@@ -66,8 +76,12 @@ set inputs {}
 set outputs {}
 set macros 0
 foreach inst [get_cells -hierarchical *] {
-  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {![$master isBlock]} {
     continue
+  }
+  if {[$master getName] ne $buffer_macro} {
+    fail "macro [get_full_name $inst] is a [$master getName], not a $buffer_macro"
   }
   incr macros
   foreach pin [get_pins -of_objects $inst] {
@@ -79,8 +93,8 @@ foreach inst [get_cells -hierarchical *] {
     }
   }
 }
-if {$macros == 0} {
-  fail "no macro in $::env(DEF)"
+if {$macros != $buffer_macros} {
+  fail "$macros macros in $::env(DEF), expected $buffer_macros"
 }
 if {![llength $inputs] || ![llength $outputs]} {
   fail "the macros show [llength $inputs] data inputs and [llength $outputs] outputs"

@@ -51,6 +51,23 @@ def read_chains(path):
     return order
 
 
+def read_macro_models(entries):
+    # MASTER=FILE,FILE entries, the released macro's model where none is given
+    if not entries:
+        return MACRO_MODELS
+    models = {}
+    for entry in entries:
+        master, _, files = entry.partition("=")
+        names = [name for name in files.split(",") if name]
+        if not master or not names:
+            raise CheckError(f"unparsed macro model '{entry}', expected MASTER=FILE[,FILE]")
+        missing = [name for name in names if not Path(name).is_file()]
+        if missing:
+            raise CheckError(f"no model file {missing[0]} for {master}")
+        models[master] = names
+    return models
+
+
 def kit_modules(model_dir):
     files = sorted(path for path in Path(model_dir).glob("*.v") if KIT_MODEL_FILE.match(path.name))
     if not files:
@@ -61,7 +78,7 @@ def kit_modules(model_dir):
     return files, modules
 
 
-def rewrite_netlist(text, modules):
+def rewrite_netlist(text, modules, macro_models):
     # Every cell is simulated with the kit's model of its function, which
     # exists under the RVT name only. Scan flops take the delayed wrappers
     # of scan_flop_wrappers.
@@ -75,7 +92,7 @@ def rewrite_netlist(text, modules):
         masters.add(master)
         cell = KIT_CELL.match(master)
         model = f"{cell.group(1)}_ASAP7_75t_R" if cell else master
-        if model not in modules and model not in MACRO_MODELS:
+        if model not in modules and model not in macro_models:
             missing.add(master)
             return match.group(0)
         if SCAN_FLOP.match(master):
@@ -185,7 +202,8 @@ def prepare(args):
     files, modules = kit_modules(args.models)
     text = Path(args.netlist).read_text()
     flops = {match.group(2).lstrip("\\") for match in INSTANCE.finditer(text) if SCAN_FLOP.match(match.group(1))}
-    text, masters = rewrite_netlist(text, modules)
+    macro_models = read_macro_models(args.macro_model)
+    text, masters = rewrite_netlist(text, modules, macro_models)
     ports = top_ports(text, "rze")
     listed = {name for names in order for name in names}
     if listed - flops:
@@ -200,8 +218,8 @@ def prepare(args):
     (work / "scan_flops.v").write_text(scan_flop_wrappers(masters))
     (work / "scan_tb.sv").write_text(testbench(ports, order, bits))
     sources = [str(path) for path in files]
-    for master in sorted(masters & set(MACRO_MODELS)):
-        sources += [str(Path(name).resolve()) for name in MACRO_MODELS[master]]
+    for master in sorted(masters & set(macro_models)):
+        sources += [str(Path(name).resolve()) for name in macro_models[master]]
     sources += [str((work / name).resolve()) for name in ("scan_flops.v", "netlist.v", "scan_tb.sv")]
     (work / "files.f").write_text("\n".join(sources) + "\n")
     (work / "expected.json").write_text(json.dumps({"netlist": args.netlist, "order": order, "bits": bits}))
@@ -303,6 +321,8 @@ def main():
     step.add_argument("--netlist", required=True)
     step.add_argument("--chains", required=True, help="chain order, CSV of chain, position and name")
     step.add_argument("--models", required=True, help="folder of the kit's cell models")
+    step.add_argument("--macro-model", action="append", metavar="MASTER=FILE[,FILE]",
+                      help="a macro's simulation model and the files it needs (default: the released macro's)")
     step.add_argument("--work", required=True)
     step = steps.add_parser("judge", help="compare the simulation log with the expected bits")
     step.add_argument("--work", required=True)
