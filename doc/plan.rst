@@ -1264,22 +1264,22 @@ about 28 um below the macro block and a region of about 120 um to 130 um by
 84 um east of it. The table gives the plan's estimates. The layout figures
 replace them at RTL freeze.
 
-=====================================  ==========================================  ==============
-item                                   plan's estimate                             measured
-=====================================  ==========================================  ==============
-standard cells                         about 6,400 um2                             at RTL freeze
-macros                                 9,831 um2 (seven of 16.72 x 84 um)          at RTL freeze
-core area                              about 31,200 um2                            at RTL freeze
-core                                   about 279 x 112 um                          at RTL freeze
-die (release 1.0's margins)            about 281 x 115 um                          at RTL freeze
-utilization, aspect                    52%, about 2.5:1                            at RTL freeze
-arrangement                            three facing pairs and a single macro       at RTL freeze
-facing-pair channel                    7 um first cut, 10.5 um by the track count  at RTL freeze
-macro block, facing pairs              about 145 um at 7 um, 157 um by the count   at RTL freeze
-macro block, one channel per macro     about 166 um at 7 um, 173 um at 8 um        at RTL freeze
-global-route overflow, channel mouths  none planned                                at RTL freeze
-block place                            west part of the north edge                 at RTL freeze
-=====================================  ==========================================  ==============
+=====================================  ==========================================  ==============================================
+item                                   plan's estimate                             at RTL freeze
+=====================================  ==========================================  ==============================================
+standard cells                         about 6,400 um2                             6,454.0 um2, 43,590 cells (synthesis)
+macros                                 9,831 um2 (seven of 16.72 x 84 um)          9,831.4 um2
+core area                              about 31,200 um2                            31,318.4 um2
+core                                   about 279 x 112 um                          279.504 x 112.050 um (5,176 sites, 415 rows)
+die (release 1.0's margins)            about 281 x 115 um                          281.664 x 115.560 um, 32,549 um2
+utilization, aspect                    52%, about 2.5:1                            52.0%, 2.49:1
+arrangement                            three facing pairs and a single macro       three facing pairs and a single macro
+facing-pair channel                    7 um first cut, 10.5 um by the track count  9.882 um
+macro block, facing pairs              about 145 um at 7 um, 157 um by the count   156.57 um, x 1.1 to 157.6 um
+macro block, one channel per macro     about 166 um at 7 um, 173 um at 8 um        166.18 um at 7.020 um (trial)
+global-route overflow, channel mouths  none planned                                none, busiest mouth at 27% of its tracks
+block place                            west part of the north edge                 west part of the north edge
+=====================================  ==========================================  ==============================================
 
 Macro channels
 ~~~~~~~~~~~~~~
@@ -1339,6 +1339,33 @@ macro's channel at 8 um give a block of 7 x 16.72 + 3 x 10.5 + 8 = 156.5 um,
 while seven channels of 8 um give 173 um. The first placement compares the
 two by global-route overflow at the channel mouths and fixes the width.
 
+The outline script sizes the channel from the strap loss averaged over the
+strap pitch (2.96 M5 and 1.85 M7 tracks a micron) rather than at the worst
+alignment, which gives 25.3 usable tracks a micron with the reserve and
+9.882 um, a whole number of sites, for a facing pair. Four placements of the
+frozen netlist at 941 ps compared the arrangements, each with a trial global
+route at the routing stage's layer adjustment (run 30):
+
+=============  =============  ==============  =========  ========================  =============  ===========
+trial          channels       block           WNS at SS  overflow, die and mouths  busiest mouth  macro buses
+=============  =============  ==============  =========  ========================  =============  ===========
+facing pairs   4 of 9.882 um  west, 156.6 um  +52.2 ps   0 and 0                   27%            60.9 mm
+facing pairs   4 of 7.020 um  west, 145.1 um  +57.7 ps   3 and 1                   35%            77.2 mm
+one per macro  7 of 7.020 um  west, 166.2 um  +65.5 ps   0 and 0                   35%            64.5 mm
+facing pairs   4 of 9.882 um  centred         +38.8 ps   0 and 0                   37%            64.7 mm
+=============  =============  ==============  =========  ========================  =============  ===========
+
+The mouth's use counts the nets whose route guides cross the macro row's
+south edge inside the channel against the M3, M5 and M7 tracks there. The
+mouths carried 95 to 233 nets, fewer than the 250 counted above, because M5
+to M7 over the macros take part of the traffic out sideways. We keep facing
+pairs at 9.882 um. The 7 um pairs overflowed at the mouth of the channel of
+buffers 4 and 5, and one channel per macro gave longer buses in a block
+9.6 um wider. The centred block wrapped the datapath round the macros (the
+reconstruction unit spread from x 66 to 266 um, and the output FIFO moved to
+x 56 um, away from the ``out_*`` pins), for 3.7% more wire and the worst
+slack, so the block stays in the west.
+
 Macro block
 ~~~~~~~~~~~
 
@@ -1396,6 +1423,19 @@ buffer every 50 um as released, and are planned 40 ps ahead of the input
 registers at FF, so that the read path and the input hold are both designed.
 The read data registers at the south end hang on the register tree. The tap
 offsets are measured after the tree.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL froze with the placement of run 30: at 941 ps, with scan
+flops, clock gates, 5% OCV and 30 ps uncertainty, the placed design has
++33.5 ps of setup slack at SS in ``func`` and ``mbist`` and no negative
+slack, and its worst paths lie in release 1.4's direction estimator and
+window, not in the changed units. The changed modules in wide/rtl joined the
+frozen-source digest then. The frozen outline is the table's last column:
+core 279.504 x 112.050 um, die 281.664 x 115.560 um (32,549 um2), 52.0% and
+2.49:1. The die goal joins the limits from it. Until then the derivative's
+floorplan check holds the outline.
 
 Budgets
 ~~~~~~~

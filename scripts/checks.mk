@@ -221,13 +221,15 @@ check-release-netlist-fault: $(RELEASE_NETLIST)
 # 1.3 adds spare cells by the scripts in spare/, and release 1.4 changes
 # metal by the scripts in metal/, so the released RTL, bench, constraints,
 # layout scripts and synthesis script and the scripts of releases 1.2 and 1.3
-# keep the content that the digest file lists. The digest file is written by
-# 'make frozen-sources-digest'; its lines for the released files were made at
-# release 1.1, those of eco/ at release 1.3 and those of spare/ at release 1.4.
+# keep the content that the digest file lists. The derivative's changed
+# modules in wide/rtl join them at its RTL freeze. The digest file is written
+# by 'make frozen-sources-digest'; its lines for the released files were made
+# at release 1.1, those of eco/ at release 1.3, those of spare/ at release 1.4
+# and those of wide/rtl at the derivative's RTL freeze.
 FROZEN_DIGEST := tests/cases/frozen_sources.md5
 FROZEN_ROOT ?= .
 FROZEN_FAULT_DIR := $(BUILD)/frozen_sources_fault
-frozen_list = cd $(1) && md5sum $$(find rtl tb constraints flow eco spare -type f -not -path '*/__pycache__/*' | sort) tools/synth.tcl
+frozen_list = cd $(1) && md5sum $$(find rtl tb constraints flow eco spare wide/rtl -type f -not -path '*/__pycache__/*' | sort) tools/synth.tcl
 
 .PHONY: frozen-sources-digest check-frozen-sources check-frozen-sources-fault
 frozen-sources-digest:
