@@ -246,9 +246,11 @@ check-frozen-sources:
 	fi
 
 # Copies of the frozen files, one with a line added to the RTL package, one
-# with a line added to release 1.2's RTL patch and one with a line added to
-# release 1.3's spare plan
-frozen_copy = rm -rf $(1) && mkdir -p $(1)/tools && cp -r rtl tb constraints flow eco spare $(1)/ && cp tools/synth.tcl $(1)/tools/
+# with a line added to release 1.2's RTL patch, one with a line added to
+# release 1.3's spare plan and one with a line added to the derivative's line
+# buffer
+frozen_copy = rm -rf $(1) && mkdir -p $(1)/tools $(1)/wide && cp -r rtl tb constraints flow eco spare $(1)/ && \
+  cp -r wide/rtl $(1)/wide/ && cp tools/synth.tcl $(1)/tools/
 
 # $(1) the copy's folder, $(2) the changed file
 define frozen_fault
@@ -267,6 +269,7 @@ check-frozen-sources-fault:
 	$(call frozen_fault,$(FROZEN_FAULT_DIR)/rtl,rtl/rze_pkg.sv)
 	$(call frozen_fault,$(FROZEN_FAULT_DIR)/eco,eco/rtl.patch)
 	$(call frozen_fault,$(FROZEN_FAULT_DIR)/spare,spare/plan.py)
+	$(call frozen_fault,$(FROZEN_FAULT_DIR)/wide,wide/rtl/rze_linebuf.sv)
 
 # HAND-OFF VIEWS
 .PHONY: check-views check-views-fault check-views-sdc-fault
