@@ -165,7 +165,7 @@ DEPTH_NETLIST ?= $(SYNTH_NETLIST)
 
 check-depth: $(DEPTH_NETLIST)
 	@$(CHECK_GRADE) --file $(DEPTH_NETLIST)
-	python3 scripts/check_depth.py $(DEPTH_NETLIST)
+	python3 scripts/check_depth.py $(DEPTH_OPTIONS) $(DEPTH_NETLIST)
 
 check-depth-fault:
 	python3 scripts/check_depth.py tests/cases/depth_long.v > $(BUILD)/depth_fault.txt || true
