@@ -32,7 +32,8 @@ $(filter $(WIDE_TB_SRC)/%,$(BENCH4_FILES)): $(BUILD)/src/tb.done
 
 wide-tb-src: $(BUILD)/src/tb.done
 
-bench bench4: wide-tb-src
+# The sign-off's bench, macro model and power runs read the patched copies.
+bench bench4 signoff power-mbist: wide-tb-src
 
 # The four-state bench adds release 1.4's white-level and clip runs and the
 # resets in a partly assembled word.
