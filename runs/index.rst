@@ -310,3 +310,33 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,936
      - `29_release.rst`
+   * - 30
+     - 4b90ad4 to 52e38f0
+     - derivative: synthesis, channel trials, layout to GDS, RTL freeze
+     - +22.3
+     - 0
+     - +8.9
+     - 0
+     - n/a
+     - 8,184
+     - `30_wide_first.rst`
+   * - 31
+     - 85ac41a, clean clone
+     - derivative: whole sign-off, SIGNOFF FAIL (bench sources not built, no record row)
+     - +22.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,184
+     - `31_wide_signoff.rst`
+   * - 32
+     - c2b0937, clean clone
+     - derivative: whole sign-off recorded, SIGNOFF PASS, every own check passed
+     - +22.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,184
+     - `32_wide_record.rst`
