@@ -729,8 +729,9 @@ rows below give each finding, its fix and what covers it.
      - The port behaviour stays release 1.4's. The writer holds ``in_ready``
        low after the second beat of a row until the grant.
      - Release 1.4's bench on the derivative with its buffer release watch
-       (the row-start check), and the derivative's run of a row start whose
-       two beats arrive before the grant.
+       (the row-start check), the run ``rowstart`` of a row start whose two
+       beats arrive before the grant, and ``make wide-bench-fault``, where a
+       writer that takes four beats fails it (runs 31 and 32).
    * - W2
      - A facing-pair channel of 256x128 macros serves two buffers: two 56-bit
        read words, the 112-bit write bus, the addresses and enables, about
@@ -746,7 +747,8 @@ rows below give each finding, its fix and what covers it.
        first placement compares facing pairs with one channel per macro by
        global-route overflow at the mouths.
      - The channel derivation in the plan (section Macro channels) and the
-       global-route congestion report of the first placement.
+       channel trials of run 30: 9.882 um facing-pair channels with no
+       overflow at the mouths, where 7 um channels overflowed.
    * - W3
      - Sign-off adds the locked figure to each macro's Liberty power, about
        2.99 mW at 941 ps for both kit macros. At the 4.0 mW a macro first
@@ -758,7 +760,8 @@ rows below give each finding, its fix and what covers it.
        256x64 macros that it replaces, 69.9 mW in all, drawn by half as many
        macros.
      - Sign-off's IR drop on the workload and the mbist power run on the
-       derivative.
+       derivative, 0.42% and 0.45% with 70.0 mW in the macros (run 32,
+       estimates).
    * - W4
      - The requirements state IR drop at 2.0 mW per active macro and a March
        test of all fourteen macros, and the derivative's limits have no
@@ -770,8 +773,11 @@ rows below give each finding, its fix and what covers it.
        utilization at the derivative's RTL freeze, and the floorplan check
        holds the outline until then. The cell ceiling stays twice the planned
        48,000.
-     - The floorplan check and, after RTL freeze, the locked die goal.
+     - The derivative's floorplan check (runs 31 and 32) and, once locked,
+       the die goal from the frozen outline.
 
 The review did not reach scan chain balance, the clock-tap offsets up the
-84 um channels, or a core reset while a word is partly assembled. The last is
-added to the bench.
+84 um channels, or a core reset while a word is partly assembled. The chains
+came out at 563 to 564 stages, the taps stood 23.0 to 54.2 ps ahead of their
+input registers at FF (run 30), and the run ``word_reset`` resets the core
+with one, two or three beats of a word taken.

@@ -26,8 +26,126 @@ the locked power per macro, so they are estimates.
 Release 1.5 (in progress)
 -------------------------
 
-Release 1.5 (the derivative with seven 256x128 line-buffer macros,
-GRADE=wide) is in progress.
+Release 1.5 is a second product: release 1.4's function, ports, clocks,
+modes and targets at 1.0625 GHz, with each of the seven line buffers held in
+one ``fakeram_256x128`` instead of a pair of ``fakeram_256x64``. The white
+level and STATUS.CLIPPED are synthesized from RTL. The plan is doc/plan.rst
+(Derivative with 256x128 line buffers, release 1.5), the interface's
+differences are in doc/interface.rst (the BIST_FAIL map), and the review
+rows are W1 to W4 of doc/design_review.rst. Its RTL is frozen (52e38f0) and
+its first full pass is signed off as it stands (run 32). Closure, spares,
+views and the release follow once the die goal is locked.
+
+Build
+~~~~~
+
+``make GRADE=wide`` builds the derivative into build/wide. The changed
+modules (package, macro wrapper, line buffer, writer, stripe controller,
+BIST and top) stand whole in wide/rtl, and the others are release 1.4's
+patched copies, which the metal grade's source rules write. The bench is
+release 1.4's with wide/tb.patch applied after release 1.4's patches, and
+the macro model is wide/tb/fakeram_256x128.sv. The constraints in
+constraints_wide are the released ones with the derate on the new macro,
+written by scripts/grade_files.py. The layout runs the released stages where
+they name no macro and the derivative's own floorplan, clock tree and GDS
+stream from wide/. Every released build keeps its sources, and wide/rtl
+joined the frozen-source digest at the RTL freeze.
+
+=======================================  ==================================================
+target                                   what it does
+=======================================  ==================================================
+``make GRADE=wide``                      the derivative's layout to GDS
+``make GRADE=wide signoff``              its whole sign-off, the mbist power run and the
+                                         own checks
+``make GRADE=wide congestion``           a trial global route with each channel mouth's
+                                         nets and overflow
+``make GRADE=wide layout-image``         draws doc/layout_wide.png
+``make wide-bench``                      the derivative's bench, coverage and mutants
+``make wide-bench-fault``                a writer that takes four beats before the grant
+                                         must fail the row-start run
+=======================================  ==================================================
+
+.. image:: layout_wide.png
+   :alt: the derivative's routed layout
+
+The picture shows the routed layout of run 32 (final DEF ``fa984a0c...``):
+the die and core outlines, the seven macros along the north edge as three
+facing pairs and a single macro with its channel to the east, and the placed
+cells in grey.
+
+Targets and figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the recorded sign-off of run 32, ``make GRADE=wide
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit c2b0937. The
+synthesis, the channel trials and the RTL freeze are in run 30.
+
+=================================================  ==================================================  ==================
+target                                             derivative, run 32                                  source
+=================================================  ==================================================  ==================
+setup at SS                                        941 ps: +22.3 ps in func and mbist, +4,666.3 ps     sign-off
+                                                   in shift
+hold at FF                                         +8.9 ps in every mode                               sign-off
+macro path setup slack at SS, at least 40 ps       516.1 ps (estimate)                                 ``check-macro-slack``
+throughput, at least 2,100 Mpixel/s                2,113.8 Mpixel/s                                    bench ``test=workload``
+MBIST of all seven macros, at most 12,000 cycles   5,208 cycles                                        bench ``test=mbist``
+depth to ``out_data``, at most 15 cycles           14                                                  ``check-depth``
+cells, about 48,000 placed                         43,590 synthesized, 53,719 placed                   sign-off
+SLVT share, at most 25%                            12.8% synthesized, 1.3% final                       synthesis,
+                                                                                                       ``check-vt``
+scan, 16 chains within 10%                         16 chains of 563 to 564, shifted through            ``check-scan``
+outline, about 2.5:1 at 52%                        core 279.504 x 112.050 um (2.49:1), 52.0%, die      ``check-floorplan``
+                                                   281.664 x 115.560 um (32,549 um2)
+static IR drop per rail, 3%                        0.42% func, 0.45% mbist (estimates)                 sign-off,
+                                                                                                       ``power-mbist``
+power at TT                                        94.2 mW workload, 84.9 mW mbist (estimates)         sign-off
+signals on M1 to M7                                no signal above M7                                  sign-off
+DRC, LVS                                           0 beyond the stock markers, LVS clean               sign-off
+bench coverage                                     100% of lines, 99.8% of branches                    sign-off
+mutants, all and control, at least 85% and 70%     29 of 30, 18 of 20 (default draw)                   sign-off
+=================================================  ==================================================  ==================
+
+The limits have no die goal yet. It joins them from the frozen outline, and
+until then the derivative's floorplan check holds the outline and the macro
+block (seven macros in buffer order, R0 and MY, flush with the north edge,
+channels facing their pins).
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The layout is the first full pass, not closed. Setup at SS is +22.3 ps
+  against release 1.4's +37.2 ps. The flow's timer put the worst path on
+  ``scan_in[2]`` into ``u_ring.out_sop_q``: a chain that starts on a ring flop
+  makes the scan input a crossing bounded by one period, which the 1.2 GHz
+  grade avoids by starting every chain on a core flop (run 16). The worst
+  datapath path, in the direction estimator, has +37.9 ps there (run 30).
+* The channels are 9.882 um, sized from the strap loss averaged over its
+  pitch. The plan's count at the worst alignment of straps and tracks asks
+  for 10.5 um. The global route found no overflow at the mouths, the busiest
+  at 27% of its tracks, and the routed layout has no router violation.
+* The strip below macros 0 to 2 in the south-west is left empty by the
+  placer (the picture above).
+* The flow's own drop estimate at placement read 2.81% on VDD, against
+  sign-off's 0.42%. Where sign-off's drop peaks over the macro block was not
+  traced.
+* Mutant draws with seeds 11 and 23 were run on the working build. Seed 11
+  left 17, 26, 90 and 99, and seed 23 left 16, each draw within the bars.
+  17, 26 and 99 are release 1.4's survivors on unchanged lines (review rows
+  S17, S16 and S20). 90 is new: loading the writer's even-word register on
+  every edge changes no port, because an odd word always follows its even
+  word in the next write, and a shadow run beside the real logic through all
+  twelve bench runs saw it differ at no write. 16 (``line_mask[0]`` stuck
+  at 1) no longer shows, because with one macro a buffer an extra read of
+  buffer 0 loads data that nothing uses.
+* The bench cannot see the zeros above a partial last word, or bits 127:112
+  outside the memory test, at any port.
+* CI runs the derivative's bench, coverage, mutants and row-start fault. It
+  does not place the derivative: its floorplan check ran in runs 31 and 32
+  and its planted faults by hand on run 30's layout, and its early sign-off
+  has not been run.
+* No hand-off views yet, and the views check is still held to release 1.0's
+  LEF and pin plan. No spares are planned, and scripts/check_spares.py still
+  names the released line buffer's gates.
 
 Release 1.4
 -----------

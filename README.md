@@ -56,8 +56,12 @@ The other releases' figures and own targets are in
   `v1.1`** (release run 19). Its final DEF was rebuilt with run 18's digest
   in run 29.
 * `signoff/pending` holds one row, `metal-tap-timing`, the first item below.
-* Release 1.5 (the derivative with seven 256x128 line-buffer macros,
-  GRADE=wide) is in progress; see doc/releases.rst.
+* Release 1.5, the derivative with seven 256x128 line-buffer macros
+  (`GRADE=wide`), is in progress. Its RTL is frozen (commit 52e38f0) with a
+  die of 281.664 x 115.560 um, and its first full pass, not yet closed,
+  printed `SIGNOFF PASS` for `rze_wide` with every own check passing (run
+  32, commit c2b0937). Its die goal, closure, spares, views and release are
+  open (doc/releases.rst, Release 1.5).
 
 ## Open items
 
@@ -106,6 +110,7 @@ own targets are in doc/releases.rst.
 | `GRADE=eco` | release 1.2, an ECO on release 1.0's routed database | `build/eco/` |
 | `GRADE=spare` | release 1.3, spares added to release 1.2's database | `build/spare/` |
 | `GRADE=metal` | release 1.4, a metal-only fix on release 1.3's final DEF | `build/metal/` |
+| `GRADE=wide` | release 1.5 in progress, seven 256x128 line-buffer macros | `build/wide/` |
 
 `build/` holds every result and is never committed. The chip's integrator
 starts from [doc/integration.rst](doc/integration.rst), and `make
@@ -122,9 +127,9 @@ GRADE=metal views` builds release 1.4's views.
 | `eco/` | release 1.2's RTL and bench patches and the scripts of its layout ECO |
 | `spare/` | release 1.3's spare stage and spare map |
 | `metal/` | release 1.4's patches, change list, tap table and metal-only stage |
-| `wide/` | release 1.5, in progress |
+| `wide/` | release 1.5's changed RTL, bench patch, macro model, layout and checks |
 | `constraints/` | one SDC per mode: `func`, `mbist`, `shift` |
-| `constraints_fast/` | the 1.2 GHz grade's SDCs, written by `scripts/grade_files.py` |
+| `constraints_fast/`, `constraints_wide/` | the 1.2 GHz grade's and the derivative's SDCs, written by `scripts/grade_files.py` |
 | `flow/` | the layout stages, pin plan, floorplan check and hand-off views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
