@@ -127,7 +127,7 @@ early: $(EARLY_INPUT)
 # Every step runs even after one fails, so a landing shows all its faults.
 CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test check-cases check-cases-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault \
             check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault check-trim-fault metal-bench \
-            wide-bench wide-bench-fault
+            wide-bench wide-bench-fault wide-place
 
 ci:
 	@passed=0; failed=0; \
@@ -155,6 +155,15 @@ wide-bench:
 
 wide-bench-fault:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide rowstart-fault
+
+# The derivative's layout through global placement, with equivalence, the
+# early sign-off, and the floorplan check and its faults on that database
+WIDE_PLACED := build/wide/pnr/5_global_place
+
+.PHONY: wide-place
+wide-place:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide place-ci eq early check-floorplan \
+	  check-floorplan-faults EQ_NETLIST=$(WIDE_PLACED).v EARLY_INPUT=$(WIDE_PLACED).def CHECK_DEF=$(WIDE_PLACED).def
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.

@@ -63,6 +63,9 @@ target                                   what it does
 ``make wide-bench``                      the derivative's bench, coverage and mutants
 ``make wide-bench-fault``                a writer that takes four beats before the grant
                                          must fail the row-start run
+``make wide-place``                      the layout through global placement, equivalence,
+                                         the early sign-off and the floorplan check with
+                                         its faults, as CI runs them
 =======================================  ==================================================
 
 .. image:: layout_wide.png
@@ -139,10 +142,11 @@ Open items and known weaknesses
   buffer 0 loads data that nothing uses.
 * The bench cannot see the zeros above a partial last word, or bits 127:112
   outside the memory test, at any port.
-* CI runs the derivative's bench, coverage, mutants and row-start fault. It
-  does not place the derivative: its floorplan check ran in runs 31 and 32
-  and its planted faults by hand on run 30's layout, and its early sign-off
-  has not been run.
+* CI runs the derivative's bench, coverage, mutants and row-start fault,
+  and its layout through global placement with equivalence, the early
+  sign-off and the floorplan check with its planted faults (``make
+  wide-place``, about 4.5 minutes). CI as a whole now takes longer than its
+  20-minute aim.
 * No hand-off views yet, and the views check is still held to release 1.0's
   LEF and pin plan. No spares are planned, and scripts/check_spares.py still
   names the released line buffer's gates.
