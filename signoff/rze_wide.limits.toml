@@ -75,3 +75,7 @@ min = 2100
 [[goal]]
 figure = "bench_mbist_cycles"      # FIGURE mbist_cycles, March test of all seven macros
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen with the RTL: 281.664 x 115.560 um die
+max = 32550
