@@ -50,7 +50,7 @@ $(PNR_DIR)/4_scan.md5: $(PNR_DIR)/3_pdn.md5 FORCE
 	$(call content_stamp,$< flow/scan_swap.tcl $(STAGE_DEPS),)
 
 $(PNR_DIR)/5_global_place.md5: $(PNR_DIR)/4_scan.md5 FORCE
-	$(call content_stamp,$< flow/global_place.tcl flow/scan_chains.py $(RTL_FILES) $(STAGE_DEPS),$(TOP) $(RTL_FILES))
+	$(call content_stamp,$< wide/global_place.tcl wide/scan_chains.py flow/scan_chains.py $(WIDE_PIN_PLAN) $(RTL_FILES) $(STAGE_DEPS),$(TOP) $(RTL_FILES))
 
 $(PNR_DIR)/6_place.md5: $(PNR_DIR)/5_global_place.md5 FORCE
 	$(call content_stamp,$< flow/place.tcl $(STAGE_DEPS),)
@@ -83,7 +83,7 @@ $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_pdn.odb $(PNR_DIR)/4_scan.md5
 	$(call wide_stage,4_scan,flow/scan_swap.tcl)
 
 $(PNR_DIR)/5_global_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_DIR)/5_global_place.md5
-	$(call wide_stage,5_global_place,flow/global_place.tcl)
+	$(call wide_stage,5_global_place,wide/global_place.tcl)
 
 $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_global_place.odb $(PNR_DIR)/6_place.md5
 	$(call wide_stage,6_place,flow/place.tcl)

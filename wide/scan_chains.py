@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from scan_chains import make_units, order, partition, read_flops, ring_domain  # noqa: E402
+
+
+def read_pins(path, chains):
+    pins = {}
+    with open(path, newline="") as plan:
+        rows = [line for line in plan if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        pins[row["port"]] = (float(row["x_um"]), float(row["y_um"]))
+    try:
+        return [(pins[f"scan_in[{chain}]"], pins[f"scan_out[{chain}]"]) for chain in range(chains)]
+    except KeyError as missing:
+        sys.exit(f"scan_chains: pin plan {path} has no {missing}")
+
+
+def take_nearest(candidates, point):
+    # Manhattan distance from the flop's centre to the pin
+    best = min(candidates, key=lambda unit: abs(unit[1] - point[0]) + abs(unit[2] - point[1]))
+    candidates.remove(best)
+    return best
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chains by location, with both ends beside the chain's pins.")
+    parser.add_argument("--flops", required=True, help="CSV of name, x and y in um")
+    parser.add_argument("--pins", required=True, help="pin plan CSV")
+    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--balance", type=float, default=0.10)
+    args = parser.parse_args()
+
+    units, synchronizers = make_units(read_flops(args.flops), args.top, args.rtl)
+    pins = read_pins(args.pins, args.chains)
+
+    # ENDS
+    # The scan pins stand together at one end of the south edge, so strips
+    # far from them would meet their ports over a long wire inside the port
+    # budget. Each chain starts and ends instead on a core flop of its own
+    # next to its pins, and the long wire becomes a link between two flops.
+    candidates = [unit for unit in units if len(unit[0]) == 1 and not ring_domain(unit)]
+    ends = []
+    for scan_in, scan_out in pins:
+        ends.append((take_nearest(candidates, scan_in), take_nearest(candidates, scan_out)))
+    taken = {unit[0][0] for pair in ends for unit in pair}
+    inner = [unit for unit in units if unit[0][0] not in taken or len(unit[0]) > 1]
+
+    chains = []
+    for (first, last), strip in zip(ends, partition(inner, args.chains)):
+        chains.append(first[0] + order(strip) + last[0])
+    lengths = [len(chain) for chain in chains]
+    if min(lengths) == 0 or max(lengths) > (1 + args.balance) * min(lengths):
+        sys.exit(f"scan_chains: chain lengths {lengths} are out of balance")
+
+    with open(args.output, "w", newline="") as out:
+        writer = csv.writer(out, lineterminator="\n")
+        writer.writerow(["chain", "position", "name"])
+        for index, chain in enumerate(chains):
+            for position, name in enumerate(chain):
+                writer.writerow([index, position, name])
+    span = max(abs(unit[1] - point[0]) + abs(unit[2] - point[1])
+               for pair, points in zip(ends, pins) for unit, point in zip(pair, points))
+    print(f"scan chains: {len(chains)}, lengths {min(lengths)} to {max(lengths)}, "
+          f"{synchronizers} synchronizers kept whole, ends within {span:.1f} um of their pins")
+
+
+if __name__ == "__main__":
+    main()
