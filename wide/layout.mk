@@ -140,10 +140,10 @@ outline: $(NETLIST)
 	$(PYTHON) wide/outline.py --netlist $(NETLIST) --output $(WIDE_OUTLINE) \
 	  --lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(PYTHON) flow/pin_plan.py --outline $(WIDE_OUTLINE) --plan $(WIDE_PIN_PLAN)
+	$(PYTHON) wide/pin_plan.py --outline $(WIDE_OUTLINE) --plan $(WIDE_PIN_PLAN)
 
 pin-plan:
-	$(PYTHON) flow/pin_plan.py --outline $(WIDE_OUTLINE) --plan $(WIDE_PIN_PLAN)
+	$(PYTHON) wide/pin_plan.py --outline $(WIDE_OUTLINE) --plan $(WIDE_PIN_PLAN)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pins: $(PNR_DIR)/2_pins.odb
