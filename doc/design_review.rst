@@ -292,7 +292,9 @@ Findings
      - No change. The other side is a multiple of 8, and clearing bit 2
        lowers the product by 4 only where it lies 4 to 7 above a multiple of
        8. No multiple of 8 lies between the two values, so the compare gives
-       the same result. Mutant 27 changes no port and stays listed.
+       the same result. Mutant 27 changes no port and stays listed. The
+       derivative keeps the estimator, and there the same mutant is number
+       26 of draw 11.
      - The ``thresholds`` case in ``test=outer`` puts site estimates at a
        balance threshold in 21 pairs, where one step of DH or DV changes the
        output.
@@ -310,10 +312,14 @@ Findings
        the cycle of the line's end. A line is handed only once its row r0+3
        is stored or the stripe has ended, so the rule that keeps a stripe's
        last two rows never holds a row of a handed line. Mutant 17 changes no
-       port and stays listed.
+       port and stays listed. The derivative keeps the stripe controller,
+       and its writer ends rows in the released cycles, so mutant 17 of its
+       draw 11 stays listed for the same reason.
      - Run 12: a copy of the RTL that forms the stuck head's release beside
        the real one found no cycle where they differ in the twelve runs and
-       in 12 sequences of 8 random stripes with stalls.
+       in 12 sequences of 8 random stripes with stalls. The same copy of
+       the derivative's RTL found none in its twelve runs, where a head read
+       inverted differed in 11 of them (run 32).
    * - S18
      - A stripe wider than 1,024 pixels keeps words 256 and up of each row
        in the ``hi`` macro of its buffer. A read enable that reaches buffer 0
@@ -353,7 +359,10 @@ Findings
      - The ``shortend`` case in ``test=malformed``: 120 output errors on
        lines 9 to 11 of the short stripe before the change, none after.
        Mutant 98 of draw 11 (a handed line judged with the registered end)
-       changes no port and stays listed (run 12).
+       changes no port and stays listed (run 12). In the derivative it is
+       mutant 99 of draw 11. A copy of its RTL with that release beside the
+       real one found no differing cycle in the twelve runs, and with the
+       registered end replaced by 1 it differed in 4 of them (run 32).
 
 Speed grade 1.2 GHz
 -------------------
@@ -775,6 +784,39 @@ rows below give each finding, its fix and what covers it.
        48,000.
      - The derivative's floorplan check (runs 31 and 32) and, once locked,
        the die goal from the frozen outline.
+   * - W5
+     - The writer keeps each even four-pixel word in ``low_q`` until the odd
+       word after it writes the macro word. Loaded on every edge instead
+       (mutant 90 of draw 11), ``low_q`` would hold the odd word itself if
+       that word waited for its write.
+     - minor
+     - No change. An odd word is formed after the even word of the same
+       row, and the word register changes only when a word is formed, so at
+       the edge that loads the odd word ``low_q`` takes the even word in
+       both designs. The row was granted before its even word left, and
+       stays granted until its last word, so the odd word is written in the
+       cycle after it is formed. Every row starts at an even word, and
+       padding continues in order. Mutant 90 changes no port and stays
+       listed.
+     - A copy of the RTL that compares the mutant's ``low_q`` with the real
+       one at every write of an odd word found no difference at 47,139
+       writes in the twelve runs, and no odd word that waited. A ``low_q``
+       loaded with odd words differed at 46,849 of them (run 32).
+   * - W6
+     - A read enable that reaches buffer 0 on every read of the window
+       (mutant 16 of draw 23, ``line_mask[0]`` stuck at 1). In release 1.4
+       it wrote the other macro of buffer 0 (row S18).
+     - minor
+     - No change. Each buffer is one macro, and a write takes its address
+       and write enable ahead of a read, so a write to buffer 0 in the same
+       cycle is unchanged. Otherwise the macro reads a word and reloads its
+       read data register and half select. The window takes a buffer's read
+       word only at a fixed latency after a read that it sent to that
+       buffer, and the memory test compares it only while it drives the
+       macro. Mutant 16 changes no port and stays listed.
+     - Every run passes with the mutant, which in the twelve runs adds
+       24,668 reads of buffer 0, 1,992 of them in a cycle that writes it
+       (run 32).
 
 The review did not reach scan chain balance, the clock-tap offsets up the
 84 um channels, or a core reset while a word is partly assembled. The chains
