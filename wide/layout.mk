@@ -132,7 +132,7 @@ $(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES
 	@cat $(PNR_DIR)/$*.figures $@
 
 .PHONY: wide-layout outline pin-plan floorplan pins pdn scan global-place place place-ci pnr \
-        congestion endpoint-units layout-image cts route eco final
+        congestion endpoint-units worst-paths ir-regions layout-image cts route eco final
 
 # OUTLINE AND PIN PLAN
 # Run at RTL freeze: both files are committed.
@@ -174,6 +174,36 @@ endpoint-units: $(PNR_DIR)/$(UNITS_STAGE).odb
 	  $(PNR) flow/endpoint_units.tcl > $(PNR_DIR)/$(UNITS_STAGE)_units.log 2>&1 || \
 	  { tail -n 40 $(PNR_DIR)/$(UNITS_STAGE)_units.log; exit 1; }
 	@sed -n '/^endpoints with/,/^wrote/p' $(PNR_DIR)/$(UNITS_STAGE)_units.log | grep -v '^wrote'
+
+# WORST PATHS
+# The worst paths of a routed stage in every mode, one an endpoint, at SS for
+# setup and FF for hold, sorted into the classes that the floorplan can cause.
+PATHS_STAGE ?= 9_eco
+PATH_COUNT ?= 20
+
+worst-paths: $(PNR_DIR)/$(PATHS_STAGE).odb $(PNR_DIR)/channels.csv
+	@for mode in $(MODES); do \
+	  echo "$(PATHS_STAGE)_$${mode}_paths: log in $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log"; \
+	  STAGE=$(PATHS_STAGE) MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(PNR_ENV) $(PNR) wide/worst_paths.tcl \
+	    > $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log 2>&1 || \
+	    { tail -n 40 $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log; exit 1; }; \
+	done
+	$(PYTHON) wide/path_classes.py --channels $(PNR_DIR)/channels.csv --count $(PATH_COUNT) --report \
+	  $(foreach kind,setup hold,$(foreach mode,$(MODES),$(mode):$(kind):$(PNR_DIR)/$(PATHS_STAGE)_$(mode)_worst_$(kind).json)) \
+	  | tee $(PNR_DIR)/$(PATHS_STAGE).paths
+
+# IR DROP BY REGION
+# The sign-off's static drop of each rail, worst over the macros, the
+# channels and the logic, for the workload and for the memory test.
+IR_DIRS ?= build/signoff/rze_wide/ir $(BUILD)/signoff-mbist/ir
+IR_SUPPLY ?= 0.7
+
+ir-regions: $(FINAL).def $(PNR_DIR)/channels.csv
+	@for dir in $(IR_DIRS); do \
+	  echo "ir regions: $$dir"; \
+	  $(PYTHON) wide/ir_regions.py --supply $(IR_SUPPLY) --def $(FINAL).def --channels $(PNR_DIR)/channels.csv \
+	    --voltage VDD:$$dir/VDD.voltage.csv VSS:$$dir/VSS.voltage.csv || exit 1; \
+	done
 
 # FINAL LAYOUT
 # The sign-off reads the final DEF, netlist and GDS of the layout folder.
