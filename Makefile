@@ -125,36 +125,55 @@ early: $(EARLY_INPUT)
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
-CI_STEPS := check-grade-files check-grade-files-fault bench bench4 bench4-fault model-test check-cases check-cases-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-depth-fault check-vt check-vt-fault check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults check-release-netlist check-release-netlist-fault check-views-fault \
-            check-frozen-sources check-frozen-sources-fault eco-bench check-spares-fault check-trim-fault metal-bench \
-            wide-bench wide-bench-fault wide-place
+# The first steps make the patched sources that several grades read, and the
+# lanes then run side by side, each its steps in order. A lane holds one
+# sign-off run of four jobs or one layout at a time. The derivative's layout
+# of eight threads opens its lane while the light checks open another, to
+# keep within the machine's 15 cores.
+CI_FIRST := ci-sources
+CI_LANE_layouts := wide-place place-ci eq early check-floorplan check-floorplan-faults check-depth check-vt \
+                   check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults \
+                   check-release-netlist check-release-netlist-fault
+CI_LANE_checks := check-grade-files check-grade-files-fault bench4 bench4-fault model-test check-cases check-cases-fault \
+                  check-depth-fault check-vt-fault check-views-fault check-frozen-sources check-frozen-sources-fault \
+                  check-spares-fault check-trim-fault bench eco-bench
+CI_LANE_benches := metal-bench wide-bench wide-bench-fault
+CI_LANES := layouts checks benches
+CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE='$(MAKE)' bash scripts/ci_lanes.sh --logs $(CI_LOGS) --first '$(CI_FIRST)' \
+	  $(foreach lane,$(CI_LANES),'$(lane): $(CI_LANE_$(lane))')
+
+# Every make call stamps the patched sources again, and two lanes doing so at
+# once clash over the stamp. Under CI_SOURCES_MADE, which the lanes set, a
+# grade's make therefore takes them as made by ci-sources.
+CI_SOURCES := eco-src metal-src wide-src wide-tb-src
+GRADE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory $(if $(CI_SOURCES_MADE),$(addprefix -o ,$(CI_SOURCES)))
+
+# Release 1.2's and 1.4's patched RTL and bench, and the derivative's bench
+.PHONY: ci-sources
+ci-sources:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide wide-src wide-tb-src
 
 # The ECO grade's bench, coverage and mutants, on the patched RTL and bench
 .PHONY: eco-bench
 eco-bench:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=eco bench
+	$(GRADE_MAKE) GRADE=eco bench
 
 # The metal fix's bench, coverage and mutants, on its patched RTL and bench
 .PHONY: metal-bench
 metal-bench:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal bench
+	$(GRADE_MAKE) GRADE=metal bench
 
 # The derivative's bench, coverage and mutants, and its row-start fault
 .PHONY: wide-bench wide-bench-fault
 wide-bench:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide bench
+	$(GRADE_MAKE) GRADE=wide bench
 
 wide-bench-fault:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide rowstart-fault
+	$(GRADE_MAKE) GRADE=wide rowstart-fault
 
 # The derivative's layout through global placement, with equivalence, the
 # early sign-off, and the floorplan check and its faults on that database
@@ -162,7 +181,7 @@ WIDE_PLACED := build/wide/pnr/5_global_place
 
 .PHONY: wide-place
 wide-place:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide place-ci eq early check-floorplan \
+	$(GRADE_MAKE) GRADE=wide place-ci eq early check-floorplan \
 	  check-floorplan-faults EQ_NETLIST=$(WIDE_PLACED).v EARLY_INPUT=$(WIDE_PLACED).def CHECK_DEF=$(WIDE_PLACED).def
 
 # OWN CHECKS
