@@ -319,7 +319,7 @@ Findings
        the real one found no cycle where they differ in the twelve runs and
        in 12 sequences of 8 random stripes with stalls. The same copy of
        the derivative's RTL found none in its twelve runs, where a head read
-       inverted differed in 11 of them (run 32).
+       inverted differed in 11 of them (run 33).
    * - S18
      - A stripe wider than 1,024 pixels keeps words 256 and up of each row
        in the ``hi`` macro of its buffer. A read enable that reaches buffer 0
@@ -362,7 +362,7 @@ Findings
        changes no port and stays listed (run 12). In the derivative it is
        mutant 99 of draw 11. A copy of its RTL with that release beside the
        real one found no differing cycle in the twelve runs, and with the
-       registered end replaced by 1 it differed in 4 of them (run 32).
+       registered end replaced by 1 it differed in 4 of them (run 33).
 
 Speed grade 1.2 GHz
 -------------------
@@ -801,7 +801,7 @@ rows below give each finding, its fix and what covers it.
      - A copy of the RTL that compares the mutant's ``low_q`` with the real
        one at every write of an odd word found no difference at 47,139
        writes in the twelve runs, and no odd word that waited. A ``low_q``
-       loaded with odd words differed at 46,849 of them (run 32).
+       loaded with odd words differed at 46,849 of them (run 33).
    * - W6
      - A read enable that reaches buffer 0 on every read of the window
        (mutant 16 of draw 23, ``line_mask[0]`` stuck at 1). In release 1.4
@@ -816,7 +816,7 @@ rows below give each finding, its fix and what covers it.
        macro. Mutant 16 changes no port and stays listed.
      - Every run passes with the mutant, which in the twelve runs adds
        24,668 reads of buffer 0, 1,992 of them in a cycle that writes it
-       (run 32).
+       (run 33).
 
 The review did not reach scan chain balance, the clock-tap offsets up the
 84 um channels, or a core reset while a word is partly assembled. The chains

@@ -340,3 +340,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,184
      - `32_wide_record.rst`
+   * - 33
+     - 23ed85d, clean clone
+     - derivative: mutant draws 11 and 23, survivors argued (rows W5, W6)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `33_wide_mutant_draws.rst`
