@@ -7,6 +7,7 @@ import hashlib
 import re
 import struct
 import sys
+from collections import Counter
 from pathlib import Path
 
 TOP = "rze"
@@ -83,8 +84,26 @@ def read_outline(path):
 
 
 # NETLIST
-def read_netlist(path, macro=MACRO):
-    """The top module's name, its ports as {bit: direction}, and its macro count."""
+# An instance's connections, each to a plain or an escaped net name, or to a
+# concatenation of them on a bus pin
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]*)\s*\)")
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return "{" + ",".join(net_name(part) for part in text[1:-1].split(",")) + "}"
+    return text.lstrip("\\")
+
+
+def read_netlist(path, macro=MACRO, detail=None):
+    """The top module's name, its ports as {bit: direction}, and its macro count.
+
+    A dict given as detail gets every instance as {name: (master, {pin: net})}
+    under "instances" and every assign as {net: source} under "assigns".
+    """
+    if detail is not None:
+        detail.update(instances={}, assigns={})
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
@@ -126,10 +145,19 @@ def read_netlist(path, macro=MACRO):
                     ports[bit] = kind
             continue
         if re.fullmatch(r"assign \S+ = \S+", body):
+            if detail is not None:
+                target, source = body[len("assign "):].split(" = ")
+                detail["assigns"][net_name(target)] = net_name(source)
             continue
         match = re.fullmatch(r"(\S+) (\\\S+ |\S+ ?)\((.*)\)", body)
         if match:
             macros += match.group(1) == macro
+            if detail is not None:
+                connections = match.group(3)
+                if CONNECTION.sub("", connections).replace(",", "").strip():
+                    raise Unparsed(path, start, statement)
+                pins = {pin: net_name(net) for pin, net in CONNECTION.findall(connections)}
+                detail["instances"][net_name(match.group(2))] = (match.group(1), pins)
             continue
         raise Unparsed(path, start, statement)
     if state != "after":
@@ -777,6 +805,240 @@ def check_sdc_sessions(path, sessions, against_helper, faults):
             f"as with the helper")
 
 
+# MACRO MAP
+# BIST_FAIL is two ring registers. Fail bit f, that of buffer f, is bit f % 8
+# of register 0x24 + f // 8, and every bit without a macro reads zero.
+MAP_HEADER = ["register", "bit", "reads", "buffer", "instance", "master", "x_um", "y_um", "orientation"]
+FAIL_REGISTERS = (0x24, 0x25)
+
+
+def read_components(path, master):
+    """{name: (x, y, orientation)} of the DEF's placed components of one master, in um."""
+    placed = {}
+    scale = None
+    inside = False
+    statement = ""
+    with open(path) as file:
+        for line_number, line in enumerate(file, 1):
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    scale = number(path, line_number, line.split()[3])
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            words = statement.split()
+            if len(words) > 2 and words[0] == "-" and words[2] == master:
+                match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+                if not match or scale is None:
+                    raise Unparsed(path, line_number, statement)
+                placed[words[1].replace("\\", "")] = (int(match.group(1)) / scale, int(match.group(2)) / scale,
+                                                      match.group(3))
+            statement = ""
+        else:
+            raise Unparsed(path, 1, "no complete COMPONENTS section")
+    return placed
+
+
+def check_map(path, def_path, macro, template, count, instances, faults):
+    with open(path) as file:
+        lines = [(index, line) for index, line in enumerate(file, 1) if not line.startswith("#")]
+    if not lines or [field.strip() for field in lines[0][1].split(",")] != MAP_HEADER:
+        raise Unparsed(path, lines[0][0] if lines else 1, lines[0][1] if lines else "no header")
+    placed = read_components(def_path, macro)
+    rows = {}
+    buffers = {}
+    for line_number, line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != len(MAP_HEADER) or fields[0] not in [f"0x{address:02X}" for address in FAIL_REGISTERS] \
+                or not fields[1].isdigit() or int(fields[1]) > 7 or fields[2] not in ("fail", "zero"):
+            raise Unparsed(path, line_number, line)
+        row = dict(zip(MAP_HEADER, fields))
+        key = (row["register"], int(row["bit"]))
+        if key in rows:
+            faults.append(f"bist map: {key[0]} bit {key[1]} is listed twice")
+        rows[key] = row
+        if row["reads"] == "zero":
+            if any(fields[3:]):
+                faults.append(f"bist map: {key[0]} bit {key[1]} reads zero and names a macro")
+            continue
+        if not row["buffer"].isdigit():
+            raise Unparsed(path, line_number, line)
+        buffer = int(row["buffer"])
+        if buffer in buffers:
+            faults.append(f"bist map: buffer {buffer} is listed twice")
+        buffers[buffer] = row
+        expected = (f"0x{FAIL_REGISTERS[0] + buffer // 8:02X}", buffer % 8)
+        if key != expected:
+            faults.append(f"bist map: buffer {buffer} at {key[0]} bit {key[1]}, expected {expected[0]} bit {expected[1]}")
+        name = row["instance"]
+        if name != template.format(buffer=buffer):
+            faults.append(f"bist map: buffer {buffer} is {name}, expected {template.format(buffer=buffer)}")
+        if row["master"] != macro:
+            faults.append(f"bist map: {name} is a {row['master']}, not a {macro}")
+        if name not in placed:
+            faults.append(f"bist map: {name} is not a {macro} of the DEF")
+        else:
+            x, y, orientation = placed[name]
+            for field, value in (("x_um", f"{x:.3f}"), ("y_um", f"{y:.3f}"), ("orientation", orientation)):
+                if row[field] != value:
+                    faults.append(f"bist map: {name} {field}: map '{row[field]}', DEF '{value}'")
+        if instances is not None and instances.get(name, (None,))[0] != macro:
+            faults.append(f"bist map: {name} is not a {macro} of the netlist")
+    for name in sorted(set(placed) - {row["instance"] for row in buffers.values()}):
+        faults.append(f"bist map: {name} is in the DEF and not in the map")
+    if len(placed) != count:
+        faults.append(f"bist map: the DEF holds {len(placed)} {macro}, expected {count}")
+    for address in FAIL_REGISTERS:
+        for bit in range(8):
+            register = f"0x{address:02X}"
+            if (register, bit) not in rows:
+                faults.append(f"bist map: no row for {register} bit {bit}")
+                continue
+            fail = (address - FAIL_REGISTERS[0]) * 8 + bit
+            if rows[(register, bit)]["reads"] != ("fail" if fail < count else "zero"):
+                faults.append(f"bist map: {register} bit {bit} reads {rows[(register, bit)]['reads']}, "
+                              f"expected {'fail' if fail < count else 'zero'}")
+    return f"map of {len(buffers)} macros to BIST_FAIL"
+
+
+# SCAN CHAINS
+# A chain is traced from its scan_out port back to its scan_in port through
+# each flop's SI and through the buffers, delay cells and inverters of its
+# links. Every stage of the kit's scan flop (QN only) inverts.
+LINK_CELL = re.compile(r"^(BUF|HB|INV)")
+
+
+def read_chains(path):
+    """{chain: [flop, ...]} in order from scan_in."""
+    chains = {}
+    with open(path) as file:
+        lines = list(enumerate(file, 1))
+    if not lines or lines[0][1].strip() != "chain,position,name":
+        raise Unparsed(path, 1, lines[0][1] if lines else "no header")
+    for line_number, line in lines[1:]:
+        fields = line.rstrip("\n").split(",")
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise Unparsed(path, line_number, line)
+        chain = chains.setdefault(int(fields[0]), [])
+        if int(fields[1]) != len(chain):
+            raise Unparsed(path, line_number, f"position {fields[1]} follows {len(chain) - 1}")
+        chain.append(fields[2].replace("\\", ""))
+    return chains
+
+
+def trace_chain(chain, detail, drivers):
+    """The flops of one chain from scan_in and the inverters of its links, or a fault."""
+    instances = detail["instances"]
+    net = f"scan_out[{chain}]"
+    flops = []
+    inverters = 0
+    for _ in range(len(instances) + len(detail["assigns"]) + 1):
+        if net in detail["assigns"]:
+            net = detail["assigns"][net]
+            continue
+        if net == f"scan_in[{chain}]":
+            return flops[::-1], inverters, None
+        if net not in drivers:
+            return flops, inverters, f"net {net} has no driver that a scan link may have"
+        name, pin = drivers[net]
+        master, pins = instances[name]
+        if pin == "QN" and "SI" in pins:
+            flops.append(name)
+            net = pins["SI"]
+        elif pin == "Y" and LINK_CELL.match(master) and "A" in pins:
+            inverters += master.startswith("INV")
+            net = pins["A"]
+        else:
+            return flops, inverters, f"the link at net {net} passes {name} ({master})"
+    return flops, inverters, "the trace does not end"
+
+
+def check_chains(path, lengths_path, detail, ports, faults):
+    chains = read_chains(path)
+    instances = detail["instances"]
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin in ("Y", "QN"):
+            if pin in pins:
+                drivers[pins[pin]] = (name, pin)
+    count = sum(port.startswith("scan_in[") for port in ports)
+    if sorted(chains) != list(range(count)):
+        faults.append(f"scan chains: {path} holds chains {sorted(chains)}, the netlist {count} scan_in ports")
+
+    # ORDER
+    parity = {}
+    for chain, listed in sorted(chains.items()):
+        flops, inverters, fault = trace_chain(chain, detail, drivers)
+        if fault:
+            faults.append(f"scan chains: chain {chain}: {fault}, {len(flops)} flops from scan_out[{chain}]")
+            continue
+        parity[chain] = (len(flops) + inverters) % 2
+        if flops != listed:
+            index = next((index for index, pair in enumerate(zip(flops, listed)) if pair[0] != pair[1]),
+                         min(len(flops), len(listed)))
+            faults.append(f"scan chains: chain {chain} position {index}: netlist "
+                          f"{flops[index] if index < len(flops) else 'ends'}, chain file "
+                          f"{listed[index] if index < len(listed) else 'ends'} ({len(flops)} and {len(listed)} flops)")
+    listed = [flop for chain in chains.values() for flop in chain]
+    scan_flops = {name for name, (master, pins) in instances.items() if "SI" in pins}
+    for flop in sorted(scan_flops - set(listed))[:5]:
+        faults.append(f"scan chains: scan flop {flop} is in no chain")
+    for flop in sorted(flop for flop, times in Counter(listed).items() if times > 1)[:5]:
+        faults.append(f"scan chains: {flop} is listed more than once")
+
+    # LENGTHS
+    with open(lengths_path) as file:
+        lines = [(index, line) for index, line in enumerate(file, 1) if not line.startswith("#")]
+    header = ["chain", "flops", "scan_in", "scan_out", "inverts"]
+    if not lines or lines[0][1].strip().split(",") != header:
+        raise Unparsed(lengths_path, lines[0][0] if lines else 1, lines[0][1] if lines else "no header")
+    stated = {}
+    for line_number, line in lines[1:]:
+        fields = line.strip().split(",")
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit() or fields[4] not in ("yes", "no"):
+            raise Unparsed(lengths_path, line_number, line)
+        stated[int(fields[0])] = fields[1:]
+    for chain in sorted(set(chains) | set(stated)):
+        expected = [str(len(chains.get(chain, []))), f"scan_in[{chain}]", f"scan_out[{chain}]",
+                    {0: "no", 1: "yes"}.get(parity.get(chain), "?")]
+        if stated.get(chain) != expected:
+            faults.append(f"scan lengths: chain {chain}: {','.join(stated.get(chain, ['missing']))}, "
+                          f"expected {','.join(expected)}")
+    lengths = sorted(len(chain) for chain in chains.values()) or [0]
+    return f"{len(chains)} chains of {lengths[0]} to {lengths[-1]} flops traced"
+
+
+# FINAL NETLIST
+# The hand-off netlist is the final netlist without the cells that have no
+# signal pins (fill, tap and decap cells).
+def check_final_netlist(path, macro, ports, detail, faults):
+    final = {}
+    _, final_ports, _ = read_netlist(path, macro, final)
+    if final_ports != ports:
+        faults.append(f"final netlist {path}: ports differ: "
+                      f"{', '.join(sorted(set(final_ports.items()) ^ set(ports.items()))[:5])}")
+    logical = {name: entry for name, entry in final["instances"].items() if entry[1]}
+    handed = detail["instances"]
+    for name in sorted(set(logical) - set(handed))[:5]:
+        faults.append(f"final netlist: {name} ({logical[name][0]}) is missing from the hand-off netlist")
+    for name in sorted(set(handed) - set(logical))[:5]:
+        faults.append(f"final netlist: {name} ({handed[name][0]}) is not in the final netlist")
+    changed = sorted(name for name in set(logical) & set(handed) if logical[name] != handed[name])
+    for name in changed[:5]:
+        faults.append(f"final netlist: {name} differs: {logical[name][0]} {sorted(logical[name][1].items())[:4]}, "
+                      f"hand-off {handed[name][0]} {sorted(handed[name][1].items())[:4]}")
+    if final["assigns"] != detail["assigns"]:
+        faults.append("final netlist: the assigns differ from the hand-off netlist's")
+    differ = len(set(logical) ^ set(handed)) + len(changed)
+    if differ > 5:
+        faults.append(f"final netlist: {differ} instances differ in all")
+    return f"{len(handed)} instances as in the final netlist"
+
+
 # RELEASE
 # The content of a file is its lines without comments and spacing, so that a
 # tool's header or layout does not count.
@@ -833,7 +1095,19 @@ def main():
     parser.add_argument("--digest", nargs="+", help="print the content digest of each file and stop")
     parser.add_argument("--readme")
     parser.add_argument("--def", dest="def_file", help="final DEF, whose supply straps the LEF pins must cover")
+    parser.add_argument("--first-release", action="store_true",
+                        help="no earlier release has this outline, so no LEF or pin plan is compared with one")
+    parser.add_argument("--macros", type=int, help="the number of line buffer macros that the netlist must hold")
+    parser.add_argument("--final-netlist", help="final netlist, which the hand-off netlist must equal but for "
+                                                "cells without signal pins")
+    parser.add_argument("--handoff-plan", help="the pin plan of the hand-off, which must equal --plan")
+    parser.add_argument("--bist-map", help="map of the macros to their BIST_FAIL bits, held to the DEF")
+    parser.add_argument("--map-instance", help="instance name of buffer {buffer}'s macro")
+    parser.add_argument("--chains", help="scan chain file, traced through the netlist")
+    parser.add_argument("--chain-lengths", help="length and inversion of each chain")
     args = parser.parse_args()
+    if args.release and args.first_release:
+        parser.error("--release and --first-release exclude each other")
 
     if args.digest:
         for path in args.digest:
@@ -854,7 +1128,8 @@ def main():
 
     faults = []
     named = [args.plan, args.outline, args.netlist, args.lef, args.gds, args.macro_lef, args.readme,
-             args.def_file, args.release, *args.liberty, *args.spef, *args.sdc]
+             args.def_file, args.release, *args.liberty, *args.spef, *args.sdc, args.final_netlist,
+             args.handoff_plan, args.bist_map, args.chains, args.chain_lengths]
     missing = [str(path) for path in named if path is not None and not Path(path).is_file()]
     for path in missing:
         faults.append(f"missing file {path}")
@@ -862,15 +1137,20 @@ def main():
         faults.append("the GDS needs --macro-lef")
     if args.sdc and not args.sdc_sessions:
         faults.append("the SDCs are not judged without --sdc-sessions")
-    if args.views and not (args.against_helper and args.release):
+    if args.views and not (args.against_helper and (args.release or args.first_release)):
         faults.append("the views are judged with --against-helper and --release")
+    if args.bist_map and not (args.def_file and args.map_instance and args.macros is not None):
+        faults.append("the macro map needs --def, --map-instance and --macros")
+    if bool(args.chains) != bool(args.chain_lengths):
+        faults.append("the scan chains are judged with --chains and --chain-lengths together")
 
     checked = []
     try:
         if not missing:
             plan = read_plan(args.plan)
             outline = read_outline(args.outline)
-            module, ports, macros = read_netlist(args.netlist, args.macro)
+            detail = {} if args.bist_map or args.chains or args.final_netlist else None
+            module, ports, macros = read_netlist(args.netlist, args.macro, detail)
             checked.append(f"netlist {len(ports)} ports")
             if module != TOP:
                 faults.append(f"the netlist's top is {module}, not {TOP}")
@@ -907,6 +1187,23 @@ def main():
                 if args.lef:
                     files["lef"] = args.lef
                 checked.append(check_release(args.release, files, faults))
+            if args.first_release:
+                checked.append("no earlier release of this outline")
+            if args.macros is not None:
+                if macros != args.macros:
+                    faults.append(f"the netlist holds {macros} {args.macro}, expected {args.macros}")
+                checked.append(f"{macros} {args.macro}")
+            if args.handoff_plan:
+                if Path(args.handoff_plan).read_bytes() != Path(args.plan).read_bytes():
+                    faults.append(f"pin plan {args.handoff_plan} differs from {args.plan}")
+                checked.append("pin plan")
+            if args.bist_map and args.def_file and args.map_instance and args.macros is not None:
+                checked.append(check_map(args.bist_map, args.def_file, args.macro, args.map_instance, args.macros,
+                                         detail["instances"], faults))
+            if args.chains and args.chain_lengths:
+                checked.append(check_chains(args.chains, args.chain_lengths, detail, ports, faults))
+            if args.final_netlist:
+                checked.append(check_final_netlist(args.final_netlist, args.macro, ports, detail, faults))
     except Unparsed as error:
         faults.append(str(error))
 

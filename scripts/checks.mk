@@ -277,18 +277,22 @@ check-frozen-sources-fault:
 # Runs the timer on one SDC: $(1) the SDC, $(2) its report, $(3) 1 where the
 # file must stand alone, $(4) the netlist, $(5) the parasitics or nothing. A
 # session that stops leaves its report short, which the check counts as not
-# judged.
+# judged. A grade with another macro names its own session script.
+VIEW_SDC_TIME ?= flow/views_sdc_time.tcl
 view_sdc_session = rm -f $(2) $(2).sdc; \
 	VIEW_SDC=$(1) SDC_REPORT=$(2) SDC_STANDALONE=$(3) VIEW_NETLIST=$(4) VIEW_SPEF=$(5) $(PNR_ENV) \
-	  $(PNR) flow/views_sdc_time.tcl > $(2).log 2>&1 || echo "timer session on $(1) stopped, see $(2).log"
+	  $(PNR) $(VIEW_SDC_TIME) > $(2).log 2>&1 || echo "timer session on $(1) stopped, see $(2).log"
 
 # Each mode is timed twice on the hand-off netlist and parasitics, from the
 # grade's own SDC with the sign-off helper and from the stand-alone SDC in
 # the folder $(1) without it. The LEF and the pin plan must be those of the
 # release that VIEWS_RELEASE records, release 1.0's for the released grades.
+# A grade whose outline no release has yet leaves VIEWS_RELEASE empty and
+# says so in VIEWS_OPTIONS, which also holds the grade's further checks.
 VIEWS_PLAN ?= flow/pin_plan.csv
 VIEWS_OUTLINE ?= flow/outline.tcl
 VIEWS_RELEASE ?= tests/cases/views_release.txt
+VIEWS_OPTIONS ?=
 VIEW_SDC_CHECKS = $(PNR_DIR)/views/sdc_check
 define view_sdc_sessions
 	@rm -rf $(VIEW_SDC_CHECKS)
@@ -304,7 +308,7 @@ CHECK_VIEW_SDC = $(PYTHON) scripts/check_views.py --plan $(VIEWS_PLAN) --outline
 check-views:
 	$(call view_sdc_sessions,$(VIEWS_DIR))
 	$(CHECK_VIEW_SDC) --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/$(BUFFER_MACRO).lef --macro $(BUFFER_MACRO) \
-	  --def $(FINAL).def --release $(VIEWS_RELEASE)
+	  --def $(FINAL).def $(if $(VIEWS_RELEASE),--release $(VIEWS_RELEASE)) $(VIEWS_OPTIONS)
 
 # The clk_core reference pin of the func SDC is swapped for that of shift,
 # which the comparison with the helper must find. This needs a layout, so CI
