@@ -9,3 +9,4 @@ include wide/sources.mk
 include wide/bench.mk
 include wide/layout.mk
 include wide/checks.mk
+include wide/views.mk
