@@ -179,6 +179,69 @@ The port figures come from the views that ``make GRADE=metal views`` built
 from run 27's layout and from release 1.3's views built in the same folder,
 timed in the views' own sessions.
 
+Release 1.5
+-----------
+
+Release 1.5 is a second product with release 1.4's function, ports, clocks,
+modes and port budgets, in which each of the seven line buffers is one
+``fakeram_256x128`` instead of a pair of ``fakeram_256x64`` (doc/plan.rst,
+Derivative with 256x128 line buffers, release 1.5). Its outline, pin
+positions, macro row and power grid are its own, so the chip takes it as a
+new block, not as a change of masks of release 1.4. The views come from
+build/wide/views (``make GRADE=wide views``), and wide/views.rst describes
+them. Against release 1.4 the integrator changes the following:
+
+==================  ============================================================
+item                release 1.5 against release 1.4
+==================  ============================================================
+outline             die 281.664 by 115.560 um (core 279.504 by 112.050 um)
+                    instead of 285.336 by 111.24 um, so 3.672 um narrower and
+                    4.32 um taller, still abutting the stream switch with its
+                    south edge
+pins                the same 124 pins, groups, order, layer and spacing on the
+                    south edge, each 1.824 um further west (``clk_core`` at
+                    x = 140.844 um), as wide/pin_plan.csv lists them
+macros              7 ``fakeram_256x128`` (16.72 by 84 um) in the west part of
+                    the north edge instead of 14 ``fakeram_256x64`` along it,
+                    so the chip GDS needs the 256x128 macro's layout in place
+                    of its abstract
+BIST_FAIL           bit ``b`` of 0x24 is buffer ``b``'s macro (``b`` = 0 to 6),
+                    bit 7 of 0x24 and all of 0x25 read zero. ``bist_map.csv``
+                    gives each macro's instance, place and bit
+power               VDD and VSS are 26 M9 straps each, from y = 2.421 to
+                    114.489 um, at the released pitch and first positions.
+                    Each macro is counted at 7.0 mW on top of its Liberty
+                    power, so the macros count 69.9 mW as in release 1.4
+scan                the 16 chains have other flops and lengths, which
+                    ``scan_chains.csv`` and ``scan_lengths.csv`` give
+timing              the same port budgets, with clock arrivals and reference
+                    registers of the new layout, so the chip reads them from
+                    the release's timing models and SDCs
+==================  ============================================================
+
+The hand-off holds the views of release 1.4 except the spare map, and three
+more tables: ``pin_plan.csv``, ``scan_lengths.csv`` (each chain's length and
+whether it inverts) and ``bist_map.csv`` (the macros against their BIST_FAIL
+bits). Software that reads BIST_FAIL must use the new map. BIST_DONE and
+BIST_PASS keep their meaning, and the test takes 5,208 core cycles as in
+release 1.4 (run 32).
+
+In run 32, the first full pass of the derivative, the block drew 94.2 mW in
+the workload at TT, 70.0 mW of it in the macros, and 84.9 mW in mbist. The
+worst static drop was 0.42% in func and 0.45% in mbist, so the block leaves
+the levels above at least 2.55% on each rail. These figures are estimates,
+because the macro power rests on its typical-only view and the locked
+7.0 mW. The straps are those of run 32's final DEF.
+
+Spare cells are described in the spare map file wide/spare_map.csv. The
+chip's flow must keep every cell that it lists, with its tie nets, so that a
+later fix can be made in metal alone.
+
+``make GRADE=wide check-views`` holds the views to the derivative's own pin
+plan, outline, final netlist and final DEF. No earlier release has this
+outline, so the LEF and the pin plan are compared with no release's digests
+until release 1.5 records its own.
+
 Pins
 ----
 
