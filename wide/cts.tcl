@@ -305,5 +305,16 @@ dict for {channel offsets} $taps {
 close $figures
 report_design_area
 
+# PORT BUFFERS
+# Hold repair after routing swapped stream input buffers for delay cells
+# although no hold path through them needed it (out_ready's buffer, from
+# 27 to 53 ps, which its setup path to the output FIFO then paid). The
+# buffers keep their cells, and hold cells go behind them where needed.
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 write_db $pnr_dir/7_cts.odb
 write_def $pnr_dir/7_cts.def
