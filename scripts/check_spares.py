@@ -38,13 +38,14 @@ CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(CK)?(BUF|INV|HB)")
 INVERTER = re.compile(r"^(CK)?INV")
 
-# Clock gates by instance name. Spares may sit only behind the first two.
+# Clock gates by instance name, release 1.3's unless a grade names its own.
+# Spares may sit only behind the allowed ones.
 GATE_NAMES = (
-    (re.compile(r"^u_datapath_gate\.u_cell$"), "datapath"),
-    (re.compile(r"^u_writer_gate\.u_cell$"), "writer"),
-    (re.compile(r"^u_mbist_gate\.u_cell$"), "mbist"),
-    (re.compile(r"^u_linebuf\.g_pair\[\d+\]\.u_data_(lo|hi)_gate\.u_cell$"), "data"),
-    (re.compile(r"^u_out_fifo\.g_entry\[\d+\]\.u_gate\.u_cell$"), "data"),
+    ("datapath", r"^u_datapath_gate\.u_cell$"),
+    ("writer", r"^u_writer_gate\.u_cell$"),
+    ("mbist", r"^u_mbist_gate\.u_cell$"),
+    ("data", r"^u_linebuf\.g_pair\[\d+\]\.u_data_(lo|hi)_gate\.u_cell$"),
+    ("data", r"^u_out_fifo\.g_entry\[\d+\]\.u_gate\.u_cell$"),
 )
 ALLOWED_GATES = ("none", "datapath", "writer")
 
@@ -140,13 +141,14 @@ def read_lefs(paths):
 # million components stays small in memory.
 
 class Component:
-    __slots__ = ("master", "x", "y", "orient")
+    __slots__ = ("master", "x", "y", "orient", "halo")
 
-    def __init__(self, master, x, y, orient):
+    def __init__(self, master, x, y, orient, halo=None):
         self.master = master
         self.x = x
         self.y = y
         self.orient = orient
+        self.halo = halo
 
 
 class Layout:
@@ -271,7 +273,16 @@ def read_components(layout, lines):
                 except (IndexError, ValueError):
                     raise InputError(f"{layout.path}:{number}: unparsed placement: {text[:100]}")
                 break
-        layout.components[unescape(tokens[1])] = Component(master, x, y, orient)
+        halo = None
+        if "HALO" in tokens:
+            index = tokens.index("HALO")
+            try:
+                halo = tuple(int(token) for token in tokens[index + 1:index + 5])
+                if len(halo) != 4:
+                    raise ValueError
+            except ValueError:
+                raise InputError(f"{layout.path}:{number}: unparsed halo: {text[:100]}")
+        layout.components[unescape(tokens[1])] = Component(master, x, y, orient, halo)
     return held
 
 
@@ -364,6 +375,27 @@ def read_names(path):
 
 # CHAIN AND MAP FILES
 
+def read_channels(path):
+    # The floorplan's channels: x0, x1 and y0 in um of each
+    channels = []
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.DictReader(handle)
+            missing = [key for key in ("x0", "x1", "y0") if key not in (reader.fieldnames or [])]
+            if missing:
+                raise InputError(f"{path}: no column {', '.join(missing)}")
+            for row in reader:
+                try:
+                    channels.append((float(row["x0"]), float(row["x1"]), float(row["y0"])))
+                except (TypeError, ValueError):
+                    raise InputError(f"{path}:{reader.line_num}: unparsed: {row}")
+    except OSError as error:
+        raise InputError(f"cannot read channel file {path}: {error.strerror}")
+    if not channels:
+        raise InputError(f"{path}: no channel")
+    return channels
+
+
 def read_chain_file(path):
     chains = defaultdict(list)
     try:
@@ -432,25 +464,54 @@ class Design:
     def um(self, value):
         return value / self.units
 
+    def size(self, c):
+        master = self.masters[c.master]
+        if master.width is None:
+            raise InputError(f"{c.master} has no SIZE in the LEF")
+        if c.orient in ("E", "W", "FE", "FW"):
+            return master.height, master.width
+        return master.width, master.height
+
     def find_macro_row(self):
-        macros = [(name, c) for name, c in self.components.items() if self.masters[c.master].kind == "BLOCK"]
+        # The channels lie between the macros of the row, or where a channel
+        # file gives them. A channel reaches up from the row's bottom.
+        macros = [(name, c) for name, c in self.components.items() if self.masters[c.master].kind == "BLOCK"
+                  and (self.options.macro is None or c.master == self.options.macro)]
         placed = [(name, c) for name, c in macros if c.x is not None]
+        self.halos = []
+        for name, c in placed:
+            if c.halo:
+                width, height = self.size(c)
+                left, bottom, right, top = (self.um(value) for value in c.halo)
+                self.halos.append((name, self.um(c.x) - left, self.um(c.y) - bottom,
+                                   self.um(c.x) + width + right, self.um(c.y) + height + top))
         if not placed:
             self.row_bottom = None
             self.channels = []
             return
         self.row_bottom = min(self.um(c.y) for _, c in placed)
+        if self.options.channels:
+            self.channels = [(x0, x1, y0) for x0, x1, y0 in read_channels(self.options.channels)]
+            return
         row = []
         for name, c in placed:
             if abs(self.um(c.y) - self.row_bottom) > 1e-6:
                 continue
-            master = self.masters[c.master]
-            if master.width is None:
-                raise InputError(f"macro {c.master} has no SIZE in the LEF")
-            width = master.height if c.orient in ("E", "W", "FE", "FW") else master.width
+            width, _ = self.size(c)
             row.append((self.um(c.x), self.um(c.x) + width))
         row.sort()
-        self.channels = [(left[1], right[0]) for left, right in zip(row, row[1:]) if right[0] - left[1] > 1e-6]
+        self.channels = [(left[1], right[0], self.row_bottom) for left, right in zip(row, row[1:])
+                         if right[0] - left[1] > 1e-6]
+
+    def region_of_cell(self, x, y):
+        # Without a channel file every cell from the row's bottom up is a
+        # channel's, as in release 1.3's layout, whose macros span the row.
+        if not self.options.channels:
+            return "channel" if y >= self.row_bottom - 1e-9 else "row"
+        for left, right, bottom in self.channels:
+            if left - 1e-9 <= x < right - 1e-9 and y >= bottom - 1e-9:
+                return "channel"
+        return "row"
 
     def find_spares(self):
         self.bad_names = []
@@ -511,9 +572,9 @@ class Design:
         if position is None:
             return ""
         x, y = position
-        if self.row_bottom is not None and y >= self.row_bottom - self.options.channel_foot:
-            for left, right in self.channels:
-                if left <= x <= right:
+        if self.row_bottom is not None:
+            for left, right, bottom in self.channels:
+                if left <= x <= right and y >= bottom - self.options.channel_foot:
                     return "channel"
         return "row"
 
@@ -592,7 +653,7 @@ class Design:
                     raise TraceError(f"{instance} {upstream} is open")
             if len(gates) > 1:
                 raise TraceError(f"net {leaf} lies behind {len(gates)} clock gates: {', '.join(gates)}")
-            gate = gate_of(gates[0]) if gates else "none"
+            gate = gate_of(gates[0], self.options.gate_patterns) if gates else "none"
             trace = {"gate": gate, "domain": domain, "gate_cell": gates[0] if gates else "", "fault": None}
         except TraceError as error:
             trace = {"gate": "", "domain": "", "gate_cell": "", "fault": str(error)}
@@ -645,8 +706,8 @@ class TraceError(Exception):
     pass
 
 
-def gate_of(instance):
-    for pattern, gate in GATE_NAMES:
+def gate_of(instance, gates):
+    for gate, pattern in gates:
         if pattern.match(instance):
             return gate
     return "unknown"
@@ -699,6 +760,18 @@ def check_reach(design, options):
         verdict.fault("names that do not parse", f"{name}: not spare_c<nn>_<cell><k> nor spare_f<nn>")
     for text in design.mix_faults:
         verdict.fault("faults of the mix", text)
+    for name in sorted({**design.gates, **design.flops}):
+        c = design.components[name]
+        if c.x is None:
+            continue
+        x0, y0 = design.um(c.x), design.um(c.y)
+        width, height = design.size(c)
+        for macro, left, bottom, right, top in design.halos:
+            if x0 < right - 1e-9 and x0 + width > left + 1e-9 and y0 < top - 1e-9 and y0 + height > bottom + 1e-9:
+                verdict.fault("spares in a macro halo", f"{name} at ({x0:.3f}, {y0:.3f}) lies in the halo of {macro}")
+        cluster = design.gates[name][0] if name in design.gates else design.flops[name]
+        if design.clusters.get(cluster, {}).get("region") == "row" and design.region_of_cell(x0, y0) == "channel":
+            verdict.fault("row spares in a channel", f"{name} of {cluster} at ({x0:.3f}, {y0:.3f}) lies in a channel")
 
     complete = [c for c, data in design.clusters.items() if data["complete"] and data["anchor"]]
     regions = Counter(design.clusters[c]["region"] for c in complete)
@@ -713,7 +786,7 @@ def check_reach(design, options):
             verdict.fault("unplaced cells", f"{name} ({c.master}) is not placed")
             continue
         x, y = design.um(c.x), design.um(c.y)
-        region = "channel" if y >= design.row_bottom - 1e-9 else "row"
+        region = design.region_of_cell(x, y)
         cells[region] += 1
         cluster, distance = design.nearest_cluster(x, y)
         if cluster is None:
@@ -737,7 +810,7 @@ def check_reach(design, options):
         verdict.note(f"spare flops: {sum(held.values())} in {len(held)} clusters, at most "
                      f"{max(held.values())} in one, farthest {far[0]:.3f} um from its cluster's first cell ({far[1]})")
 
-    labels = {"row": "below the row", "channel": "in the channels"}
+    labels = {"row": "outside the channels" if options.channels else "below the row", "channel": "in the channels"}
     for region in ("row", "channel"):
         if worst[region] is None:
             verdict.note(f"worst reach {labels[region]}: none, {cells[region]} cells")
@@ -746,7 +819,7 @@ def check_reach(design, options):
             verdict.note(f"worst reach {labels[region]}: {distance:.3f} um, {name} at "
                          f"{design.position(name)} from {cluster}, {cells[region]} cells")
     figures = (f"{len(complete)} clusters ({regions['row']} row, {regions['channel']} channel) of "
-               f"{CLUSTER_SIZE} cells, worst reach {fmt_worst(worst['row'])} below the row and "
+               f"{CLUSTER_SIZE} cells, worst reach {fmt_worst(worst['row'])} {labels['row']} and "
                f"{fmt_worst(worst['channel'])} in the channels")
     return verdict.report(figures)
 
@@ -864,7 +937,7 @@ def check_clocks(design, options):
             verdict.fault("untraced clocks", f"{name}: {trace['fault']}")
             continue
         classes[(trace["domain"], trace["gate"])] += 1
-        if trace["gate"] not in ALLOWED_GATES:
+        if trace["gate"] not in options.allowed_gates:
             verdict.fault("flops on forbidden leaves", f"{name} on leaf {leaf} behind {trace['gate_cell']} "
                           f"({trace['gate']}), which spares must not use")
         if trace["domain"] == "ring":
@@ -955,6 +1028,9 @@ def added_report(design, options, verdict, spares_on):
 
 # CHAINS
 
+POLARITY = {"yes": "inverting", "no": "not inverting", "any": "polarity by length"}
+
+
 def check_chains(design, options):
     verdict = Verdict("chains", options.list)
     chain_file = read_chain_file(options.chain_file)
@@ -984,19 +1060,25 @@ def check_chains(design, options):
                           f"chain file {there} ({len(stages)} against {len(listed)} stages)")
 
     lengths = {chain: len(stages) for chain, (stages, _) in traced.items()}
-    if len(set(lengths.values())) > 1:
+    if not options.balance and len(set(lengths.values())) > 1:
         verdict.fault("unequal chains", f"chain lengths differ, from {min(lengths.values())} "
                       f"to {max(lengths.values())}")
+    if options.balance and lengths and max(lengths.values()) > (1 + options.balance) * min(lengths.values()):
+        verdict.fault("unbalanced chains", f"the longest chain of {max(lengths.values())} is more than "
+                      f"{100 * options.balance:g}% above the shortest of {min(lengths.values())}")
 
     where = {}
     for chain, (stages, inverters) in sorted(traced.items()):
         for name in stages:
             where[name] = chain
         inverting = (len(stages) + inverters) % 2 == 1
-        if inverting != (options.inverting == "yes"):
+        if options.inverting != "any" and inverting != (options.inverting == "yes"):
             verdict.fault("chains of the wrong polarity", f"chain {chain}: {len(stages)} stages and {inverters} "
                           f"link inverters, {'inverting' if inverting else 'not inverting'}, "
                           f"the release's chains {'invert' if options.inverting == 'yes' else 'do not invert'}")
+        for end, name in (("first", stages[0] if stages else None), ("last", stages[-1] if stages else None)):
+            if name in design.flops:
+                verdict.fault("spares at chain ends", f"{name} is the {end} stage of chain {chain}")
     per_chain = Counter(where[name] for name in design.flops if name in where)
     for chain in sorted(traced):
         if per_chain[chain] != options.per_chain:
@@ -1008,8 +1090,13 @@ def check_chains(design, options):
     if len(design.flops) != options.flops:
         verdict.fault("spare counts", f"{len(design.flops)} spare flops in the DEF, expected {options.flops}")
 
+    # A strip spans the base chain's flops without its spares and without the
+    # given number of stages at each end, which may stand beside the pins.
     strips = {}
     for chain, names in base.items():
+        names = [n for n in names if not SPARE.match(n)]
+        if options.strip_ends:
+            names = names[options.strip_ends:-options.strip_ends]
         xs = [design.um(design.components[n].x) for n in names
               if n in design.components and design.components[n].x is not None]
         if len(xs) < len(names):
@@ -1040,9 +1127,12 @@ def check_chains(design, options):
     spares = ", ".join(str(per_chain[c]) for c in sorted(traced))
     edge = "none" if farthest is None else f"{farthest[0]:.3f} um ({farthest[1]}, chain {farthest[2]})"
     figures = (f"{len(traced)} chains of {'/'.join(map(str, spread))} stages, "
-               f"{options.inverting == 'yes' and 'inverting' or 'not inverting'}, spares per chain {spares}, "
+               f"{POLARITY[options.inverting]}, spares per chain {spares}, "
                f"farthest spare from its strip edge {edge}")
     verdict.note("lengths " + (" ".join(f"{c}:{n}" for c, n in sorted(lengths.items())) or "none traced"))
+    if options.inverting == "any":
+        verdict.note("inverting chains " + (" ".join(str(c) for c, (stages, inverters) in sorted(traced.items())
+                                                     if (len(stages) + inverters) % 2) or "none"))
     return verdict.report(figures)
 
 
@@ -1132,6 +1222,12 @@ def main():
     parser.add_argument("--reach-channel", type=float, default=50.0)
     parser.add_argument("--channel-foot", type=float, default=3.0,
                         help="um below the macro row down to which a cluster in a channel's span is the channel's")
+    parser.add_argument("--macro", help="master of the row's macros; any block if not given")
+    parser.add_argument("--channels", help="the floorplan's channel file, where the channels are not the gaps of the row")
+    parser.add_argument("--gate", action="append", metavar="KIND=PATTERN",
+                        help="a clock gate kind and its instance names, in place of release 1.3's")
+    parser.add_argument("--allowed-gates", default=",".join(ALLOWED_GATES),
+                        help="gate kinds, comma separated, whose leaves spare flops may take")
     parser.add_argument("--tie-max", type=int, default=16)
     parser.add_argument("--leaf-max", type=int, default=2)
     parser.add_argument("--ungated-min", type=int, default=16)
@@ -1143,9 +1239,19 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--per-chain", type=int, default=4)
     parser.add_argument("--flops", type=int, default=64)
-    parser.add_argument("--inverting", choices=("yes", "no"), default="yes")
+    parser.add_argument("--inverting", choices=("yes", "no", "any"), default="yes")
+    parser.add_argument("--balance", type=float, default=0.0,
+                        help="longest chain over the shortest less one; 0 asks for equal chains")
+    parser.add_argument("--strip-ends", type=int, default=0, help="stages at each end of a base chain left out of its strip")
     parser.add_argument("--list", type=int, default=10, help="faults listed per kind")
     options = parser.parse_args()
+    try:
+        options.gate_patterns = [(kind, re.compile(pattern)) for kind, pattern in
+                                 (item.split("=", 1) for item in options.gate)] if options.gate else \
+            [(kind, re.compile(pattern)) for kind, pattern in GATE_NAMES]
+    except (ValueError, re.error) as error:
+        parser.error(f"--gate takes KIND=PATTERN: {error}")
+    options.allowed_gates = tuple(options.allowed_gates.split(","))
 
     checks = CHECKS if options.check == "all" else (options.check,)
     sections = set()

@@ -383,7 +383,10 @@ check-views-fault:
 # The spare layout against the plan's rules: reach and mix, ties, spare flop
 # clocks, chains, and the committed spare map against the database. Release
 # 1.0's chain order sets the strips, and the DEFs of releases 1.0 and 1.2 give
-# the registers that each touched leaf has gained since release 1.0.
+# the registers that each touched leaf has gained since release 1.0. A grade
+# with spares of its own names its files, leaves out the earlier DEFs where
+# it has none, and gives its macro, channels, clock gates and chain rules in
+# SPARE_OPTIONS.
 SPARE_DEF ?= $(PNR_DIR)/final.def
 SPARE_MAP ?= spare/spare_map.csv
 SPARE_CHAINS ?= $(PNR_DIR)/scan_chains.csv
@@ -391,7 +394,8 @@ SPARE_STRIPS ?= build/pnr/scan_chains.csv
 SPARE_BASE_DEF ?= build/pnr/final.def
 SPARE_START_DEF ?= build/eco/pnr/final.def
 SPARE_LEFS ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	$(PLATFORM_DIR)/lef/$(BUFFER_MACRO).lef
+SPARE_OPTIONS ?=
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py
 
 .PHONY: check-spares check-spares-fault
@@ -399,13 +403,17 @@ CHECK_SPARES = $(PYTHON) scripts/check_spares.py
 check-spares: $(GRADE_FILE)
 	@$(CHECK_GRADE) --file $(SPARE_DEF) --file $(SPARE_CHAINS)
 	$(CHECK_SPARES) all --def $(SPARE_DEF) --map $(SPARE_MAP) --chain-file $(SPARE_CHAINS) \
-	  --strips-from $(SPARE_STRIPS) --base-def $(SPARE_BASE_DEF) --start-def $(SPARE_START_DEF) \
-	  --lef $(SPARE_LEFS)
+	  --strips-from $(SPARE_STRIPS) $(if $(SPARE_BASE_DEF),--base-def $(SPARE_BASE_DEF)) \
+	  $(if $(SPARE_START_DEF),--start-def $(SPARE_START_DEF)) --lef $(SPARE_LEFS) $(SPARE_OPTIONS)
 
 # SPARE FAULTS
 # The small case passes every check with limits scaled to its size. Each
 # planted fault is a copy of it in its own folder and must fail its check
-# with its own line.
+# with its own line. A grade with a case of its own names its fault target.
+SPARE_FAULTS ?= check-spares-fault-small
+
+check-spares-fault: $(SPARE_FAULTS)
+
 SPARE_CASE := tests/cases/spare
 SPARE_FAULT_DIR := $(CHECKS_DIR)/spare_faults
 
@@ -424,7 +432,8 @@ define spare_fault
 	@grep -q '^spare [a-z]* check: FAIL, ' $(SPARE_FAULT_DIR)/$(1).txt
 endef
 
-check-spares-fault:
+.PHONY: check-spares-fault-small
+check-spares-fault-small:
 	rm -rf $(SPARE_FAULT_DIR)
 	$(PYTHON) $(SPARE_CASE)/make_faults.py --output $(SPARE_FAULT_DIR)
 	$(call small_spares,all,$(SPARE_FAULT_DIR)/good) --base-def $(SPARE_FAULT_DIR)/good/base.def \
