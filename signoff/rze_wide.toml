@@ -65,7 +65,7 @@ model = ["wide/tb/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into sixteen chains after placement; scan_out is tied low in the RTL"
+reason = "flops are swapped for scan flops and stitched into sixteen chains after placement, four spare scan flops with their D tied low in each; scan_out is tied low in the RTL"
 
 # CROSSINGS
 [[crossing]]

@@ -5,6 +5,7 @@ read_constraints $::env(FLOW_SDC)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 {*}$global_place_options
+source wide/spares.tcl
 
 # SCAN CHAINS
 # Sixteen chains are cut from the placed flops by location, each starting and
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 close $flop_file
 puts [exec $::env(PYTHON) wide/scan_chains.py --flops $pnr_dir/scan_flops.csv --chains 16 --pins wide/pin_plan.csv \
-  --output $pnr_dir/scan_chains.csv --top $::env(TOP) --rtl {*}$::env(RTL_FILES)]
+  --output $pnr_dir/scan_chains.csv --top $::env(TOP) {*}$scan_chain_options --rtl {*}$::env(RTL_FILES)]
 
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

@@ -50,7 +50,7 @@ $(PNR_DIR)/4_scan.md5: $(PNR_DIR)/3_pdn.md5 FORCE
 	$(call content_stamp,$< flow/scan_swap.tcl $(STAGE_DEPS),)
 
 $(PNR_DIR)/5_global_place.md5: $(PNR_DIR)/4_scan.md5 FORCE
-	$(call content_stamp,$< wide/global_place.tcl wide/scan_chains.py flow/scan_chains.py $(WIDE_PIN_PLAN) $(RTL_FILES) $(STAGE_DEPS),$(TOP) $(RTL_FILES))
+	$(call content_stamp,$< wide/global_place.tcl wide/spares.tcl wide/spare_plan.py spare/plan.py spare/clock_leaves.tcl wide/scan_chains.py flow/scan_chains.py $(WIDE_PIN_PLAN) $(RTL_FILES) $(STAGE_DEPS),$(TOP) $(RTL_FILES))
 
 $(PNR_DIR)/6_place.md5: $(PNR_DIR)/5_global_place.md5 FORCE
 	$(call content_stamp,$< flow/place.tcl $(STAGE_DEPS),)

@@ -36,9 +36,15 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
     parser.add_argument("--output", required=True)
     parser.add_argument("--balance", type=float, default=0.10)
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which take no chain end")
+    parser.add_argument("--spares-per-chain", type=int, default=0)
     args = parser.parse_args()
 
-    units, synchronizers = make_units(read_flops(args.flops), args.top, args.rtl)
+    flops = read_flops(args.flops)
+    spares = [flop for flop in flops if args.spare_prefix and flop[0].startswith(args.spare_prefix)]
+    if len(spares) != args.spares_per_chain * args.chains:
+        sys.exit(f"scan_chains: {len(spares)} spare flops, expected {args.spares_per_chain} for each chain")
+    units, synchronizers = make_units([flop for flop in flops if flop not in spares], args.top, args.rtl)
     pins = read_pins(args.pins, args.chains)
 
     # ENDS
@@ -53,8 +59,23 @@ def main():
     taken = {unit[0][0] for pair in ends for unit in pair}
     inner = [unit for unit in units if unit[0][0] not in taken or len(unit[0]) > 1]
 
+    strips = partition(inner, args.chains)
+
+    # SPARES
+    # The spare flops were planned in the strips, a fixed number in each. They
+    # are shared out from west to east, held to their strips, and ordered
+    # with the strip's own flops between the chain's two ends.
+    spares.sort(key=lambda flop: (flop[1], flop[2]))
+    for index, strip in enumerate(strips):
+        share = spares[index * args.spares_per_chain:(index + 1) * args.spares_per_chain]
+        low, high = min(unit[1] for unit in strip), max(unit[1] for unit in strip)
+        outside = [name for name, x, _ in share if not low <= x <= high]
+        if outside:
+            sys.exit(f"scan_chains: spares {outside} lie outside strip {index} ({low:.1f} to {high:.1f} um)")
+        strip.extend(([name], x, y) for name, x, y in share)
+
     chains = []
-    for (first, last), strip in zip(ends, partition(inner, args.chains)):
+    for (first, last), strip in zip(ends, strips):
         chains.append(first[0] + order(strip) + last[0])
     lengths = [len(chain) for chain in chains]
     if min(lengths) == 0 or max(lengths) > (1 + args.balance) * min(lengths):
@@ -69,7 +90,8 @@ def main():
     span = max(abs(unit[1] - point[0]) + abs(unit[2] - point[1])
                for pair, points in zip(ends, pins) for unit, point in zip(pair, points))
     print(f"scan chains: {len(chains)}, lengths {min(lengths)} to {max(lengths)}, "
-          f"{synchronizers} synchronizers kept whole, ends within {span:.1f} um of their pins")
+          f"{synchronizers} synchronizers kept whole, ends within {span:.1f} um of their pins, "
+          f"{len(spares)} spare flops")
 
 
 if __name__ == "__main__":
