@@ -1449,3 +1449,99 @@ Budgets
 * Ports, cells, SLVT share, scan and depth: release 1.4's budgets.
 * IR drop: 3% per rail in ``func`` and ``mbist``, with every macro counted at
   7.0 mW on top of its Liberty power.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries release 1.3's spares: 40 clusters of the 13-cell mix
+and 64 spare scan flops (SDFHx1), tied low, clocked and stitched, so that a
+later fix can be made in metal alone. The derivative is not yet released, so
+the spares go into its own stages instead of onto a routed database.
+wide/spares.tcl places them after global placement and before the chains are
+cut. The legalizer then moves the design's cells around them, the chain cut
+takes the spare flops, and the tree, repair and routing stages treat them
+like any other cells. The spares are locked on their sites, and the spare
+gates and ties are set don't touch. The spare flops are not, because the
+tree builder stops at a sink that is don't touch.
+
+wide/spare_plan.py plans the points on the placed design. It cuts the
+strips with the chain script's own rule and gives each of the 16 strips two
+clusters of two flops on its centre line, at the quarter points of the logic
+that the strip crosses. The ring node's strip moves one of them beside the
+ring node, where it takes the two ring flops. The stripe controller and the
+output units get a cluster of gates each, every channel gets one half way up
+its cells, and the last two go to the cells farthest from any cluster. The
+points that may move are then walked in steps of 8 um down to 1 um towards
+the lowest worst reach, never into a channel, a macro or its halo, and with
+each cluster's flops kept inside their strip. The logic below the macro
+block and the region east of it are judged alike, with the 30 um reach, and
+the cells of the four channels with 50 um, as in release 1.3.
+
+The spare trial on commit 2fbf55c placed the clusters as follows. Its reach
+is measured on the final DEF by ``make GRADE=wide check-spares``, from each
+cell's origin to the nearest cluster's first cell:
+
+=========================  ========  ===========  ===========  =====
+region                     clusters  flop pairs   worst reach  limit
+=========================  ========  ===========  ===========  =====
+logic below the block      17        16           22.2 um      30 um
+logic east of the block    19        16           22.2 um      30 um
+channels                   4         none         36.1 um      50 um
+=========================  ========  ===========  ===========  =====
+
+The worst logic cell is at (48.7, 29.2) just below the block, 22.2 um from
+c04. The worst channel cell is ``u_linebuf.g_buffer[0].data_q[93]`` at
+(18.6, 50.2), 36.1 um from its channel's cluster.
+
+Each spare flop takes the pre-tree clock net of the nearest register of its
+own domain, never the BIST engine's gate or a data gate, which gave 38 flops
+on the ungated core clock, 24 on the datapath gate and 2 on the ring clock
+after the test clock mux. The farthest reference register is 39.9 um from its
+spare, below the west of the block, where registers are few. The tree builder
+clusters sinks by place and put the flops of two neighbouring clusters on one
+leaf three times, so wide/cts.tcl passes any spare flop beyond two on a leaf
+to the nearest leaf of the same root before the clocks are timed. In the
+trial five flops moved, each to within 2.2 um of a pin of its new leaf, and
+the 64 flops are on 37 leaves, at most two on one.
+
+The chain script takes the four spare flops of each strip into that strip's
+chain, between the two end flops beside the scan pins, so no spare begins or
+ends a chain. The chains have 567 or 568 stages (563 or 564 without spares),
+within 10% of each other, and four is even, so each chain keeps the polarity
+that its length without spares gives it. Hold on the spares' scan
+links is mended by the tree and routing stages' own repair. The spare delay
+table above holds for the derivative, whose cells, corners, wire values and
+reach limits are release 1.3's.
+
+The layout tools' timing after the ECO stage, for the spare trial on commit
+2fbf55c and for the same stages without spares on commit a8be950 (slacks in
+ps, macro paths resting on the typical-only view, so estimates):
+
+================================  ==============  ===========
+figure                            without spares  with spares
+================================  ==============  ===========
+setup WNS func and mbist, SS      +44.3           +39.3
+hold WNS func and mbist, FF       +9.0            +8.8
+hold WNS func and mbist, SS       +30.2           +30.6
+setup WNS shift, SS               +4,658.1        +4,609.2
+hold WNS shift, FF                +9.0            +6.4
+hold WNS shift, SS                +30.2           +24.6
+slew, capacitance, fanout misses  0               0
+placed cells                      54,670          54,494
+utilization                       58.2%           58.1%
+================================  ==============  ===========
+
+The worst setup path stays in the direction estimator (from
+``u_direction.av_q[2][4][1]`` to ``u_direction.class_v_q[2][3]``), where
+clusters stand among its cells. The worst hold in shift is a design link,
+from ``u_ring.out_data_q[5]`` into ``u_linebuf.g_buffer[6].data_q[94]``, and
+stays above the 5 ps that the ECO stage repairs to. The spares take
+71.7 um2, the same as in release 1.3, and the repair stages placed fewer
+cells of their own than without spares. The macro slack check reads
+534.0 ps in both modes (an estimate).
+
+The spare map, wide/spare_map.csv, is written from the final database by
+wide/spare_map.tcl (``make GRADE=wide spare-map``) with release 1.3's columns.
+The spare checks passed on the trial's final DEF, and equivalence of its final
+netlist with the derivative's RTL holds. Sign-off itself has not been run on
+a layout with spares.
