@@ -136,7 +136,7 @@ CI_LANE_layouts := wide-place place-ci eq early check-floorplan check-floorplan-
                    check-release-netlist check-release-netlist-fault
 CI_LANE_checks := check-grade-files check-grade-files-fault bench4 bench4-fault model-test check-cases check-cases-fault \
                   check-depth-fault check-vt-fault check-views-fault check-frozen-sources check-frozen-sources-fault \
-                  check-spares-fault check-trim-fault bench eco-bench
+                  check-spares-fault check-trim-fault wide-spares-fault bench eco-bench
 CI_LANE_benches := metal-bench wide-bench wide-bench-fault
 CI_LANES := layouts checks benches
 CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -174,6 +174,11 @@ wide-bench:
 
 wide-bench-fault:
 	$(GRADE_MAKE) GRADE=wide rowstart-fault
+
+# The derivative's spare check on its small case and planted faults
+.PHONY: wide-spares-fault
+wide-spares-fault:
+	$(GRADE_MAKE) GRADE=wide check-spares-fault-wide
 
 # The derivative's layout through global placement, with equivalence, the
 # early sign-off, and the floorplan check and its faults on that database

@@ -34,12 +34,6 @@ check-floorplan-faults: $(CHECK_DEF)
 	$(PYTHON) flow/floorplan_faults.py --faults tests/cases/wide_floorplan_faults.json \
 	  --def $(CHECK_DEF) --settings $(FLOORPLAN_SCRIPTS) --work $(CHECKS_DIR)/floorplan_faults -- $(CHECK_FLOORPLAN)
 
-# HAND-OFF VIEWS
-# No release has recorded the derivative's LEF and pin plan yet, so the
-# views check holds them to release 1.0's and fails until one does.
-VIEWS_PLAN := $(WIDE_PIN_PLAN)
-VIEWS_OUTLINE := $(WIDE_OUTLINE)
-
 # MACRO TABLE
 # The map of the macros to their BIST_FAIL bits, from the final DEF into the
 # document that MACRO_TABLE_DOC names. The DEF is read as it stands, so that

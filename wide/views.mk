@@ -1,14 +1,14 @@
 # HAND-OFF VIEWS
 # The released view scripts run where they name no macro, and the
 # derivative's copies where they read its macro. The folder also holds the pin
-# plan, the scan chains with their lengths and the map of the macros to their
-# BIST_FAIL bits.
+# plan, the scan chains with their lengths, the map of the macros to their
+# BIST_FAIL bits and the spare map.
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
-VIEW_TABLES := $(addprefix $(VIEWS_DIR)/,pin_plan.csv scan_chains.csv scan_lengths.csv bist_map.csv)
+VIEW_TABLES := $(addprefix $(VIEWS_DIR)/,pin_plan.csv scan_chains.csv scan_lengths.csv bist_map.csv spare_map.csv)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
               $(VIEW_TABLES) $(VIEWS_DIR)/README.rst
 
@@ -82,6 +82,11 @@ $(VIEWS_DIR)/bist_map.csv: $(FINAL).def wide/bist_map.py scripts/macro_table.py 
 	@mkdir -p $(@D)
 	$(PYTHON) wide/bist_map.py --def $(FINAL).def --design $(DESIGN) --master $(BUFFER_MACRO) \
 	  --macros $(BUFFER_MACROS) --output $@
+
+# The spare check holds the committed map equal to the final database.
+$(VIEWS_DIR)/spare_map.csv: $(SPARE_MAP) $(FINAL).def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS_DIR)/README.rst: wide/views.rst
 	@mkdir -p $(@D)
