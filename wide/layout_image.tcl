@@ -6,18 +6,52 @@ foreach vt {L SL} {
 read_lef $lef_dir/fakeram_256x128.lef
 read_def $::env(LAYOUT_DEF)
 
-# OUTLINES
-# Fill and tap cells leave this session, and wires and cell shapes stay off,
-# so the picture shows the die, the macros with their names and the placed
-# cells as faint outlines. The database is not saved.
-foreach inst [[ord::get_db_block] getInsts] {
+# ROUTING OFF
+# Signal wires, fill and taps leave this session, so that the die, the
+# macros, the pins, the placed cells and the spares show. The database is
+# not saved.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
     odb::dbInst_destroy $inst
   }
 }
-set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
-  lappend options -display_option [list Layers/$layer false]
+
+# SPARES
+# Highlights do not reach an offscreen image, so each spare gets a filled
+# M3 box of at least 1.6 um on a side, on a net made for the picture.
+set layer [[ord::get_db_tech] findLayer M3]
+set mark_wire [odb::dbSWire_create [odb::dbNet_create $block picture_spares] ROUTED]
+set half_size 800
+set marked 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_mid [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y_mid [expr {([$box yMin] + [$box yMax]) / 2}]
+  odb::dbSBox_create $mark_wire $layer [expr {min([$box xMin], $x_mid - $half_size)}] \
+    [expr {min([$box yMin], $y_mid - $half_size)}] [expr {max([$box xMax], $x_mid + $half_size)}] \
+    [expr {max([$box yMax], $y_mid + $half_size)}] STRIPE
+  incr marked
 }
-save_image -resolution 0.27 {*}$options $::env(LAYOUT_IMAGE)
+puts "spare cells marked: $marked"
+if {$marked == 0} {
+  error "$::env(LAYOUT_DEF) holds no spare cells"
+}
+
+# WHOLE DIE
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Blockages false}]
+save_image -resolution 0.2 {*}$options $::env(LAYOUT_IMAGE)
