@@ -817,9 +817,39 @@ rows below give each finding, its fix and what covers it.
      - Every run passes with the mutant, which in the twelve runs adds
        24,668 reads of buffer 0, 1,992 of them in a cycle that writes it
        (run 33).
+   * - W7
+     - The scan pins stand together at x 206.9 to 254.5 um, and chains cut
+       as vertical strips with both ends at their foot met those pins over
+       up to 160 um of wire inside the 375 ps port budget. The worst setup
+       path of run 32, +22.3 ps, ran from ``scan_in[2]`` into a ring node
+       flop.
+     - major
+     - Each chain starts and ends on a core flop beside its own pins
+       (wide/scan_chains.py), and the long wire is a link between flops.
+     - Run 34 (setup +23.1 to +37.5 ps in the layout tools' timing), the
+       floorplan and scan shift checks on runs 35 and 36.
+   * - W8
+     - After routing, the ECO's hold repair replaced the input buffer of
+       ``out_ready`` with a delay cell although no hold path through it was
+       short, and the port's setup path into the output FIFO lost 26 ps.
+     - minor
+     - The buffers that placement puts at the ports are marked don't touch
+       at the end of the tree stage (wide/cts.tcl), so hold cells go behind
+       them.
+     - Run 34 (setup +37.5 to +44.3 ps, hold unchanged), runs 35 and 36.
+   * - W9
+     - The macro clock tap of channel 0 reaches the macros 10.5 ps ahead of
+       their input registers at FF, against 23.0 ps in run 30. The tree
+       stage found 16.1 ps with the new chains and 10.5 ps with the spares
+       (run 34).
+     - minor
+     - No change. Hold into the macros is met at sign-off, with the macro
+       input paths' own hold cells.
+     - Sign-off hold at FF on runs 35 and 36.
 
 The review did not reach scan chain balance, the clock-tap offsets up the
 84 um channels, or a core reset while a word is partly assembled. The chains
-came out at 563 to 564 stages, the taps stood 23.0 to 54.2 ps ahead of their
-input registers at FF (run 30), and the run ``word_reset`` resets the core
-with one, two or three beats of a word taken.
+came out at 563 to 564 stages (567 to 568 with the spares, run 34), the taps
+stood 23.0 to 54.2 ps ahead of their input registers at FF (run 30), and the
+run ``word_reset`` resets the core with one, two or three beats of a word
+taken.
