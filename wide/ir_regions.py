@@ -74,7 +74,7 @@ def main():
                     worst[kind] = (drop, row["Instance"], x, y, name)
         if not rows:
             sys.exit(f"ir regions: {path} holds no pins")
-        for kind in ("macro", "channel", "logic"):
+        for kind in ("macro", "channel", "logic") if channels else ("macro", "logic"):
             if kind not in worst:
                 sys.exit(f"ir regions: {net} has no pin over the {kind} region")
             drop, instance, x, y, name = worst[kind]
