@@ -4,7 +4,7 @@ import csv
 import json
 import sys
 
-CLASSES = ("port", "writer bus", "channel mouth", "macro clock tap", "release 1.4 unit")
+CLASSES = ("port", "writer bus", "channel mouth", "macro clock tap", "spare", "release 1.4 unit")
 MOUTH_DEPTH = 5.0   # um below a channel's foot that still counts as its mouth
 
 
@@ -47,6 +47,8 @@ def classify(check, channels):
         return "writer bus"
     if any(in_channel(point, channels) for point in check.get("source_path", [])):
         return "channel mouth"
+    if start.startswith("spare_") or end.startswith("spare_"):
+        return "spare"
     if ".u_macro/" in start or ".u_macro/" in end or \
             any(cell.startswith("macro_clock_buffer_") for cell in clock_cells):
         return "macro clock tap"
