@@ -350,3 +350,23 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - n/a
      - n/a
      - `33_wide_mutant_draws.rst`
+   * - 34
+     - 0fa2bc3 to 2fbf55c
+     - derivative: chain ends, port buffers, FIFO region (not kept), spares, layout trials
+     - +39.3 (layout tools)
+     - 0
+     - +8.8 (layout tools)
+     - 0
+     - n/a
+     - n/a
+     - `34_wide_closure.rst`
+   * - 35
+     - 83e38e7, clean clone
+     - derivative: whole sign-off recorded with spares and views, SIGNOFF PASS, every own check passed
+     - +47.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,250
+     - `35_wide_record.rst`

@@ -76,16 +76,16 @@ rze_spare,timed_endpoints,54301
 rze_spare,wire_length_um,330415
 rze_wide,bench_mbist_cycles,5208
 rze_wide,bench_throughput_mpps,2113.8
-rze_wide,cell_area_um2,8183.84
+rze_wide,cell_area_um2,8250.14
 rze_wide,core_area_um2,31318.4
 rze_wide,die_area_um2,32549.1
 rze_wide,excepted_endpoints,1730
 rze_wide,exceptions,13
-rze_wide,hold_slack_ns,0.008917
+rze_wide,hold_slack_ns,0.00733
 rze_wide,max_delays_ns,10.941
 rze_wide,period_ns,0.941
-rze_wide,power_mw,94.2121
-rze_wide,setup_slack_ns,0.02233
+rze_wide,power_mw,94.1839
+rze_wide,setup_slack_ns,0.047293
 rze_wide,synth_cells,43590
-rze_wide,timed_endpoints,57221
-rze_wide,wire_length_um,345229
+rze_wide,timed_endpoints,57413
+rze_wide,wire_length_um,344880
