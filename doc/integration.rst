@@ -219,23 +219,29 @@ timing              the same port budgets, with clock arrivals and reference
                     the release's timing models and SDCs
 ==================  ============================================================
 
-The hand-off holds the views of release 1.4 except the spare map, and three
-more tables: ``pin_plan.csv``, ``scan_lengths.csv`` (each chain's length and
-whether it inverts) and ``bist_map.csv`` (the macros against their BIST_FAIL
-bits). Software that reads BIST_FAIL must use the new map. BIST_DONE and
+The hand-off holds the views of release 1.4, the spare map among them, and
+three more tables: ``pin_plan.csv``, ``scan_lengths.csv`` (each chain's
+length and whether it inverts) and ``bist_map.csv`` (the macros against their
+BIST_FAIL bits). Software that reads BIST_FAIL must use the new map. BIST_DONE and
 BIST_PASS keep their meaning, and the test takes 5,208 core cycles as in
-release 1.4 (run 32).
+release 1.4 (run 35).
 
-In run 32, the first full pass of the derivative, the block drew 94.2 mW in
-the workload at TT, 70.0 mW of it in the macros, and 84.9 mW in mbist. The
-worst static drop was 0.42% in func and 0.45% in mbist, so the block leaves
-the levels above at least 2.55% on each rail. These figures are estimates,
-because the macro power rests on its typical-only view and the locked
-7.0 mW. The straps are those of run 32's final DEF.
+In the recorded sign-off of run 35 the block drew 94.2 mW in the workload
+at TT, 70.0 mW of it in the macros, and 85.2 mW in mbist. The worst static
+drop was 0.43% in func and in mbist (3.0 mV), over the channels between the
+macros, so the block leaves the levels above at least 2.57% on each rail.
+These figures are estimates, because the macro power rests on its
+typical-only view and the locked 7.0 mW.
 
-Spare cells are described in the spare map file wide/spare_map.csv. The
-chip's flow must keep every cell that it lists, with its tie nets, so that a
-later fix can be made in metal alone.
+The layout holds 40 clusters of 13 spare gates and 64 spare scan flops,
+placed with the derivative's own stages, which ``spare_map.csv`` lists with
+their places, clusters, clocks and chains. Every standard cell outside the
+channels has a complete cluster within 22.2 um, and every cell in a channel
+one within 36.1 um (run 35). The spare flops shift in the chains, four in
+each, which makes the chains 567 or 568 stages long. The chip's flow must
+keep every spare and its tie nets, and the chip's pattern generation must
+read the hand-off chain file, so that a later fix can be made in metal
+alone.
 
 ``make GRADE=wide check-views`` holds the views to the derivative's own pin
 plan, outline, final netlist and final DEF. No earlier release has this

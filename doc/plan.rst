@@ -1477,7 +1477,7 @@ each cluster's flops kept inside their strip. The logic below the macro
 block and the region east of it are judged alike, with the 30 um reach, and
 the cells of the four channels with 50 um, as in release 1.3.
 
-The spare trial on commit 2fbf55c placed the clusters as follows. Its reach
+The spare trial on commit 2fbf55c (run 34) placed the clusters as follows. Its reach
 is measured on the final DEF by ``make GRADE=wide check-spares``, from each
 cell's origin to the nearest cluster's first cell:
 
@@ -1543,5 +1543,6 @@ cells of their own than without spares. The macro slack check reads
 The spare map, wide/spare_map.csv, is written from the final database by
 wide/spare_map.tcl (``make GRADE=wide spare-map``) with release 1.3's columns.
 The spare checks passed on the trial's final DEF, and equivalence of its final
-netlist with the derivative's RTL holds. Sign-off itself has not been run on
-a layout with spares.
+netlist with the derivative's RTL holds. The recorded sign-off of run 35 has
+the same final DEF as the trial, with every spare check passing and setup
++47.3 ps and hold +7.3 ps at sign-off.

@@ -7,10 +7,13 @@ threads. The 1.0625 GHz grade went from release 1.0 through an ECO of its
 routed layout (1.2), spare cells in its base layers (1.3) and a fix in metal
 alone (1.4), each built on the database of the one before, whose sources stay
 frozen. The 1.2 GHz grade is release 1.1 and has none of these changes.
+Release 1.5 is a derivative with one 256x128 macro for each line buffer,
+built from RTL with release 1.4's function and a layout of its own.
 
 =======  ========  ====  ===========================  ===============  ===========
 release  commit    tag   grade, build                 figures          release run
 =======  ========  ====  ===========================  ===============  ===========
+1.5      0718e8b   v1.5  derivative, ``GRADE=wide``   run 35, 83e38e7  run 36
 1.4      53ed209   v1.4  1.0625 GHz, ``GRADE=metal``  run 28, 5c63f4e  run 29
 1.3      e5705cf   v1.3  1.0625 GHz, ``GRADE=spare``  run 25, a50f278  run 26
 1.2      d249fc9   v1.2  1.0625 GHz, ``GRADE=eco``    run 22, 5779fe4  run 23
@@ -23,18 +26,19 @@ Setup is given at SS and hold at FF, with 5% OCV and the SDC's uncertainty
 drop and every path through a macro rest on the macro's typical-only view and
 the locked power per macro, so they are estimates.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
 
-Release 1.5 is a second product: release 1.4's function, ports, clocks,
-modes and targets at 1.0625 GHz, with each of the seven line buffers held in
-one ``fakeram_256x128`` instead of a pair of ``fakeram_256x64``. The white
-level and STATUS.CLIPPED are synthesized from RTL. The plan is doc/plan.rst
-(Derivative with 256x128 line buffers, release 1.5), the interface's
-differences are in doc/interface.rst (the BIST_FAIL map), and the review
-rows are W1 to W4 of doc/design_review.rst. Its RTL is frozen (52e38f0) and
-its first full pass is signed off as it stands (run 32). Closure, spares,
-views and the release follow once the die goal is locked.
+Release 1.5 is commit 0718e8b, tagged ``v1.5``. It is a second product:
+release 1.4's function, ports, clocks, modes and targets at 1.0625 GHz, with
+each of the seven line buffers held in one ``fakeram_256x128`` instead of a
+pair of ``fakeram_256x64``. The white level and STATUS.CLIPPED are
+synthesized from RTL. The plan is doc/plan.rst (Derivative with 256x128 line
+buffers, release 1.5), the interface's differences are in doc/interface.rst
+(the BIST_FAIL map), the integrator's changes against release 1.4 are in
+doc/integration.rst (Release 1.5), and the review rows are W1 to W9 of
+doc/design_review.rst. The RTL was frozen at 52e38f0, and the layout then
+took the chain ends, the kept port buffers and the spares (run 34).
 
 Build
 ~~~~~
@@ -47,109 +51,121 @@ release 1.4's with wide/tb.patch applied after release 1.4's patches, and
 the macro model is wide/tb/fakeram_256x128.sv. The constraints in
 constraints_wide are the released ones with the derate on the new macro,
 written by scripts/grade_files.py. The layout runs the released stages where
-they name no macro and the derivative's own floorplan, clock tree and GDS
-stream from wide/. Every released build keeps its sources, and wide/rtl
-joined the frozen-source digest at the RTL freeze.
+they name no macro, and the derivative's own floorplan, global placement
+with its chain cut and spares, clock tree and GDS stream from wide/. Every
+released build keeps its sources, and wide/rtl is in the frozen-source
+digest.
 
 =======================================  ==================================================
 target                                   what it does
 =======================================  ==================================================
 ``make GRADE=wide``                      the derivative's layout to GDS
 ``make GRADE=wide signoff``              its whole sign-off, the mbist power run and the
-                                         own checks
+                                         own checks, the spare check among them
+``make GRADE=wide views``                the hand-off views in build/wide/views
+``make GRADE=wide check-views``          holds them to the derivative's pin plan, outline,
+                                         final netlist and DEF, and ``check-views-fault``
+                                         must see nine planted faults fail
+``make GRADE=wide check-spares``         the spare checks on the final DEF and the map
+``make GRADE=wide spare-map``            writes wide/spare_map.csv from the final database
+``make GRADE=wide worst-paths``          the 20 worst paths of each mode, by class
+``make GRADE=wide ir-regions``           the sign-off's drop over macros, channels, logic
 ``make GRADE=wide congestion``           a trial global route with each channel mouth's
                                          nets and overflow
 ``make GRADE=wide layout-image``         draws doc/layout_wide.png
 ``make wide-bench``                      the derivative's bench, coverage and mutants
 ``make wide-bench-fault``                a writer that takes four beats before the grant
                                          must fail the row-start run
+``make wide-spares-fault``               the spare check on its small case and faults
 ``make wide-place``                      the layout through global placement, equivalence,
                                          the early sign-off and the floorplan check with
                                          its faults, as CI runs them
 =======================================  ==================================================
 
 .. image:: layout_wide.png
-   :alt: the derivative's routed layout
+   :alt: the derivative's layout with its spares
 
-The picture shows the routed layout of run 32 (final DEF ``fa984a0c...``):
-the die and core outlines, the seven macros along the north edge as three
-facing pairs and a single macro with its channel to the east, and the placed
-cells in grey.
+The picture shows the final layout of run 35 (DEF ``bb79ac50...``) over the
+whole die without wires, fill and taps: the seven macros along the north
+edge as three facing pairs and a single macro, the placed cells in grey, the
+pins on the south edge, and the 584 spare cells as green marks, drawn at
+least 1.6 um wide so that they show.
 
 Targets and figures
 ~~~~~~~~~~~~~~~~~~~
 
-The figures come from the recorded sign-off of run 32, ``make GRADE=wide
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit c2b0937. The
-synthesis, the channel trials and the RTL freeze are in run 30.
+The figures come from the recorded sign-off of run 35, ``make GRADE=wide
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 83e38e7. The
+synthesis, the channel trials and the RTL freeze are in run 30, the first
+full pass in run 32, and the closure trials and spares in run 34.
 
 =================================================  ==================================================  ==================
-target                                             derivative, run 32                                  source
+target                                             release 1.5                                         source
 =================================================  ==================================================  ==================
-setup at SS                                        941 ps: +22.3 ps in func and mbist, +4,666.3 ps     sign-off
+setup at SS                                        941 ps: +47.3 ps in func and mbist, +4,630.7 ps     sign-off
                                                    in shift
-hold at FF                                         +8.9 ps in every mode                               sign-off
-macro path setup slack at SS, at least 40 ps       516.1 ps (estimate)                                 ``check-macro-slack``
+hold at FF                                         +8.6 ps in func and mbist, +7.3 ps in shift         sign-off
+macro path setup slack at SS, at least 40 ps       534.0 ps (estimate)                                 ``check-macro-slack``
 throughput, at least 2,100 Mpixel/s                2,113.8 Mpixel/s                                    bench ``test=workload``
 MBIST of all seven macros, at most 12,000 cycles   5,208 cycles                                        bench ``test=mbist``
 depth to ``out_data``, at most 15 cycles           14                                                  ``check-depth``
-cells, about 48,000 placed                         43,590 synthesized, 53,719 placed                   sign-off
-SLVT share, at most 25%                            12.8% synthesized, 1.3% final                       synthesis,
+cells, about 48,000 placed                         43,590 synthesized, 54,494 placed (584 spares)      sign-off
+SLVT share, at most 25%                            12.8% synthesized, 1.1% final                       synthesis,
                                                                                                        ``check-vt``
-scan, 16 chains within 10%                         16 chains of 563 to 564, shifted through            ``check-scan``
-outline, about 2.5:1 at 52%                        core 279.504 x 112.050 um (2.49:1), 52.0%, die      ``check-floorplan``
-                                                   281.664 x 115.560 um (32,549 um2)
-static IR drop per rail, 3%                        0.42% func, 0.45% mbist (estimates)                 sign-off,
+scan, 16 chains within 10%                         16 chains of 567 to 568, shifted through            ``check-scan``
+outline 2.5:1 at 52%, die at most 32,550 um2       core 279.504 x 112.050 um (2.49:1), 52.0%, die      sign-off goals,
+                                                   281.664 x 115.560 um (32,549 um2)                   ``check-floorplan``
+static IR drop per rail, 3%                        0.43% func, 0.43% mbist (estimates)                 sign-off,
                                                                                                        ``power-mbist``
-power at TT                                        94.2 mW workload, 84.9 mW mbist (estimates)         sign-off
+power at TT                                        94.2 mW workload, 85.2 mW mbist (estimates)         sign-off
 signals on M1 to M7                                no signal above M7                                  sign-off
 DRC, LVS                                           0 beyond the stock markers, LVS clean               sign-off
 bench coverage                                     100% of lines, 99.8% of branches                    sign-off
-mutants, all and control, at least 85% and 70%     29 of 30, 18 of 20 (default draw)                   sign-off
+mutants, all and control, at least 85% and 70%     29 of 30, 18 of 20 (default draw); draws 11 and     sign-off
+                                                   23 in run 33
+spares                                             40 clusters of 13 and 64 flops, reach 22.2 um in    ``check-spares``
+                                                   the logic and 36.1 um in the channels
 =================================================  ==================================================  ==================
 
-The limits have no die goal yet. It joins them from the frozen outline, and
-until then the derivative's floorplan check holds the outline and the macro
-block (seven macros in buffer order, R0 and MY, flush with the north edge,
-channels facing their pins).
+Against run 32, setup rose from +22.3 to +47.3 ps in func and mbist, and hold
+at FF fell from +8.9 to +8.6 ps there and to +7.3 ps in shift, on scan links
+that the spares and the chain cut moved (run 35). The worst setup path is
+release 1.4's, in the direction estimator. The drop peaks in the channels
+between the macros, at the clock trees' root buffers, 3.0 mV against 1.9 mV
+over the logic (run 35).
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN
 
 Open items and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The layout is the first full pass, not closed. Setup at SS is +22.3 ps
-  against release 1.4's +37.2 ps. The flow's timer put the worst path on
-  ``scan_in[2]`` into ``u_ring.out_sop_q``: a chain that starts on a ring flop
-  makes the scan input a crossing bounded by one period, which the 1.2 GHz
-  grade avoids by starting every chain on a core flop (run 16). The worst
-  datapath path, in the direction estimator, has +37.9 ps there (run 30).
+* Hold at FF in shift is 1.6 ps below run 32's, on the scan link from
+  ``u_ring.out_data_q[5]`` into buffer 6's input registers at the foot of
+  channel 3. The ECO mends hold to 5 ps, as released.
+* The macro clock tap of channel 0 reaches its macros 10.5 ps ahead of their
+  input registers at FF, against 23.0 ps in run 30 (review row W9). Hold
+  into the macros is met.
+* ``out_ready`` into the output FIFO lost 17 ps against release 1.4 to the
+  FIFO's place, 70 um above its pins. A region that held the FIFO by its
+  pins cost the direction estimator more, and was not kept (run 34).
 * The channels are 9.882 um, sized from the strap loss averaged over its
   pitch. The plan's count at the worst alignment of straps and tracks asks
-  for 10.5 um. The global route found no overflow at the mouths, the busiest
-  at 27% of its tracks, and the routed layout has no router violation.
-* The strip below macros 0 to 2 in the south-west is left empty by the
-  placer (the picture above).
-* The flow's own drop estimate at placement read 2.81% on VDD, against
-  sign-off's 0.42%. Where sign-off's drop peaks over the macro block was not
-  traced.
-* Mutant draws with seeds 11 and 23 were run on the working build. Seed 11
-  left 17, 26, 90 and 99, and seed 23 left 16, each draw within the bars.
-  17, 26 and 99 are release 1.4's survivors on unchanged lines (review rows
-  S17, S16 and S20). 90 is new: loading the writer's even-word register on
-  every edge changes no port, because an odd word always follows its even
-  word in the next write, and a shadow run beside the real logic through all
-  twelve bench runs saw it differ at no write. 16 (``line_mask[0]`` stuck
-  at 1) no longer shows, because with one macro a buffer an extra read of
-  buffer 0 loads data that nothing uses.
+  for 10.5 um. The global route found no overflow at the mouths, and the
+  routed layout has no router violation.
+* The strip below macros 0 to 2 in the south-west is left nearly empty by
+  the placer (the picture above).
+* The mutant survivors 90 and 16 (rows W5 and W6) are argued and backed by
+  shadow runs through the twelve bench runs, not proved (run 33).
 * The bench cannot see the zeros above a partial last word, or bits 127:112
   outside the memory test, at any port.
-* CI runs the derivative's bench, coverage, mutants and row-start fault,
-  and its layout through global placement with equivalence, the early
-  sign-off and the floorplan check with its planted faults (``make
-  wide-place``, about 4.5 minutes). CI as a whole now takes longer than its
-  20-minute aim.
-* No hand-off views yet, and the views check is still held to release 1.0's
-  LEF and pin plan. No spares are planned, and scripts/check_spares.py still
-  names the released line buffer's gates.
+* The views check holds the LEF and pin plan to no earlier release, since
+  this outline is new. ``check-views-fault`` needs a layout, so CI does not
+  run it. No top has read the views, and ``views-compare`` was not run.
+* wide/views_*.tcl and wide/views_gds.py are the released view scripts with
+  the macro's name changed, and must follow any later change to them.
 
 Release 1.4
 -----------

@@ -1,5 +1,5 @@
 Run 33: the derivative's mutant draws 11 and 23 from a clean clone
-=================================================================
+==================================================================
 
 Run 32 left the draws with seeds 11 and 23 to a working build. Here the
 derivative's bench sources were built in a clean clone of commit 23ed85d

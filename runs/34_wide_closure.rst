@@ -34,13 +34,13 @@ lie within 15.2 um of their pins, and the chains keep 563 to 564 flops.
 
 With the chains so cut, the worst paths were these (func, mbist the same):
 
-=====  ================  ================================================================  =========
-check  class             worst path                                                        slack
-=====  ================  ================================================================  =========
-setup  port              ``out_ready`` to ``u_out_fifo.empty_q``                            +37.5 ps
+=====  ================  ===================================================================  ========
+check  class             worst path                                                           slack
+=====  ================  ===================================================================  ========
+setup  port              ``out_ready`` to ``u_out_fifo.empty_q``                              +37.5 ps
 setup  release 1.4 unit  ``u_window.g_row[3].window_q[42]`` to ``u_direction.bv_q[2][3][8]``  +44.8 ps
-hold   release 1.4 unit  scan link ``u_stripe_ctrl.stat_word_q[22]`` to ``queue_q[0][26]``   +9.0 ps
-=====  ================  ================================================================  =========
+hold   release 1.4 unit  scan link ``u_stripe_ctrl.stat_word_q[22]`` to ``queue_q[0][26]``    +9.0 ps
+=====  ================  ===================================================================  ========
 
 Of the 20 worst setup paths one was a port path and 19 lay in release 1.4's
 units (the window into the direction estimator). Of the 20 worst hold paths,
