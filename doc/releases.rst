@@ -137,7 +137,21 @@ over the logic (run 35).
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN
+Run 36 ran from clean checkouts of commit 0718e8b with empty build folders,
+at 4 threads:
+
+* ``make GRADE=wide signoff SIGNOFF_FLAGS=--release`` printed ``SIGNOFF
+  PASS`` for ``rze_wide`` with the release bars (28 passed, goals 3 of 3,
+  record 17 of 17), and every own check passed, the spare checks among them.
+  The final DEF is run 35's (``bb79ac50...``).
+* ``make GRADE=wide views check-views check-views-fault`` passed, with each
+  of the nine planted view faults failing the check.
+* In a second clean clone, every released build kept its digests, the 1.2
+  GHz grade's final DEF among them.
+
+The commits after 0718e8b add the release records, the README's figures and
+the record of the views' digests (tests/cases/views_release_wide.txt), which
+``make GRADE=wide check-views`` now holds later layouts to.
 
 Open items and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,9 +175,8 @@ Open items and known weaknesses
   shadow runs through the twelve bench runs, not proved (run 33).
 * The bench cannot see the zeros above a partial last word, or bits 127:112
   outside the memory test, at any port.
-* The views check holds the LEF and pin plan to no earlier release, since
-  this outline is new. ``check-views-fault`` needs a layout, so CI does not
-  run it. No top has read the views, and ``views-compare`` was not run.
+* ``check-views-fault`` needs a layout, so CI does not run it. No top has
+  read the views, and ``views-compare`` was not run.
 * wide/views_*.tcl and wide/views_gds.py are the released view scripts with
   the macro's name changed, and must follow any later change to them.
 

@@ -370,3 +370,13 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,250
      - `35_wide_record.rst`
+   * - 36
+     - 0718e8b (v1.5), clean clones
+     - release 1.5: --release sign-off, SIGNOFF PASS, views, released digests kept
+     - +47.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,250
+     - `36_release.rst`
