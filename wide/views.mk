@@ -93,16 +93,16 @@ $(VIEWS_DIR)/README.rst: wide/views.rst
 	cp $< $@
 
 # CHECK
-# The derivative's outline and pin positions are its own, and no release has
-# recorded them yet, so the views are held to its pin plan, outline, final
-# netlist and final DEF and to no earlier release.
+# The derivative's outline and pin positions are its own. The views are held
+# to its pin plan, outline, final netlist and final DEF, and the LEF and pin
+# plan to release 1.5's digests.
 VIEWS_PLAN := $(WIDE_PIN_PLAN)
 VIEWS_OUTLINE := $(WIDE_OUTLINE)
-VIEWS_RELEASE :=
+VIEWS_RELEASE := tests/cases/views_release_wide.txt
 VIEW_SDC_TIME := wide/views_sdc_time.tcl
 VIEW_MACRO_INSTANCE := u_linebuf.g_buffer[{buffer}].u_sram.u_macro
 
-VIEWS_OPTIONS = --first-release --macros $(BUFFER_MACROS) --final-netlist $(FINAL).v \
+VIEWS_OPTIONS = --macros $(BUFFER_MACROS) --final-netlist $(FINAL).v \
 	--handoff-plan $(VIEWS_DIR)/pin_plan.csv --bist-map $(VIEWS_DIR)/bist_map.csv \
 	--map-instance '$(VIEW_MACRO_INSTANCE)' --chains $(VIEWS_DIR)/scan_chains.csv \
 	--chain-lengths $(VIEWS_DIR)/scan_lengths.csv
