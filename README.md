@@ -9,7 +9,8 @@ interpolators. Seven line buffers of two `fakeram_256x64` macros each hold
 the input rows, with a March C- memory test and sixteen scan chains. The
 block is built flat on ASAP7. Since release 1.0 the 1.0625 GHz grade has
 gained a white-level clip as an ECO, spare cells, and a status bit made from
-those spares in metal alone.
+those spares in metal alone. A derivative holds each line buffer in one
+`fakeram_256x128`.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
 
@@ -19,55 +20,52 @@ the logic below them and every pin on the south edge.
 ## Targets
 
 The 1.0625 GHz grade's figures come from release 1.4's recorded sign-off
-(run 28, commit 5c63f4e) and the 1.2 GHz grade's from release 1.1's (run 18,
-commit 869ecbb), unless the entry names another run. Runs are listed in
+(run 28, commit 5c63f4e), the derivative's from release 1.5's (run 35,
+commit 83e38e7) and the 1.2 GHz grade's from release 1.1's (run 18, commit
+869ecbb), unless the entry names another run. Runs are listed in
 [runs/index.rst](runs/index.rst). Power, IR drop and every path through a
 macro rest on the macro's typical-only view, so they are estimates.
 
-| target | 1.0625 GHz grade, release 1.4 | 1.2 GHz grade, release 1.1 | source |
+| target | 1.0625 GHz, release 1.4 | derivative, release 1.5 | 1.2 GHz, release 1.1 |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.2 ps func and mbist, +4,727.9 ps shift | 833 ps: +23.5 ps func and mbist, +4,749.1 ps shift | sign-off |
-| hold at FF, 10 ps uncertainty | +4.6 ps in every mode | +10.3 ps in every mode | sign-off |
-| macro path setup slack at SS, at least 40 ps | 496.1 ps (estimate) | 392.0 ps (estimate) | `check-macro-slack` |
-| throughput | at least 2,100: 2,113.8 Mpixel/s | at least 2,372: 2,387.8 Mpixel/s | bench `test=workload` |
-| MBIST of all fourteen macros, at most 12,000 cycles | 5,208 cycles | 5,223 cycles | bench `test=mbist` |
-| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | `check-depth` |
-| cells, about 48,000 placed | 52,377 placed, 41,752 synthesized | 53,637 placed, 42,462 synthesized | sign-off |
-| SLVT share, at most 25% | 1.5% of the final cells | 1.5% of the final cells | `check-vt` |
-| scan: 16 chains, longest within 10% of shortest | 16 chains of 533 | 16 chains of 523 to 524 | `check-scan` |
-| outline: about 2.5:1, 52%, die at most 31,741 um2 | core 283.122 x 108.54 um (2.61:1), 52.0% (run 1, 324514b), die 31,741 um2 | the same | `check-floorplan` |
-| static IR drop per rail, 3% | 0.56% func, 0.74% mbist (estimates) | 0.64% func, 0.84% mbist (estimates) | sign-off, `power-mbist` |
-| power at TT | 92.6 mW workload, 83.3 mW mbist (estimates) | 105.5 mW, 94.6 mW (estimates) | sign-off |
-| signals on M1 to M7, power alone on M8 and M9 | no signal above M7 | no signal above M7 | sign-off |
-| DRC, LVS | 0 beyond the stock markers, LVS clean | the same, also with seeds 11 and 23 (run 20, ab2aa76) | sign-off |
-| bench coverage | 100% of lines, 99.8% of branches | the same (run 17, 3933a98) | sign-off |
-| mutants caught, all and control, at least 85% and 70% | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | 941 ps: +37.2 ps func and mbist, +4,727.9 ps shift | 941 ps: +47.3 ps, +4,630.7 ps | 833 ps: +23.5 ps, +4,749.1 ps |
+| hold at FF, 10 ps uncertainty | +4.6 ps in every mode | +8.6 ps, +7.3 ps shift | +10.3 ps |
+| macro path setup slack at SS, at least 40 ps | 496.1 ps | 534.0 ps | 392.0 ps |
+| throughput | at least 2,100: 2,113.8 Mpixel/s | 2,113.8 Mpixel/s | at least 2,372: 2,387.8 |
+| MBIST of all macros, at most 12,000 cycles | 5,208 cycles | 5,208 | 5,223 |
+| depth from pair address register to `out_data`, at most 15 cycles | 14 | 14 | 14 |
+| cells, about 48,000 placed | 52,377 placed, 41,752 synthesized | 54,494, 43,590 | 53,637, 42,462 |
+| SLVT share, at most 25% | 1.5% of the final cells | 1.1% | 1.5% |
+| scan: 16 chains, longest within 10% of shortest | 16 chains of 533 | 567 to 568 | 523 to 524 |
+| outline about 2.5:1 at 52%, die area goal | 283.122 x 108.54 um core, die 31,741 um2 | 279.504 x 112.050 um core, die 32,549 of 32,550 um2 | as release 1.4 |
+| static IR drop per rail, 3% | 0.56% func, 0.74% mbist | 0.43%, 0.43% | 0.64%, 0.84% |
+| power at TT, workload and mbist | 92.6 mW, 83.3 mW | 94.2 mW, 85.2 mW | 105.5 mW, 94.6 mW |
+| signals on M1 to M7, DRC, LVS | no signal above M7, 0 beyond the stock markers, LVS clean | the same | the same |
+| coverage, lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% (run 17) |
+| mutants caught, all and control, at least 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
-The other releases' figures and own targets are in
-[doc/releases.rst](doc/releases.rst).
+The other releases' figures and own targets, the spares' reach among them,
+are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
 * The 1.0625 GHz grade's latest release is **1.4, commit 53ed209, tagged
-  `v1.4`**. Its release run (run 29) printed `SIGNOFF PASS` for `rze_metal`
-  with the release bars from clean checkouts, and every own check, the views
-  check and `.ci/run` passed.
+  `v1.4`** (release run 29).
+* The derivative with seven 256x128 line-buffer macros (`GRADE=wide`) is
+  **release 1.5, commit 0718e8b, tagged `v1.5`** (release run 36). It holds
+  40 spare clusters and 64 spare flops and has its own hand-off views.
 * The 1.2 GHz grade's latest release is **1.1, commit efa331d, tagged
-  `v1.1`** (release run 19). Its final DEF was rebuilt with run 18's digest
-  in run 29.
+  `v1.1`** (release run 19). Its final DEF kept run 18's digest in run 36.
+* Each release run printed `SIGNOFF PASS` with the release bars from clean
+  checkouts, with every own check and the views check passing.
 * `signoff/pending` holds one row, `metal-tap-timing`, the first item below.
-* Release 1.5, the derivative with seven 256x128 line-buffer macros
-  (`GRADE=wide`), is in progress. Its RTL is frozen (commit 52e38f0) with a
-  die of 281.664 x 115.560 um, and its first full pass, not yet closed,
-  printed `SIGNOFF PASS` for `rze_wide` with every own check passing (run
-  32, commit c2b0937). Its die goal, closure, spares, views and release are
-  open (doc/releases.rst, Release 1.5).
 
 ## Open items
 
 * Release 1.4's taps cost released paths up to 8.8 ps at SS on the clip paths (94.0 ps left) and 74.5 ps elsewhere (at least 271 ps left), against the plan's few picoseconds (run 27).
 * Release 1.4's masks differ from release 1.3's in M1 to M5 and V1 to V4 alone, and its views move the stream and scan ports' slacks by -18.4 to +31.1 ps (doc/integration.rst, Release 1.4).
-* The chip's flow must keep the unused `spare_*` cells, their tie nets and the `link_hold_*` cells, and pattern generation must read the views' chain file (doc/integration.rst, Release 1.3).
+* The chip's flow must keep the unused `spare_*` cells and their tie nets (and release 1.3's `link_hold_*` cells), and pattern generation must read the views' chain file (doc/integration.rst).
+* Release 1.5 is a new block for the chip: its outline, pins, macros and BIST_FAIL map differ from release 1.4's (doc/integration.rst, Release 1.5).
 * The timing models' clock-to-output arcs need the block's 5% derate at the level above (run 14). mbist has no model, and no top has read the views.
 * Capture with `test_mode` high and `scan_en` low is not a timed mode, and no test patterns are generated here.
 * A later metal-only fix can take a spare only on a path with 65 to 165 ps of setup slack at SS (doc/plan.rst, Spare delays).
@@ -89,15 +87,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the benches with coverage and mutants, the model's tests, the
-layout through global placement with equivalence and the early sign-off,
+layouts through global placement with equivalence and the early sign-off,
 the digest checks, the case files (`make check-cases`), and the project's
-own checks with their planted faults.
+own checks with their planted faults, in three lanes side by side (about
+ten minutes).
 
 | target | what it does |
 |---|---|
 | `make signoff` | synthesis, the layout to GDS, the whole sign-off and the own checks, with `SIGNOFF_FLAGS=--record` to record the figures or `--release` for the release bars |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, stand-alone SDCs) after `make signoff` |
-| `make check-views` | holds the views to the pin plan, the netlist and release 1.0's LEF |
+| `make check-views` | holds the views to the pin plan, the netlist and the release's LEF |
 | `make eq` | proves the final netlist equal to the RTL |
 
 Each grade has its own sign-off configuration and build folder, and its
@@ -110,11 +109,12 @@ own targets are in doc/releases.rst.
 | `GRADE=eco` | release 1.2, an ECO on release 1.0's routed database | `build/eco/` |
 | `GRADE=spare` | release 1.3, spares added to release 1.2's database | `build/spare/` |
 | `GRADE=metal` | release 1.4, a metal-only fix on release 1.3's final DEF | `build/metal/` |
-| `GRADE=wide` | release 1.5 in progress, seven 256x128 line-buffer macros | `build/wide/` |
+| `GRADE=wide` | release 1.5, the derivative with seven 256x128 line-buffer macros | `build/wide/` |
 
 `build/` holds every result and is never committed. The chip's integrator
-starts from [doc/integration.rst](doc/integration.rst), and `make
-GRADE=metal views` builds release 1.4's views.
+starts from [doc/integration.rst](doc/integration.rst). `make
+GRADE=metal views` builds release 1.4's views and `make GRADE=wide views`
+release 1.5's.
 
 ## Layout of the repository
 
