@@ -244,9 +244,9 @@ read the hand-off chain file, so that a later fix can be made in metal
 alone.
 
 ``make GRADE=wide check-views`` holds the views to the derivative's own pin
-plan, outline, final netlist and final DEF. No earlier release has this
-outline, so the LEF and the pin plan are compared with no release's digests
-until release 1.5 records its own.
+plan, outline, final netlist and final DEF, and the LEF and pin plan to
+release 1.5's content digests (tests/cases/views_release_wide.txt, from run
+36).
 
 Pins
 ----
