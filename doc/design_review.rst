@@ -820,9 +820,9 @@ rows below give each finding, its fix and what covers it.
    * - W7
      - The scan pins stand together at x 206.9 to 254.5 um, and chains cut
        as vertical strips with both ends at their foot met those pins over
-       up to 160 um of wire inside the 375 ps port budget. The worst setup
-       path of run 32, +22.3 ps, ran from ``scan_in[2]`` into a ring node
-       flop.
+       up to 200 um of wire inside the 375 ps port budget. The worst setup
+       path of run 32, +22.3 ps, ran from ``scan_in[2]``, about 160 um away,
+       into a ring node flop.
      - major
      - Each chain starts and ends on a core flop beside its own pins
        (wide/scan_chains.py), and the long wire is a link between flops.

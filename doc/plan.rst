@@ -1450,6 +1450,19 @@ Budgets
 * IR drop: 3% per rail in ``func`` and ``mbist``, with every macro counted at
   7.0 mW on top of its Liberty power.
 
+Scan chains
+~~~~~~~~~~~
+
+The sixteen scan pins stand together at x 206.9 to 254.5 um, east of the
+middle of the south edge, and the chains are cut as release 1.0's are, in
+vertical strips of equal flop count over the whole width. A strip's own ends
+would then meet pins up to 200 um away inside the 375 ps port budget.
+wide/scan_chains.py therefore takes for each chain a core flop next to its
+``scan_in`` and one next to its ``scan_out`` as its first and last stages,
+and runs the strip between them, so the long wire is a link between two
+flops, timed against the whole period. The ends lie within 15.2 um of their
+pins (run 34).
+
 Spare cells
 ~~~~~~~~~~~
 

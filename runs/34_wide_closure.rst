@@ -18,8 +18,8 @@ In run 32 the worst setup path in func and mbist ran from ``scan_in[2]``
 into ``u_ring.out_sop_q``. The chains were vertical strips with both ends at
 the foot of their strip, and the sixteen scan pins stand together at x 206.9
 to 254.5 um, so the chains of the west strips met their pins over up to
-160 um of wire inside the 375 ps port budget, and chain 2 began on a ring
-node flop::
+200 um of wire inside the 375 ps port budget. Chain 2, about 160 um from
+its pins, began on a ring node flop::
 
     0.3750    0.6997 ^ input external delay
     0.1009    0.8024 ^ input4211/Y (HB1xp67_ASAP7_75t_L)
