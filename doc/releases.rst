@@ -156,6 +156,11 @@ the record of the views' digests (tests/cases/views_release_wide.txt), which
 Open items and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Four of the 40 spare clusters stand inside the channels, one half way up
+  each, and the other 36 keep out of the channels and the macro halos. A
+  channel is 84 um tall, so a cluster at its foot would reach only its lower
+  part within the 50 um that release 1.3's rule gives channel cells, and
+  release 1.3's rule lets a channel with free sites take a cluster of its own.
 * Hold at FF in shift is 1.6 ps below run 32's, on the scan link from
   ``u_ring.out_data_q[5]`` into buffer 6's input registers at the foot of
   channel 3. The ECO mends hold to 5 ps, as released.
