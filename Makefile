@@ -11,7 +11,8 @@ TOP := rze
 # speed grade 1.2 GHz, GRADE=eco release 1.2 (the white-level clip),
 # GRADE=spare release 1.3 (release 1.2 with spare cells) and GRADE=metal
 # release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares) and
-# GRADE=wide the derivative with seven 256x128 line-buffer macros. Each
+# GRADE=wide the derivative with seven 256x128 line-buffer macros, and
+# GRADE=lp release 1.6, release 1.4's function with clock gates. Each
 # grade has its own design description, constraints, sign-off configuration
 # and build folder, so the grades' databases stand side by side. The fast grade's files are written by scripts/grade_files.py, and
 # its layout settings stand in flow/grade_fast.tcl.
@@ -56,8 +57,15 @@ SIGNOFF_CONFIG := signoff/rze_wide.toml
 BUILD := build/wide
 PNR_DIR := $(BUILD)/pnr
 GRADE_TCL := wide/settings.tcl
+else ifeq ($(GRADE),lp)
+DESIGN := design_lp.json
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/rze_lp.toml
+BUILD := build/lp
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL := lp/settings.tcl
 else
-$(error GRADE is released, fast, eco, spare, metal or wide, not $(GRADE))
+$(error GRADE is released, fast, eco, spare, metal, wide or lp, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -94,6 +102,8 @@ else ifeq ($(GRADE),metal)
 include metal/metal.mk
 else ifeq ($(GRADE),wide)
 include wide/wide.mk
+else ifeq ($(GRADE),lp)
+include lp/lp.mk
 else
 include flow/flow.mk
 endif
