@@ -3,6 +3,11 @@ source flow/settings.tcl
 set_routing_layers -signal M2-M7
 read_constraints $::env(FLOW_SDC)
 
+# A grade that reuses this stage names its own pin plan in its settings.
+if {![info exists pin_plan]} {
+  set pin_plan wide/pin_plan.csv
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 {*}$global_place_options
 source wide/spares.tcl
@@ -23,7 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $flop_file
-puts [exec $::env(PYTHON) wide/scan_chains.py --flops $pnr_dir/scan_flops.csv --chains 16 --pins wide/pin_plan.csv \
+puts [exec $::env(PYTHON) wide/scan_chains.py --flops $pnr_dir/scan_flops.csv --chains 16 --pins $pin_plan \
   --output $pnr_dir/scan_chains.csv --top $::env(TOP) {*}$scan_chain_options --rtl {*}$::env(RTL_FILES)]
 
 proc remove_dead_drivers {net} {

@@ -41,7 +41,7 @@ foreach name $spare_masters {
 close $listing
 
 puts [exec $::env(PYTHON) wide/spare_plan.py --listing $pnr_dir/spares.listing --channels $pnr_dir/channels.csv \
-  --macro $macro_master --pins wide/pin_plan.csv --top $::env(TOP) --rtl {*}$::env(RTL_FILES) \
+  --macro $macro_master --pins $pin_plan --top $::env(TOP) --rtl {*}$::env(RTL_FILES) \
   --output $pnr_dir/spares.csv --report $pnr_dir/spares.plan]
 
 # PLACEMENT
