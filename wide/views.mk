@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# The released view scripts run where they name no macro, and the
-# derivative's copies where they read its macro. The folder also holds the pin
+# The released view scripts run where they name no macro, and those of views/
+# where they read the grade's macro. The folder also holds the pin
 # plan, the scan chains with their lengths, the map of the macros to their
 # BIST_FAIL bits and the spare map.
 VIEW_CORNERS := ss tt ff
@@ -16,30 +16,31 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) $(VIEW_SPEFS) $(VIEW
 views: $(VIEW_FILES)
 
 # LAYOUT AND ABSTRACT
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds wide/views_gds.py
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds views/gds.py
 	@mkdir -p $(@D) $(PNR_DIR)/views
 	@echo "hand-off gds: log in $(PNR_DIR)/views/gds.log"
-	@$(KLAYOUT) -zz -r wide/views_gds.py -rd platform=$(PLATFORM_DIR) -rd signoff_gds=$(FINAL).gds \
-	  -rd gds_file=$@ > $(PNR_DIR)/views/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/gds.log; rm -f $@; exit 1; }
+	@$(KLAYOUT) -zz -r views/gds.py -rd platform=$(PLATFORM_DIR) -rd macro=$(BUFFER_MACRO) \
+	  -rd signoff_gds=$(FINAL).gds -rd gds_file=$@ \
+	  > $(PNR_DIR)/views/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/gds.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL).lef flow/abstract_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/abstract_lef.py --input $(FINAL).lef --output $@
 
 # NETLIST AND PARASITICS
-$(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def wide/views_spef.tcl flow/settings.tcl $(GRADE_TCL)
+$(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(FINAL).def views/spef.tcl flow/settings.tcl $(GRADE_TCL)
 	@mkdir -p $(@D) $(PNR_DIR)/views
 	@echo "hand-off netlist and parasitics: log in $(PNR_DIR)/views/spef.log"
-	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit wide/views_spef.tcl \
+	@$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MACRO=$(BUFFER_MACRO) $(OPENROAD) -no_init -no_splash -exit views/spef.tcl \
 	  > $(PNR_DIR)/views/spef.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/spef.log; exit 1; }
 
 # STAND-ALONE CONSTRAINTS
 $(VIEW_SDCS): $(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc $(wildcard $(SDC_DIR)/*.sdc) /opt/signoff/sdc.tcl \
-                                  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_ss.spef wide/views_sdc.tcl \
+                                  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_ss.spef views/sdc.tcl \
                                   flow/settings.tcl $(GRADE_TCL)
 	@mkdir -p $(PNR_DIR)/views
 	@echo "stand-alone sdc $*: log in $(PNR_DIR)/views/sdc_$*.log"
-	@VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_ENV) $(PNR) wide/views_sdc.tcl \
+	@VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) GRADE=$(GRADE) $(PNR_ENV) $(PNR) views/sdc.tcl \
 	  > $(PNR_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views/sdc_$*.log; exit 1; }
 
 # TIMING MODELS
@@ -99,7 +100,7 @@ $(VIEWS_DIR)/README.rst: wide/views.rst
 VIEWS_PLAN := $(WIDE_PIN_PLAN)
 VIEWS_OUTLINE := $(WIDE_OUTLINE)
 VIEWS_RELEASE := tests/cases/views_release_wide.txt
-VIEW_SDC_TIME := wide/views_sdc_time.tcl
+VIEW_SDC_TIME := views/sdc_time.tcl
 VIEW_MACRO_INSTANCE := u_linebuf.g_buffer[{buffer}].u_sram.u_macro
 
 VIEWS_OPTIONS = --macros $(BUFFER_MACROS) --final-netlist $(FINAL).v \

@@ -3,11 +3,11 @@ from pathlib import Path
 
 import pya
 
-# KLayout's -rd options define platform, signoff_gds and gds_file.
+# KLayout's -rd options define platform, macro, signoff_gds and gds_file.
 PLATFORM = Path(platform)
 SIGNOFF_GDS = Path(signoff_gds)
 GDS_FILE = Path(gds_file)
-MACRO = "fakeram_256x128"
+MACRO = macro
 
 # MACRO ABSTRACT
 # The kit has only a LEF for the line buffer macro, so its cell carries the

@@ -2,12 +2,13 @@ set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 
 # LAYOUT
-# The final DEF is read as sign-off reads it, with the kit's LEFs.
+# The final DEF is read as sign-off reads it, with the kit's LEFs. The
+# settings want a linked design, so the macro is named by VIEW_MACRO.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$::env(VIEW_MACRO).lef
 read_def $::env(PNR_DIR)/final.def
 source flow/settings.tcl
 

@@ -5,12 +5,13 @@ set spef $::env(VIEW_SPEF)
 set standalone [expr {$::env(SDC_STANDALONE) eq "1"}]
 
 # NETLIST AND LIBRARIES
+# The grade's settings name the macro, so its LEF follows them.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
 source flow/settings.tcl
+read_lef $platform/lef/$macro_master.lef
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(TOP)
 
