@@ -1,7 +1,7 @@
 # LAYOUT OF THE DERIVATIVE
-# The released stages run unchanged where they name no macro. The floorplan,
-# the macro clock taps and the GDS stream are the derivative's own, and the
-# outline and pin plan are derived for its macro block.
+# The released stages run unchanged where they name no macro. The floorplan
+# and the macro clock taps are the derivative's own, the GDS stream is told
+# its macro, and the outline and pin plan are derived for its macro block.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST      ?= $(SYNTH_NETLIST)
@@ -214,10 +214,10 @@ $(FINAL).def $(FINAL).v $(FINAL).lef $(FINAL).spef &: $(PNR_DIR)/9_eco.odb flow/
 
 # The layout is streamed with the platform's layer map, with the cells'
 # layouts merged in and the macros left as empty cells.
-$(FINAL).gds: $(FINAL).def wide/stream_gds.py
+$(FINAL).gds: $(FINAL).def views/stream_gds.py
 	@echo "gds: log in $(PNR_DIR)/gds.log"
-	@$(KLAYOUT) -zz -r wide/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FINAL).def \
-	  -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+	@$(KLAYOUT) -zz -r views/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd macro=$(BUFFER_MACRO) \
+	  -rd def_file=$(FINAL).def -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 LAYOUT_DEF ?= $(FINAL).def
 

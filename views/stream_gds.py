@@ -3,11 +3,11 @@ from pathlib import Path
 
 import pya
 
-# KLayout's -rd options define platform, def_file and gds_file.
+# KLayout's -rd options define platform, macro, def_file and gds_file.
 PLATFORM = Path(platform)
 DEF_FILE = Path(def_file)
 GDS_FILE = Path(gds_file)
-MACRO = "fakeram_256x128"
+MACRO = macro
 
 # LAYER MAP AND VIEWS
 # The technology's own LEF list counts from the DEF's folder, so every LEF is
