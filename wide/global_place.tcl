@@ -3,9 +3,13 @@ source flow/settings.tcl
 set_routing_layers -signal M2-M7
 read_constraints $::env(FLOW_SDC)
 
-# A grade that reuses this stage names its own pin plan in its settings.
+# A grade that reuses this stage names its own pin plan and spare plan
+# options in its settings.
 if {![info exists pin_plan]} {
   set pin_plan wide/pin_plan.csv
+}
+if {![info exists spare_plan_options]} {
+  set spare_plan_options {}
 }
 
 # GLOBAL PLACEMENT

@@ -96,6 +96,9 @@ def main():
     parser.add_argument("--cluster-flops", type=int, default=2, help="spare flops in a cluster that holds any")
     parser.add_argument("--ring-flops", type=int, default=2)
     parser.add_argument("--ungated-min", type=int, default=16)
+    parser.add_argument("--unit-clusters", choices=("own", "strip"), default="own",
+                        help="a cluster of gates of its own beside the stripe controller and the output units, "
+                             "or a strip's cluster moved there")
     parser.add_argument("--reach-um", type=float, default=30.0)
     parser.add_argument("--reach-channel-um", type=float, default=50.0)
     parser.add_argument("--reach-margin-um", type=float, default=3.0, help="kept below each reach limit by the plan")
@@ -235,8 +238,20 @@ def main():
     say(f"ring: a cluster of strip {ring_strip} moves beside the ring node at ({ring_x / dbu:.1f}, {ring_y / dbu:.1f})")
     for unit in ("stripe", "output"):
         x, y = centre(SPECIAL[unit])
-        points.append(settle({"x": x, "y": y, "kind": unit, "strip": None, "flops": [], "moves": False}))
-        say(f"{unit}: a cluster of gates at ({x / dbu:.1f}, {y / dbu:.1f})")
+        if args.unit_clusters == "own":
+            points.append(settle({"x": x, "y": y, "kind": unit, "strip": None, "flops": [], "moves": False}))
+            say(f"{unit}: a cluster of gates at ({x / dbu:.1f}, {y / dbu:.1f})")
+            continue
+        # The strip's cluster nearest the unit moves beside it with its flops,
+        # as the ring node's does.
+        home = next((index for index, strip in enumerate(strips) if strip["span"][0] <= x <= strip["span"][1]), None)
+        movable = [point for point in points if point["strip"] == home and point["kind"] == "flops"]
+        if not movable:
+            fail(f"the {unit} units lie in no strip with a cluster free to move")
+        point = min(movable, key=lambda point: abs(point["y"] - y))
+        point.update(x=min(max(x, strips[home]["low"]), strips[home]["high"]), y=y, kind=unit, moves=False)
+        settle(point)
+        say(f"{unit}: a cluster of strip {home} moves beside the units at ({x / dbu:.1f}, {y / dbu:.1f})")
 
     channel_points = []
     for index, members in sorted(channel_cells.items()):

@@ -42,7 +42,7 @@ close $listing
 
 puts [exec $::env(PYTHON) wide/spare_plan.py --listing $pnr_dir/spares.listing --channels $pnr_dir/channels.csv \
   --macro $macro_master --pins $pin_plan --top $::env(TOP) --rtl {*}$::env(RTL_FILES) \
-  --output $pnr_dir/spares.csv --report $pnr_dir/spares.plan]
+  --output $pnr_dir/spares.csv --report $pnr_dir/spares.plan {*}$spare_plan_options]
 
 # PLACEMENT
 # The spares are locked on their planned sites, and the legalizer moves
