@@ -248,6 +248,99 @@ plan, outline, final netlist and final DEF, and the LEF and pin plan to
 release 1.5's content digests (tests/cases/views_release_wide.txt, from run
 36).
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's function, ports, clocks, modes and port budgets,
+rebuilt from RTL in release 1.0's outline, pins and floorplan, with clock
+gates on the registers that do not load every cycle so that the block's logic
+draws less power. It replaces release 1.4 in place. The LEF and the pin plan
+are release 1.0's, so the chip's floorplan and its routing to the block stay
+as they are. The base layers are new, so a chip already taped out with
+release 1.4 takes release 1.6 as a change of every mask of the block, not of
+its metal alone. The views come from build/lp/views (``make GRADE=lp
+views``), and lp/views.rst describes them. Against release 1.4 the
+integrator sees the following:
+
+==================  ============================================================
+item                release 1.6 against release 1.4
+==================  ============================================================
+LEF, pin plan       equal (digests 519539399cd99a2b and a91c29c42aac9782)
+outline, macros     equal: die 285.336 by 111.24 um, the fourteen
+                    ``fakeram_256x64`` in seven facing pairs along the north
+                    edge at release 1.0's places, and the same M9 supply straps
+GDS                 the same outline, macro row and pin shapes, with new cells,
+                    placement, clock tree and wires on every layer
+netlist             the same 124 ports and macro instances, TBD-1.6 placed
+                    cells and TBD-1.6 clock gates, TBD-1.6 of them new
+BIST_FAIL           release 1.4's map, which ``bist_map.csv`` now gives with
+                    each macro's instance, place and bit
+chain file          16 new chains of TBD-1.6 to TBD-1.6 stages, the spare flops
+                    among them, which ``scan_chains.csv`` and
+                    ``scan_lengths.csv`` give
+spare map           40 clusters of 13 spare gates and 64 spare scan flops,
+                    every one free, placed in the level's own flow
+SPEF, Liberty       from the new layout. Port slacks move by TBD-1.6 to TBD-1.6
+                    ps against release 1.4's views
+stand-alone SDCs    the same constraints, with the new layout's reference
+                    registers (TBD-1.6)
+==================  ============================================================
+
+Each pair's address and write enable registers stand behind a gate of
+their own (``u_linebuf.g_pair[k].u_addr_gate``), which opens on a request of
+the pair or in a BIST cycle, and its write data register behind another
+(``u_wdata_gate``), which opens on a write of the pair or in a BIST cycle.
+The window's staging slots are gated by their load condition
+(``u_window.g_row[r].g_slot[s].u_slot_gate``), and synthesis gates the other
+registers of 8 to 64 bits that load through an enable (``clockgate$_n``).
+The gates are the kit's clock gate cells, as those of release 1.4. Their test
+enable is ``scan_en``, so every flop shifts in shift as before, and the chip
+needs no new control. The macros' chip enable registers stay on the ungated
+clock, so each macro sees ``ce_in`` high only in the cycle after its request,
+as in release 1.4.
+
+The macro clocks are not gated. A gate on each macro's clock would cut the
+macro power that sign-off reads from the kit's Liberty by about 30 mW in the
+workload, because that view charges 2.69 pJ on every clock cycle, whatever
+the chip enable. A compiled memory spends little on a cycle without its chip
+enable, so the silicon would save only the charge of fourteen clock pins on
+idle cycles, about 0.14 mW. A gate would also delay the macro clock by about
+25 ps (the strongest gate) to 70 ps (ICGx1) at FF, while the macros of pairs
+0, 1, 5 and 6 lead their pair registers by only 14.7 to 32.6 ps at FF. Their
+inputs would need several hundred hold cells, so the macro clocks stay as
+released and the chip's power estimate for the macros keeps release 1.4's
+basis.
+
+The recovery is judged on the block's logic, everything but the macros,
+which is sign-off's total power less its macro power. The locked goal is
+20.4 mW in the workload at TT, 10% below release 1.4's 22.7 mW (run 28).
+The figures below will come from the level's recorded sign-off (``make
+GRADE=lp signoff SIGNOFF_FLAGS=--record``, run TBD-1.6), and the zoom 2.0
+case from the same power run on its own bench case, which is not signed off.
+
+=====  ============================  ==========  ===========  ==========  ========  ========
+mode   bench run                     total (mW)  macros (mW)  logic (mW)  drop VDD  drop VSS
+=====  ============================  ==========  ===========  ==========  ========  ========
+func   ``test=workload``, zoom 1.0   TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
+func   zoom 2.0 (TBD-1.6)            TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
+mbist  ``test=mbist``                TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
+=====  ============================  ==========  ===========  ==========  ========  ========
+
+Release 1.4 drew 92.6 mW in the workload, 69.9 mW of it in the macros, and
+83.3 mW in mbist (run 28). All of these figures are estimates, because the
+macro power rests on its typical-only view and the locked 2.0 mW per macro.
+
+The layout holds 40 clusters of 13 spare gates and 64 spare scan flops, with
+release 1.3's mix, placed by the level's own stages before routing. Every
+standard cell has a complete cluster within TBD-1.6 um (run TBD-1.6). The
+chip's flow must keep every spare and its tie nets, as for release 1.4, and
+the chip's pattern generation must read the hand-off chain file, because the
+chains are the level's own.
+
+``make GRADE=lp check-views`` holds the views to release 1.0's pin plan and
+outline, the level's final netlist and final DEF, and the LEF and pin plan to
+release 1.0's content digests (tests/cases/views_release.txt).
+
 Pins
 ----
 
