@@ -1,0 +1,14 @@
+# POWER RECOVERY LEVEL
+# Sourced last by flow/settings.tcl when GRADE=lp.
+set_thread_count 8
+
+# GLOBAL PLACEMENT
+# The derivative's stage cuts the chains and plans the spares beside the pins
+# of the released pin plan.
+set pin_plan flow/pin_plan.csv
+
+# SPARE CELLS
+# Release 1.0's floorplan has seven channels, each with a cluster of its own,
+# so the stripe controller and the output units take a strip's cluster rather
+# than one of their own, to keep to 40 clusters.
+set spare_plan_options {--unit-clusters strip}
