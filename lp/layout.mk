@@ -150,7 +150,7 @@ $(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES
 	@cat $(PNR_DIR)/$*.figures $@
 
 .PHONY: lp-layout final floorplan pins pdn scan global-place place place-ci pnr cts route eco \
-        check-floorplan check-floorplan-faults
+        check-floorplan check-floorplan-faults gate-slack
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pins: $(PNR_DIR)/2_pins.odb
@@ -194,3 +194,18 @@ check-floorplan: $(CHECK_DEF)
 check-floorplan-faults: $(CHECK_DEF)
 	$(PYTHON) flow/floorplan_faults.py --faults tests/cases/floorplan_faults.json \
 	  --def $(CHECK_DEF) --settings $(FLOORPLAN_SCRIPTS) --work $(CHECKS_DIR)/floorplan_faults -- $(CHECK_FLOORPLAN)
+
+# GATE ENABLES
+# Setup at SS into the enable pins of the level's new clock gates, which
+# count as macro paths, in func and mbist
+GATE_STAGE ?= 6_place
+GATE_MODES := func mbist
+
+gate-slack: $(PNR_DIR)/$(GATE_STAGE).odb
+	@for mode in $(GATE_MODES); do \
+	  echo "$(GATE_STAGE)_$${mode}_gates: log in $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log"; \
+	  STAGE=$(GATE_STAGE) MODE=$$mode $(PNR_ENV) $(PNR) lp/gate_slack.tcl \
+	    > $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log 2>&1 || \
+	    { tail -n 40 $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; exit 1; }; \
+	  grep '^gate slack' $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; \
+	done
