@@ -150,7 +150,7 @@ $(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES
 	@cat $(PNR_DIR)/$*.figures $@
 
 .PHONY: lp-layout final floorplan pins pdn scan global-place place place-ci pnr cts route eco \
-        check-floorplan check-floorplan-faults gate-slack
+        check-floorplan check-floorplan-faults gate-slack tap-offsets
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pins: $(PNR_DIR)/2_pins.odb
@@ -209,3 +209,17 @@ gate-slack: $(PNR_DIR)/$(GATE_STAGE).odb
 	    { tail -n 40 $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; exit 1; }; \
 	  grep '^gate slack' $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; \
 	done
+
+# MACRO CLOCK TAPS
+# Each pair's tap offset at FF and SS at the tree and on the final layout,
+# and the hold cells at macro inputs, against release 1.0's figures in the
+# plan (Macro clock taps)
+tap-offsets: $(PNR_DIR)/7_cts.figures $(PNR_DIR)/9_eco.odb lp/tap_offsets.tcl lp/tap_offsets.py
+	@echo "tap offsets: log in $(PNR_DIR)/tap_offsets.log"
+	@$(PNR_ENV) $(PNR) lp/tap_offsets.tcl > $(PNR_DIR)/tap_offsets.log 2>&1 || \
+	  { tail -n 40 $(PNR_DIR)/tap_offsets.log; exit 1; }
+	$(PYTHON) lp/tap_offsets.py --plan doc/plan.rst --tree $(PNR_DIR)/7_cts.figures \
+	  --final $(PNR_DIR)/tap_offsets.figures --output $(PNR_DIR)/tap_offsets.rst
+	@cat $(PNR_DIR)/tap_offsets.rst
+
+$(PNR_DIR)/7_cts.figures: $(PNR_DIR)/7_cts.odb
