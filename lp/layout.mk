@@ -150,7 +150,7 @@ $(PNR_DIR)/%.modes: $(PNR_DIR)/%.odb flow/report_mode.tcl $(foreach mode,$(MODES
 	@cat $(PNR_DIR)/$*.figures $@
 
 .PHONY: lp-layout final floorplan pins pdn scan global-place place place-ci pnr cts route eco \
-        check-floorplan check-floorplan-faults gate-slack tap-offsets
+        check-floorplan check-floorplan-faults gate-slack tap-offsets worst-paths
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pins: $(PNR_DIR)/2_pins.odb
@@ -223,3 +223,20 @@ tap-offsets: $(PNR_DIR)/7_cts.figures $(PNR_DIR)/9_eco.odb lp/tap_offsets.tcl lp
 	@cat $(PNR_DIR)/tap_offsets.rst
 
 $(PNR_DIR)/7_cts.figures: $(PNR_DIR)/7_cts.odb
+
+# WORST PATHS
+# The worst paths of a routed stage in every mode, one an endpoint, at SS for
+# setup and FF for hold, sorted into the derivative's classes
+PATHS_STAGE ?= 9_eco
+PATH_COUNT ?= 20
+
+worst-paths: $(PNR_DIR)/$(PATHS_STAGE).odb $(CHANNELS)
+	@for mode in $(MODES); do \
+	  echo "$(PATHS_STAGE)_$${mode}_paths: log in $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log"; \
+	  STAGE=$(PATHS_STAGE) MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(PNR_ENV) $(PNR) wide/worst_paths.tcl \
+	    > $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log 2>&1 || \
+	    { tail -n 40 $(PNR_DIR)/$(PATHS_STAGE)_$${mode}_paths.log; exit 1; }; \
+	done
+	$(PYTHON) wide/path_classes.py --channels $(CHANNELS) --count $(PATH_COUNT) --report \
+	  $(foreach kind,setup hold,$(foreach mode,$(MODES),$(mode):$(kind):$(PNR_DIR)/$(PATHS_STAGE)_$(mode)_worst_$(kind).json)) \
+	  | tee $(PNR_DIR)/$(PATHS_STAGE).paths
