@@ -5,10 +5,12 @@ design = "design_lp.json"
 # input registers, the window staging slots and the enable registers, in
 # release 1.0's outline, pins and floorplan.
 
+# The build folder is a variable, so that a copy of a layout can be judged
+# while the next one is built (-D lp_build=FOLDER).
 [files]
-synth = "build/lp/synth/rze.v"
-def = "build/lp/pnr/final.def"
-gds = "build/lp/pnr/final.gds"
+synth = "$lp_build/synth/rze.v"
+def = "$lp_build/pnr/final.def"
+gds = "$lp_build/pnr/final.gds"
 
 # MODES
 [[mode]]
@@ -111,6 +113,7 @@ reason = "synthesis uses invariants of the estimator's difference registers, whi
 # test gives the mbist figure with -D power_run=test=mbist.
 [vars]
 power_run = "test=workload"
+lp_build = "build/lp"
 
 [power]
 workload = "$power_run"
