@@ -12,3 +12,9 @@ define simulate_netlist
 	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > sim.log 2>&1 || status=$$?; \
 	  echo $$status > sim.status; }
 endef
+
+# RTL RUN WITH A VCD
+# $(1) file list, $(2) plusargs, $(3) VCD, $(4) log. Unpacked arrays are
+# dumped as well, because several register groups are arrays.
+RTL_VCD_SIM = $(SIM) sim -f $(1) --top rze_tb --timescale 1ns/1ps \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -vcd $(3) +vcd_arrays $(2) > $(4) 2>&1
