@@ -109,6 +109,7 @@ include flow/flow.mk
 endif
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/power.mk
 include model/cases.mk
 
 # The layout flow names its last netlist and its placed DEF. Without them,
