@@ -380,3 +380,14 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 8,250
      - `36_release.rst`
+   * - 37
+     - 9b29174, release 1.4's final build
+     - power run on release 1.4's final build, broken down by class and
+       register group, and a zoom 2.0 case (estimates)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,936
+     - `37_lp_baseline.rst`
