@@ -204,6 +204,7 @@ module rze
   rze_stripe_ctrl u_stripe_ctrl (
     .clk            (clk_core),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cmd_req        (cmd_req),
     .cmd_code       (cmd_code),
     .cfg_pending    (cfg_pending),

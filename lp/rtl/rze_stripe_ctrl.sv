@@ -4,6 +4,7 @@ module rze_stripe_ctrl
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // command handshake from the ring node
   input  logic                            cmd_req,        // ring domain, synchronized here
@@ -166,8 +167,19 @@ module rze_stripe_ctrl
   end
 
   // The pending registers are held by the node while its request is high,
-  // and the request is seen here only through the synchronizer.
-  always_ff @(posedge clk) begin
+  // and the request is seen here only through the synchronizer. The queue
+  // takes a clock only while a command is open, since the commit itself
+  // rests on the ring domain's command code and cannot time a gate.
+  logic queue_clk;
+
+  rze_icg u_queue_gate (
+    .clk         (clk),
+    .enable      (cmd_open),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (commit)
       queue_q[commit_ptr_q[0]] <= cfg_pending;
   end
