@@ -19,16 +19,21 @@ source wide/spares.tcl
 # SCAN CHAINS
 # Sixteen chains are cut from the placed flops by location, each starting and
 # ending beside its own pins. scan_out is tied low in the RTL until here, so
-# each port leaves its tie for the chain's end.
+# each port leaves its tie for the chain's end. Each flop's clock net goes
+# along for a grade that orders its chains by clock.
 set block [ord::get_db_block]
 set flop_file [open $pnr_dir/scan_flops.csv w]
-puts $flop_file "name,x,y"
+puts $flop_file "name,x,y,clock"
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    puts $flop_file "[$inst getName],$x,$y"
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      error "scan flop [$inst getName] has no clock"
+    }
+    puts $flop_file "[$inst getName],$x,$y,[$clock getName]"
   }
 }
 close $flop_file

@@ -27,6 +27,59 @@ def take_nearest(candidates, point):
     return best
 
 
+def read_clocks(path):
+    with open(path, newline="") as flop_file:
+        reader = csv.DictReader(flop_file)
+        if "clock" not in (reader.fieldnames or []):
+            sys.exit(f"scan_chains: {path} has no clock column")
+        return {row["name"]: row["clock"] for row in reader}
+
+
+def distance(first, second):
+    return abs(first[1] - second[1]) + abs(first[2] - second[2])
+
+
+def nearest_path(units):
+    # From the southernmost unit on, always to the nearest one left
+    left = sorted(units, key=lambda unit: (unit[2], unit[1]))
+    path = [left.pop(0)]
+    while left:
+        index = min(range(len(left)), key=lambda k: distance(path[-1], left[k]))
+        path.append(left.pop(index))
+    return path
+
+
+def clock_order(strip, clocks, first, last):
+    # Hold repair puts delay cells on links whose two flops are clocked from
+    # different gates, and on a scan link they toggle in func for nothing.
+    # The strip's flops are therefore grouped by clock net, each group takes
+    # a short path of its own, and the groups follow each other nearest
+    # first, from the clock of the chain's first flop to that of its last.
+    groups = {}
+    for unit in strip:
+        nets = {clocks[name] for name in unit[0]}
+        if len(nets) != 1:
+            sys.exit(f"scan_chains: unit {unit[0]} spans clock nets {sorted(nets)}")
+        groups.setdefault(nets.pop(), []).append(unit)
+    paths = {net: nearest_path(units) for net, units in groups.items()}
+    final_net = clocks[last[0][0]]
+    here, net = first, clocks[first[0][0]]
+    sequence = []
+    while paths:
+        choices = [net] if net in paths else [other for other in paths if other != final_net] or list(paths)
+        best = None
+        for choice in choices:
+            for path in (paths[choice], paths[choice][::-1]):
+                step = distance(here, path[0])
+                if best is None or step < best[0]:
+                    best = (step, choice, path)
+        _, net, path = best
+        del paths[net]
+        sequence += path
+        here = path[-1]
+    return [name for names, _, _ in sequence for name in names]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chains by location, with both ends beside the chain's pins.")
     parser.add_argument("--flops", required=True, help="CSV of name, x and y in um")
@@ -38,6 +91,8 @@ def main():
     parser.add_argument("--balance", type=float, default=0.10)
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, which take no chain end")
     parser.add_argument("--spares-per-chain", type=int, default=0)
+    parser.add_argument("--clock-order", action="store_true",
+                        help="group each chain's flops by clock net (the flop file's clock column)")
     args = parser.parse_args()
 
     flops = read_flops(args.flops)
@@ -74,9 +129,11 @@ def main():
             sys.exit(f"scan_chains: spares {outside} lie outside strip {index} ({low:.1f} to {high:.1f} um)")
         strip.extend(([name], x, y) for name, x, y in share)
 
+    clocks = read_clocks(args.flops) if args.clock_order else None
     chains = []
     for (first, last), strip in zip(ends, strips):
-        chains.append(first[0] + order(strip) + last[0])
+        middle = clock_order(strip, clocks, first, last) if clocks else order(strip)
+        chains.append(first[0] + middle + last[0])
     lengths = [len(chain) for chain in chains]
     if min(lengths) == 0 or max(lengths) > (1 + args.balance) * min(lengths):
         sys.exit(f"scan_chains: chain lengths {lengths} are out of balance")
@@ -92,6 +149,9 @@ def main():
     print(f"scan chains: {len(chains)}, lengths {min(lengths)} to {max(lengths)}, "
           f"{synchronizers} synchronizers kept whole, ends within {span:.1f} um of their pins, "
           f"{len(spares)} spare flops")
+    if clocks:
+        changes = sum(clocks[a] != clocks[b] for chain in chains for a, b in zip(chain, chain[1:]))
+        print(f"scan chains: ordered by clock net, {changes} links between clock nets")
 
 
 if __name__ == "__main__":
