@@ -64,6 +64,7 @@ SIGNOFF_CONFIG := signoff/rze_lp.toml
 BUILD := build/lp
 PNR_DIR := $(BUILD)/pnr
 GRADE_TCL := lp/settings.tcl
+SIGNOFF_VARS := -D lp_build=$(BUILD)
 else
 $(error GRADE is released, fast, eco, spare, metal, wide or lp, not $(GRADE))
 endif
@@ -129,10 +130,10 @@ synth: $(SYNTH_NETLIST)
 eq: $(EQ_DIR)/pass
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # CI
 # Every step runs even after one fails, so a landing shows all its faults.
@@ -257,7 +258,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-mbist || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_DEF=$(BUILD)/pnr/final.def EQ_NETLIST=$(BUILD)/pnr/final.v || \
@@ -268,7 +269,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # IR drop in mbist, with the activity of the memory test
 power-mbist:
 	@$(CHECK_GRADE) --signoff-config $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only power,ir -D power_run=test=mbist --out $(BUILD)/signoff-mbist
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only power,ir -D power_run=test=mbist --out $(BUILD)/signoff-mbist
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

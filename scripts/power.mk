@@ -14,7 +14,7 @@ ACTIVITY_DIR ?= $(BUILD)/activity
 
 power-run:
 	@test -f $(POWER_NETLIST) || { echo "missing $(POWER_NETLIST)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only power --out $(POWER_RUN_DIR)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only power --out $(POWER_RUN_DIR)
 
 # ZOOM CASE
 # The workload's stripe at another zoom runs through the same power run as a
@@ -32,7 +32,7 @@ $(POWER_CASE_DIR)/workload.in.hex: $(POWER_CASE_DIR)/inputs.md5
 
 power-run-zoom: $(POWER_CASE_DIR)/workload.in.hex
 	@test -f $(POWER_NETLIST) || { echo "missing $(POWER_NETLIST)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only power -D 'power_run=test=workload +cases=$(POWER_CASE_DIR)' \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only power -D 'power_run=test=workload +cases=$(POWER_CASE_DIR)' \
 	  --out $(POWER_ZOOM_RUN_DIR)
 
 # REGISTER ACTIVITY
