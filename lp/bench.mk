@@ -35,8 +35,8 @@ $(filter $(LP_TB_SRC)/%,$(BENCH4_FILES)): $(BUILD)/src/tb.done
 
 lp-tb-src: $(BUILD)/src/tb.done
 
-# The sign-off's bench, macro model and power runs read the patched copies.
-bench bench4 signoff power-mbist: lp-tb-src
+# The sign-off's bench, macro model, power runs and activity read the patched copies.
+bench bench4 signoff power-mbist power-run power-run-zoom register-activity: lp-tb-src
 
 # The four-state bench adds release 1.4's white-level and clip runs.
 BENCH4_RUNS := $(BENCH4_RUNS) frameend,white_level,clipped
