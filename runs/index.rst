@@ -391,3 +391,14 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - n/a
      - 7,936
      - `37_lp_baseline.rst`
+   * - 39
+     - aaa977e, then c571725 with the queue gate
+     - the level's first full pass, whole sign-off (28 of 29 groups) and
+       power runs with breakdowns
+     - +42.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,751
+     - `39_lp_first_pass.rst`
