@@ -143,13 +143,13 @@ early: $(EARLY_INPUT)
 # of eight threads opens its lane while the light checks open another, to
 # keep within the machine's 15 cores.
 CI_FIRST := ci-sources
-CI_LANE_layouts := wide-place place-ci eq early check-floorplan check-floorplan-faults check-depth check-vt \
+CI_LANE_layouts := wide-place ci-lp-place place-ci eq early check-floorplan check-floorplan-faults check-depth check-vt \
                    check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults \
                    check-release-netlist check-release-netlist-fault
 CI_LANE_checks := check-grade-files check-grade-files-fault bench4 bench4-fault model-test check-cases check-cases-fault \
                   check-depth-fault check-vt-fault check-views-fault check-frozen-sources check-frozen-sources-fault \
-                  check-spares-fault check-trim-fault wide-spares-fault bench eco-bench
-CI_LANE_benches := metal-bench wide-bench wide-bench-fault
+                  check-spares-fault check-trim-fault wide-spares-fault power-breakdown-fault bench eco-bench
+CI_LANE_benches := metal-bench wide-bench wide-bench-fault ci-lp-bench ci-lp-gate-faults
 CI_LANES := layouts checks benches
 CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
@@ -161,13 +161,15 @@ ci:
 # Every make call stamps the patched sources again, and two lanes doing so at
 # once clash over the stamp. Under CI_SOURCES_MADE, which the lanes set, a
 # grade's make therefore takes them as made by ci-sources.
-CI_SOURCES := eco-src metal-src wide-src wide-tb-src
+CI_SOURCES := eco-src metal-src wide-src wide-tb-src lp-tb-start lp-tb-src
 GRADE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory $(if $(CI_SOURCES_MADE),$(addprefix -o ,$(CI_SOURCES)))
 
-# Release 1.2's and 1.4's patched RTL and bench, and the derivative's bench
+# Release 1.2's and 1.4's patched RTL and bench, and the derivative's and the
+# power recovery level's benches
 .PHONY: ci-sources
 ci-sources:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide wide-src wide-tb-src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=lp lp-tb-src
 
 # The ECO grade's bench, coverage and mutants, on the patched RTL and bench
 .PHONY: eco-bench
@@ -200,6 +202,21 @@ WIDE_PLACED := build/wide/pnr/5_global_place
 wide-place:
 	$(GRADE_MAKE) GRADE=wide place-ci eq early check-floorplan \
 	  check-floorplan-faults EQ_NETLIST=$(WIDE_PLACED).v EARLY_INPUT=$(WIDE_PLACED).def CHECK_DEF=$(WIDE_PLACED).def
+
+# The power recovery level's layout through global placement, with
+# equivalence, the early sign-off and the floorplan check on that database,
+# its bench with the gate assertions and mutants, and its planted gates
+LP_PLACED := build/lp/pnr/5_global_place
+
+.PHONY: ci-lp-place ci-lp-bench ci-lp-gate-faults
+ci-lp-place:
+	$(GRADE_MAKE) GRADE=lp place-ci eq early check-floorplan check-floorplan-faults CHECK_DEF=$(LP_PLACED).def
+
+ci-lp-bench:
+	$(GRADE_MAKE) GRADE=lp bench
+
+ci-lp-gate-faults:
+	$(GRADE_MAKE) GRADE=lp lp-gate-faults
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.
