@@ -402,3 +402,15 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,751
      - `39_lp_first_pass.rst`
+   * - 40
+     - 68e1117 with the chain cut's --clock-order (3c33783)
+     - the level's chains ordered by clock: layout, power, timing and IR
+       drop runs, chain, spare, gate and macro checks (kept); two orders
+       with shorter links stopped in global routing (not kept)
+     - +28.5
+     - 0
+     - +8.6
+     - 0
+     - n/a
+     - 7,439
+     - `40_lp_chain_order.rst`
