@@ -391,6 +391,18 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - n/a
      - 7,936
      - `37_lp_baseline.rst`
+   * - 38
+     - c571725 with 5c83ece and f09184b
+     - the level's bench with the stripe queue check: bench, coverage and
+       mutants (96.7%, 90%), four-state and gate-level runs, 39 planted
+       gate faults caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `38_lp_bench.rst`
    * - 39
      - aaa977e, then c571725 with the queue gate
      - the level's first full pass, whole sign-off (28 of 29 groups) and
