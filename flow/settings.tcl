@@ -52,6 +52,11 @@ set global_place_options {}
 set scan_chain_options {}
 set eco_hold_margin 5
 
+# Power recovery in the first ECO round, in percent of the paths with slack
+# (0 leaves it out), down to a setup margin in ps
+set power_recovery_percent 0
+set power_recovery_margin 5
+
 # CONSTRAINTS
 # Each speed grade's constraints stand in a folder of their own.
 set sdc_dir constraints

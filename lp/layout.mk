@@ -112,7 +112,7 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb $(PNR_DIR)/8_route.md5
 
 # A round mends one mode after the other and routes again, so rounds repeat
 # until one finds nothing to mend.
-ECO_ROUNDS := 1 2 3
+ECO_ROUNDS := 1 2 3 4 5
 
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.md5
 	@rm -f $(PNR_DIR)/9_eco_*.figures
