@@ -426,3 +426,17 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - n/a
      - 7,439
      - `40_lp_chain_order.rst`
+   * - 41
+     - 68e1117 with the power recovery (d72d7fc) and the macro tap cell
+       (0a6d733)
+     - the level's power recovery in the ECO (kept, figures here) and
+       BUFx6f macro taps (kept, +42.2 ps setup, +7.5 ps hold, 7,600 um2):
+       layout, power and timing runs, chain, spare, gate and macro checks;
+       recovery after the tree and other tree arguments (not kept)
+     - +4.6
+     - 0
+     - +8.4
+     - 0
+     - n/a
+     - 7,562
+     - `41_lp_steps.rst`
