@@ -7,8 +7,17 @@ set_thread_count 8
 # of the released pin plan.
 set pin_plan flow/pin_plan.csv
 
+# Each chain's flops are grouped by clock net, so that few scan links join
+# two gates' clocks and need hold cells (run 40).
+set scan_chain_options --clock-order
+
 # SPARE CELLS
 # Release 1.0's floorplan has seven channels, each with a cluster of its own,
 # so the stripe controller and the output units take a strip's cluster rather
 # than one of their own, to keep to 40 clusters.
 set spare_plan_options {--unit-clusters strip}
+
+# ECO
+# The first round sizes down cells on paths with slack, mostly scan flops
+# that repair had sized up (run 41).
+set power_recovery_percent 100
