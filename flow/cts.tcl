@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # platform's default of 51 ohm/um.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew 25 -max_slew 60 {*}$clock_tree_options
+  -max_skew 25 -max_slew 60
 
 # The ring registers sit behind the clock mux, and a clock of few registers
 # may be left without a tree.
@@ -81,8 +81,8 @@ proc latest_arrival {pins corner} {
 # tap is taken and hold repair pads what remains.
 set macro_clock_offset 40.0
 set macro_clock_offset_limit 120.0
-set repeater_spacing [ord::microns_to_dbu $macro_clock_spacing]
-set tap_master [$db findMaster $macro_clock_buffer]
+set repeater_spacing [ord::microns_to_dbu 50]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Trunk nets drive buffers of the tree

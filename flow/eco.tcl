@@ -65,17 +65,6 @@ proc start_edits {} {
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
-# POWER RECOVERY
-# Cells on paths with slack are sized down on the extracted wires of the
-# first round, before the modes are checked, so that hold repair pads what
-# this leaves short. The move list keeps the recovery to smaller cells,
-# because without one it changed nothing.
-if {$power_recovery_percent > 0 && $round == 1} {
-  start_edits
-  repair_timing -recover_power $power_recovery_percent -sequence sizedown \
-    -setup_margin $power_recovery_margin
-}
-
 # FUNCTIONAL MODE
 set func_faults [failing]
 puts "functional mode fails: [expr {[llength $func_faults] ? [join $func_faults {, }] : {nothing}}]"

@@ -47,24 +47,10 @@ proc set_cut_resistances {} {
   }
 }
 
-# CLOCK TREE
-# Options added to the tree command, where a later one replaces the same
-# option of the released command
-set clock_tree_options {}
-
-# Cell and spacing in um of the rows of buffers that tap the macro clocks
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_spacing 50
-
 # PLACEMENT, SCAN AND ECO
 set global_place_options {}
 set scan_chain_options {}
 set eco_hold_margin 5
-
-# Power recovery in the first ECO round, in percent of the paths with slack
-# (0 leaves it out), down to a setup margin in ps
-set power_recovery_percent 0
-set power_recovery_margin 5
 
 # CONSTRAINTS
 # Each speed grade's constraints stand in a folder of their own.

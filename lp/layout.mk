@@ -70,7 +70,7 @@ $(PNR_DIR)/8_route.md5: $(PNR_DIR)/7_cts.md5 FORCE
 	$(call content_stamp,$< flow/route.tcl $(STAGE_DEPS),)
 
 $(PNR_DIR)/9_eco.md5: $(PNR_DIR)/8_route.md5 FORCE
-	$(call content_stamp,$< flow/eco.tcl $(SDC_SHIFT) $(STAGE_DEPS) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
+	$(call content_stamp,$< lp/eco.tcl flow/eco.tcl $(SDC_SHIFT) $(STAGE_DEPS) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
 
 # STAGES
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
@@ -119,7 +119,7 @@ $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.md5
 	@for round in $(ECO_ROUNDS); do \
 	  echo "9_eco round $$round: log in $(PNR_DIR)/9_eco_$$round.log"; \
 	  start=$$(date +%s); \
-	  ECO_ROUND=$$round $(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/9_eco_$$round.log 2>&1 || \
+	  ECO_ROUND=$$round $(PNR_ENV) $(PNR) lp/eco.tcl > $(PNR_DIR)/9_eco_$$round.log 2>&1 || \
 	    { tail -n 40 $(PNR_DIR)/9_eco_$$round.log; exit 1; }; \
 	  echo $$(( $$(date +%s) - start )) > $(PNR_DIR)/9_eco_$$round.seconds; \
 	  grep -q '^eco_changed_cells 0$$' $(PNR_DIR)/9_eco_$$round.figures && break; \

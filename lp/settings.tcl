@@ -19,5 +19,7 @@ set spare_plan_options {--unit-clusters strip}
 
 # ECO
 # The first round sizes down cells on paths with slack, mostly scan flops
-# that repair had sized up (run 41).
+# that repair had sized up (run 41), in percent of those paths and down to a
+# setup margin in ps.
 set power_recovery_percent 100
+set power_recovery_margin 5
