@@ -285,7 +285,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 
 # IR drop in mbist, with the activity of the memory test
 power-mbist:
-	@$(CHECK_GRADE) --signoff-config $(SIGNOFF_CONFIG)
+	@$(CHECK_GRADE) --signoff-config $(SIGNOFF_CONFIG) $(SIGNOFF_VARS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only power,ir -D power_run=test=mbist --out $(BUILD)/signoff-mbist
 
 clean:

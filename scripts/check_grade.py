@@ -197,6 +197,7 @@ class GradeCheck:
         self.period_ps = design_clock_ps(design)
         self.items = 0
         self.faults = 0
+        self.defines = {}
 
     def report(self, subject, problems, fine):
         self.items += 1
@@ -316,7 +317,16 @@ class GradeCheck:
                 else:
                     self.report(f"sign-off {mode} sdc {sdc}", [], f"in {folder}")
 
+        values = dict(config.get("vars", {}))
+        values.update(self.defines)
         for kind, path in sorted(files.items()):
+            names = re.findall(r"\$(\w+)", path)
+            unknown = [name for name in names if name not in values]
+            if unknown:
+                self.report(f"sign-off {kind} {path}", [f"no value for ${unknown[0]}"], "")
+                continue
+            for name in names:
+                path = path.replace(f"${name}", str(values[name]))
             self.check_file(path, f"sign-off {kind}")
 
     def verdict(self):
@@ -337,6 +347,8 @@ def main():
     parser.add_argument("--file", action="append", default=[], help="a netlist, DEF or other build output")
     parser.add_argument("--period-ns", help="the period the bench runs the core clock at")
     parser.add_argument("--signoff-config")
+    parser.add_argument("-D", "--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a value for a variable of the sign-off configuration, as sign-off takes it")
     args = parser.parse_args()
 
     try:
@@ -346,6 +358,11 @@ def main():
         if not args.build:
             parser.error("--build is needed to check")
         check = GradeCheck(args.grade, args.design, args.build)
+        for define in args.define:
+            name, equals, value = define.partition("=")
+            if not equals or not name:
+                raise InputError(f"-D {define} is not NAME=VALUE")
+            check.defines[name] = value
         sdc_folder = design_sdc_folder(args.design) if args.sdc else None
     except InputError as error:
         print(f"grade check: FAIL, {error}")
