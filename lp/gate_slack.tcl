@@ -28,12 +28,13 @@ if {$routed} {
 }
 
 # NEW GATES
-# The pair gates and window slot gates of the RTL, and the gates that
-# synthesis inferred for enable registers
+# The pair gates, window slot gates and stripe queue gate of the RTL, and
+# the gates that synthesis inferred for enable registers
 set groups {
   address {^u_linebuf\.g_pair\[\d+\]\.u_addr_gate\.u_cell$}
   write_data {^u_linebuf\.g_pair\[\d+\]\.u_wdata_gate\.u_cell$}
   window_slot {^u_window\.g_row\[\d+\]\.g_slot\[\d+\]\.u_slot_gate\.u_cell$}
+  stripe_queue {^u_stripe_ctrl\.u_queue_gate\.u_cell$}
   inferred {^clockgate\$_\d+$}
 }
 set pins {}

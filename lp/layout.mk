@@ -261,7 +261,12 @@ LP_SPARE_RULES := --macro fakeram_256x64 --ring-node u_ring. --ring-mux u_ring_c
 	--gate 'data=^clockgate\$$_\d+$$' --allowed-gates none,datapath,writer \
 	--balance 0.10 --inverting any --strip-ends 1
 SPARE_OPTIONS = $(LP_SPARE_RULES) --channels $(CHANNELS)
-GRADE_CHECKS += check-spares
+GRADE_CHECKS += check-spares check-gate-slack
+
+# The sign-off reads the new gates' enables on the final layout.
+.PHONY: check-gate-slack
+check-gate-slack:
+	$(MAKE) --no-print-directory gate-slack GATE_STAGE=9_eco
 
 check-spares: $(CHANNELS)
 
