@@ -44,6 +44,22 @@ rze_fast,setup_slack_ns,0.023514
 rze_fast,synth_cells,42462
 rze_fast,timed_endpoints,53605
 rze_fast,wire_length_um,338193
+rze_lp,bench_mbist_cycles,5208
+rze_lp,bench_throughput_mpps,2113.8
+rze_lp,cell_area_um2,7272.12
+rze_lp,core_area_um2,30730.1
+rze_lp,die_area_um2,31740.8
+rze_lp,excepted_endpoints,1394
+rze_lp,exceptions,13
+rze_lp,hold_slack_ns,0.009134
+rze_lp,logic_power_mw,17.469
+rze_lp,max_delays_ns,10.941
+rze_lp,period_ns,0.941
+rze_lp,power_mw,87.373
+rze_lp,setup_slack_ns,0.008661
+rze_lp,synth_cells,38453
+rze_lp,timed_endpoints,54542
+rze_lp,wire_length_um,305010
 rze_metal,bench_mbist_cycles,5208
 rze_metal,bench_throughput_mpps,2113.8
 rze_metal,cell_area_um2,7936.01
