@@ -846,6 +846,65 @@ rows below give each finding, its fix and what covers it.
      - No change. Hold into the macros is met at sign-off, with the macro
        input paths' own hold cells.
      - Sign-off hold at FF on runs 35 and 36.
+   * - L1
+     - A gate on each macro's clock, opened by its chip enable, adds about
+       70 ps at FF from ICGx1 and 25 ps from the strongest gate, while the
+       released taps of pairs 0, 1, 5 and 6 lead their pair registers by
+       only 14.7 to 32.6 ps at FF. Their input bits would need about 80 ps
+       more hold padding each.
+     - serious
+     - The macro clocks stay ungated in release 1.6 (see L3). A later gate
+       on a macro clock is planned with a clock tree trial before RTL freeze
+       and a hold budget per pair.
+     - ``make GRADE=lp tap-offsets``: offsets per pair at FF and SS against
+       release 1.0's, and the hold cells at macro inputs against 75 (run 39
+       and the recorded run 42).
+   * - L2
+     - A gate on a pair's write data opened by its read request loads the
+       write data bus, which changes with every written word, so a read
+       pair's 56 data flops and its macros' ``wd_in`` pins follow the bus as
+       before.
+     - serious
+     - Write data loads behind a gate of its own, enabled by the pair's
+       write or the BIST select. Address and write enable load on the
+       pair's request.
+     - The write data check in lp/tb.patch (a pair's write data changes
+       only into a write of that pair, BIST aside) and its planted open
+       gates (run 38), and the breakdowns of runs 37 and 39, in which the
+       pair input registers fall from 0.802 to 0.152 mW.
+   * - L3
+     - The first plan's 30 mW saving came from the kit macro's clock pin
+       charge, which its Liberty gives on every edge whatever ``ce_in`` is.
+       The requirements' 2.0 mW a macro does not change with gating, and
+       the physical saving would be about 0.14 mW.
+     - serious
+     - The goal is on the power outside the macros, ``power_mw -
+       macro_power_mw`` at most 20.4 mW, with the total beside it. Macro
+       clock gating is not taken, and the plan and the integration notes say
+       why.
+     - The locked goal ``logic_power_mw`` in the level's sign-off (run 42).
+   * - L4
+     - The workload is one 2,048-pixel stripe with its configuration and
+       fill, so its averages differ from a steady stream.
+     - minor
+     - Every power figure names its window (0 to 23,048.7 ns at zoom 1.0),
+       and the register activity gives the stripe's own window beside it.
+     - Runs 37 and 39.
+   * - L5
+     - A fresh layout of the same function may differ from release 1.4's
+       logic power, as release 1.5 drew 24.3 mW outside its macros.
+     - minor
+     - Release 1.4 and the first pass are both broken down, and each step
+       is judged against the build just before it. The goal stays absolute.
+     - Runs 37, 39, 40 and 41.
+   * - L6
+     - A gate stuck open changes nothing at the ports, so its mutant would
+       survive the bench.
+     - minor
+     - Each gated group has a bench check that it changes only in a cycle
+       with its load condition, seen to fail once on a planted open gate.
+     - lp/tb.patch and ``make GRADE=lp lp-gate-faults`` (run 38), and the
+       level's mutant draw in CI.
 
 The review did not reach scan chain balance, the clock-tap offsets up the
 84 um channels, or a core reset while a word is partly assembled. The chains

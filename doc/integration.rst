@@ -271,19 +271,19 @@ outline, macros     equal: die 285.336 by 111.24 um, the fourteen
                     edge at release 1.0's places, and the same M9 supply straps
 GDS                 the same outline, macro row and pin shapes, with new cells,
                     placement, clock tree and wires on every layer
-netlist             the same 124 ports and macro instances, TBD-1.6 placed
-                    cells and TBD-1.6 clock gates, TBD-1.6 of them new
+netlist             the same 124 ports and macro instances, 45,978 placed
+                    cells and 110 clock gates, 78 of them new
 BIST_FAIL           release 1.4's map, which ``bist_map.csv`` now gives with
                     each macro's instance, place and bit
-chain file          16 new chains of TBD-1.6 to TBD-1.6 stages, the spare flops
+chain file          16 new chains of 533 to 534 stages, the spare flops
                     among them, which ``scan_chains.csv`` and
                     ``scan_lengths.csv`` give
 spare map           40 clusters of 13 spare gates and 64 spare scan flops,
                     every one free, placed in the level's own flow
-SPEF, Liberty       from the new layout. Port slacks move by TBD-1.6 to TBD-1.6
-                    ps against release 1.4's views
+SPEF, Liberty       from the new layout. The port slacks were not compared
+                    with release 1.4's views
 stand-alone SDCs    the same constraints, with the new layout's reference
-                    registers (TBD-1.6)
+                    registers
 ==================  ============================================================
 
 Each pair's address and write enable registers stand behind a gate of
@@ -291,8 +291,10 @@ their own (``u_linebuf.g_pair[k].u_addr_gate``), which opens on a request of
 the pair or in a BIST cycle, and its write data register behind another
 (``u_wdata_gate``), which opens on a write of the pair or in a BIST cycle.
 The window's staging slots are gated by their load condition
-(``u_window.g_row[r].g_slot[s].u_slot_gate``), and synthesis gates the other
-registers of 8 to 64 bits that load through an enable (``clockgate$_n``).
+(``u_window.g_row[r].g_slot[s].u_slot_gate``), the stripe queue's clock runs
+only while a command is open (``u_stripe_ctrl.u_queue_gate``), and synthesis
+gates the other registers of 8 to 64 bits that load through an enable
+(``clockgate$_n``).
 The gates are the kit's clock gate cells, as those of release 1.4. Their test
 enable is ``scan_en``, so every flop shifts in shift as before, and the chip
 needs no new control. The macros' chip enable registers stay on the ungated
@@ -314,25 +316,35 @@ basis.
 The recovery is judged on the block's logic, everything but the macros,
 which is sign-off's total power less its macro power. The locked goal is
 20.4 mW in the workload at TT, 10% below release 1.4's 22.7 mW (run 28).
-The figures below will come from the level's recorded sign-off (``make
-GRADE=lp signoff SIGNOFF_FLAGS=--record``, run TBD-1.6), and the zoom 2.0
-case from the same power run on its own bench case, which is not signed off.
+The figures below come from the level's recorded sign-off (``make GRADE=lp
+signoff SIGNOFF_FLAGS=--record``, run 42), and the zoom 2.0 case from the
+same power run on its own bench case (the workload's stripe at zoom 2.0),
+which is not signed off and had no IR drop run.
 
 =====  ============================  ==========  ===========  ==========  ========  ========
 mode   bench run                     total (mW)  macros (mW)  logic (mW)  drop VDD  drop VSS
 =====  ============================  ==========  ===========  ==========  ========  ========
-func   ``test=workload``, zoom 1.0   TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
-func   zoom 2.0 (TBD-1.6)            TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
-mbist  ``test=mbist``                TBD-1.6     TBD-1.6      TBD-1.6     TBD-1.6   TBD-1.6
+func   ``test=workload``, zoom 1.0   87.4        69.9         17.5        0.48%     0.36%
+func   zoom 2.0 (run 42)             91.7        69.9         21.8        not run   not run
+mbist  ``test=mbist``                78.8        70.0         8.8         0.87%     0.46%
 =====  ============================  ==========  ===========  ==========  ========  ========
 
 Release 1.4 drew 92.6 mW in the workload, 69.9 mW of it in the macros, and
-83.3 mW in mbist (run 28). All of these figures are estimates, because the
+83.3 mW in mbist (run 28), and 97.0 mW at zoom 2.0, 27.1 mW of it outside
+the macros (run 37). The logic of release 1.6 draws 5.2 mW less at zoom 1.0
+and 5.3 mW less at zoom 2.0. All of these figures are estimates, because the
 macro power rests on its typical-only view and the locked 2.0 mW per macro.
+
+Setup at SS is +8.7 ps in func and mbist, against release 1.4's +37.2 ps,
+because repair's power recovery sized cells down on paths with slack, and
+hold at FF is +9.1 ps in every mode, against +4.6 ps (run 42). The port
+budgets and the macro path slack of 480.2 ps (an estimate) are met as
+before.
 
 The layout holds 40 clusters of 13 spare gates and 64 spare scan flops, with
 release 1.3's mix, placed by the level's own stages before routing. Every
-standard cell has a complete cluster within TBD-1.6 um (run TBD-1.6). The
+standard cell has a complete cluster within 29.1 um, and every channel cell
+within 35.7 um (run 42). The
 chip's flow must keep every spare and its tie nets, as for release 1.4, and
 the chip's pattern generation must read the hand-off chain file, because the
 chains are the level's own.

@@ -1559,3 +1559,130 @@ The spare checks passed on the trial's final DEF, and equivalence of its final
 netlist with the derivative's RTL holds. The recorded sign-off of run 35 has
 the same final DEF as the trial, with every spare check passing and setup
 +47.3 ps and hold +7.3 ps at sign-off.
+
+Power recovery, release 1.6
+---------------------------
+
+Release 1.6 rebuilds release 1.4's function from RTL as the level
+``rze_lp`` (``make GRADE=lp``, build/lp), in release 1.0's outline, pins,
+floorplan, grid and macro taps, with the power of its logic cut. Release 1.4
+drew 92.6 mW on the workload at TT, of which 69.9 mW were the fourteen
+macros' Liberty power and the 2.0 mW that sign-off adds to each. Those are
+fixed by the view and the estimate, so the goal is on the rest, sign-off's
+``power_mw`` less its ``macro_power_mw``: at most 20.4 mW, 10% below
+release 1.4's 22.685 mW (run 37). Every power figure here is an estimate,
+because the macros' power rests on their typical-only view. A figure covers
+the workload run from 0 to 23,048.7 ns (24,494 core cycles at 941 ps), with
+the configuration, the fill and one 2,048-pixel stripe at zoom 1.0.
+
+Gates
+~~~~~
+
+=====================================  =====  =====  ===================================
+group                                  gates  flops  opened by
+=====================================  =====  =====  ===================================
+pair address and write enable          7      63     a request of the pair, BIST select
+pair write data                        7      448    a write of the pair, BIST select
+window staging slots                   18     1,008  the slot's load
+stripe queue                           1      292    an open command
+enable registers of 8 to 64 bits       45     1,538  the register's enable (synthesis)
+=====================================  =====  =====  ===================================
+
+The gates are ``rze_icg`` instances of the kit's ICGx1, named after their
+group with ``_gate``, and synthesis infers the others with a minimum group of
+8 bits and at most 64 bits a gate. Every test enable is ``scan_en``, so shift
+clocks every flop. The chip enable flops stay on the ungated clock, so a
+macro sees ``ce_in`` only in the cycle after its request, as released, and an
+idle macro never samples a gated register.
+
+The macro clocks stay ungated. The kit's Liberty charges 2.69 pJ on every
+macro clock cycle whatever ``ce_in`` is, so a gate there would cut sign-off's
+macro figure by about 30 mW, but a compiled memory spends little on an idle
+cycle and the locked 2.0 mW does not change, so the block would save about
+0.14 mW in silicon. A kit gate would also delay each macro clock by 25 to
+70 ps at FF, while the released taps of pairs 0, 1, 5 and 6 lead their pair
+registers by only 14.7 to 32.6 ps.
+
+Each gated group is held in the bench (lp/tb.patch): a pair's address and
+write enable change at the macro pins only into a cycle with a chip enable
+of the pair, its write data only into a write, BIST aside, and every queued
+stripe leaves with its own configuration. The window slots are held by the
+output checks and the inferred gates by equivalence with the RTL. Each
+check fails on a gate held open or shut in a scratch copy of the RTL
+(``make GRADE=lp lp-gate-faults``, run 38).
+
+Breakdown
+~~~~~~~~~
+
+Release 1.4 (run 37) and the level's final layout (run 42), by class:
+
+================  ===============  ===============
+class             release 1.4      release 1.6
+================  ===============  ===============
+clock tree        263, 4.086 mW    385, 3.453 mW
+clock gates       32, 0.027 mW     110, 0.120 mW
+flops             10.591 mW        7.098 mW
+hold and delay    2,565, 0.155 mW  1,187, 0.062 mW
+repair buffers    3,262, 1.402 mW  2,886, 1.034 mW
+logic             6.354 mW         5.637 mW
+spares            0.071 mW         0.066 mW
+outside macros    22.685 mW        17.469 mW
+``power_mw``      92.612 mW        87.373 mW
+================  ===============  ===============
+
+Flops by unit:
+
+=============  ===========  ===========
+unit           release 1.4  release 1.6
+=============  ===========  ===========
+window         3.656 mW     1.812 mW
+direction      2.087 mW     1.954 mW
+recon          1.682 mW     1.690 mW
+linebuf        1.101 mW     0.446 mW
+stripe_ctrl    1.058 mW     0.287 mW
+phase_interp   0.555 mW     0.553 mW
+writer         0.210 mW     0.131 mW
+out_fifo       0.200 mW     0.185 mW
+=============  ===========  ===========
+
+The gates took most of the saving. The window's staging slots changed in
+33.6% of the workload's cycles and its control registers rarely, the pairs'
+write data copies followed every written word, and the stripe queue never
+changed. The window rows, the estimator's and the reconstructor's registers
+change in about 67% of the run's cycles and nearly every cycle of the
+stripe, so they stay ungated. Two small groups still clock while they rarely
+change, ``u_window.meta_q`` (0.146 mW, 0.6% of cycles) and
+``u_recon.layout_q`` (0.123 mW, 0.3%), because synthesis found no enable in
+them. They were left, since the RTL was frozen after placement.
+
+Steps
+~~~~~
+
+Each step was built in a folder of its own at the level's 8 threads and
+judged by sign-off's power and timing groups against the build before it
+(runs 39 to 42):
+
+================================  ===========  ===========  ==========  ========
+build                             outside      setup at SS  hold at FF  hold
+                                  macros                                cells
+================================  ===========  ===========  ==========  ========
+first pass                        18.853 mW    +42.7 ps     +8.0 ps     4,476
+with the stripe queue gate        17.897 mW    +34.6 ps     +8.1 ps     4,172
+chains ordered by clock           17.703 mW    +28.5 ps     +8.6 ps     1,042
+and repair's power recovery       17.469 mW    +8.7 ps      +9.1 ps     1,175
+================================  ===========  ===========  ==========  ========
+
+* Scan links: the chains were cut by place alone, so 3,037 of 8,516 scan
+  links joined flops of two clock roots and needed hold cells for the skew
+  between gates. Grouping each chain's flops by clock net leaves 347.
+* Power recovery: the ECO's first round sizes cells down on paths with
+  slack to a 5 ps setup margin, mostly scan flops that repair had sized to
+  x4.
+* Tree: the released tree arguments already gave the fewest buffers, and
+  every other buffer list and clustering cost clock power. BUFx6f macro
+  taps saved 0.049 mW alone but undid the recovery's saving together with
+  it (17.584 mW), so they are off.
+
+The layout differs from run to run of nearly the same netlist by a few
+tenths of a milliwatt in logic and repair, as two builds of the first pass
+showed, so a step's saving under about 0.2 mW rests on one pair of builds.

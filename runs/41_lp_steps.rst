@@ -204,3 +204,14 @@ With every option at its default a build gave the reference's final DEF
 digest again, so the released grades are unchanged. Not checked here:
 the bench, equivalence, IR drop and the whole sign-off of either trial, and
 the recovery together with run 40's chain order.
+
+Afterwards
+----------
+
+Both options first stood in the released layout scripts of flow/, which
+the frozen-source check holds to their released content, so CI failed on
+them. The recovery now runs from lp/eco.tcl, which sources the released ECO
+stage and sizes down at the same point of its first round, and the tree
+options were taken out again, since the BUFx6f taps were not kept (run 42).
+The level's final DEF with the recovery is the same before and after the
+move (``cae01b46...``). The tap trial can be rebuilt from commit 0a6d733.

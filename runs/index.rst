@@ -430,7 +430,8 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 68e1117 with the power recovery (d72d7fc) and the macro tap cell
        (0a6d733)
      - the level's power recovery in the ECO (kept, figures here) and
-       BUFx6f macro taps (kept, +42.2 ps setup, +7.5 ps hold, 7,600 um2):
+       BUFx6f macro taps (saving alone, +42.2 ps setup, +7.5 ps hold,
+       7,600 um2, left off with the other steps in run 42):
        layout, power and timing runs, chain, spare, gate and macro checks;
        recovery after the tree and other tree arguments (not kept)
      - +4.6
@@ -440,3 +441,15 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - n/a
      - 7,562
      - `41_lp_steps.rst`
+   * - 42
+     - 85b62e1, clean clone
+     - the level's recorded sign-off, SIGNOFF PASS with goals 4 of 4,
+       17.469 mW outside the macros; views, power breakdowns, zoom 2.0,
+       taps and spares
+     - +8.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,272
+     - `42_lp_record.rst`
