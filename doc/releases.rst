@@ -8,11 +8,14 @@ routed layout (1.2), spare cells in its base layers (1.3) and a fix in metal
 alone (1.4), each built on the database of the one before, whose sources stay
 frozen. The 1.2 GHz grade is release 1.1 and has none of these changes.
 Release 1.5 is a derivative with one 256x128 macro for each line buffer,
-built from RTL with release 1.4's function and a layout of its own.
+built from RTL with release 1.4's function and a layout of its own. Release
+1.6 rebuilds release 1.4 from RTL with clock gates, in release 1.0's outline
+and pins, with less power in its logic.
 
 =======  ========  ====  ===========================  ===============  ===========
 release  commit    tag   grade, build                 figures          release run
 =======  ========  ====  ===========================  ===============  ===========
+1.6      01b6450   v1.6  1.0625 GHz, ``GRADE=lp``     run 42, 85b62e1  run 43
 1.5      0718e8b   v1.5  derivative, ``GRADE=wide``   run 35, 83e38e7  run 36
 1.4      53ed209   v1.4  1.0625 GHz, ``GRADE=metal``  run 28, 5c63f4e  run 29
 1.3      e5705cf   v1.3  1.0625 GHz, ``GRADE=spare``  run 25, a50f278  run 26
@@ -25,6 +28,122 @@ Setup is given at SS and hold at FF, with 5% OCV and the SDC's uncertainty
 (30 ps setup, 10 ps hold). The runs are listed in runs/index.rst. Power, IR
 drop and every path through a macro rest on the macro's typical-only view and
 the locked power per macro, so they are estimates.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 01b6450, tagged ``v1.6``. It is release 1.4's
+function, ports, clocks, modes and targets, rebuilt from RTL as the level
+``rze_lp`` in release 1.0's outline, pins, floorplan, grid and macro taps,
+with clock gates on the pair input registers, the window's staging slots,
+the stripe queue and 45 enable registers. It replaces release 1.4 in place
+on new base layers. The plan is doc/plan.rst (Power recovery, release 1.6),
+the integrator's changes are in doc/integration.rst (Release 1.6), and the
+review rows are L1 to L6 of doc/design_review.rst. The RTL was frozen after
+the first placement, and the stripe queue's gate followed the first full
+pass (run 39).
+
+Build
+~~~~~
+
+``make GRADE=lp`` builds the level into build/lp from lp/rtl, which holds
+its RTL whole, with tools/synth_lp.tcl, release 1.0's layout stages by
+path and the level's own stages and settings in lp/. The bench is release
+1.4's patched bench with lp/tb.patch applied.
+
+=======================================  ==================================================
+target                                   what it does
+=======================================  ==================================================
+``make GRADE=lp``                        the level's layout to GDS
+``make GRADE=lp signoff``                its whole sign-off, the mbist power run and the
+                                         own checks, the spare and gate enable checks among
+                                         them
+``make GRADE=lp views``                  the hand-off views in build/lp/views
+``make GRADE=lp check-views``            holds them to release 1.0's LEF and pin plan
+``make GRADE=lp lp-gate-faults``         every new gate held open or shut must fail the
+                                         bench with its group's line
+``make GRADE=lp power-breakdown``        the workload's power by class and register group,
+                                         after ``power-run`` and ``register-activity``
+``make GRADE=lp power-run-zoom``         the same power run on the zoom 2.0 case
+``make GRADE=lp tap-offsets``            each pair's macro clock lead at FF and SS
+``make GRADE=lp gate-slack``             setup into the new gates' enables
+``make GRADE=lp hold-cells``             the hold cells by class
+``make GRADE=lp layout-image``           draws doc/layout_lp.png
+=======================================  ==================================================
+
+.. image:: layout_lp.png
+   :alt: release 1.6's layout with its gated groups
+
+The picture shows the final layout of run 42 (DEF ``cae01b46...``) without
+wires, fill and taps. The flops of each new gated group are marked: the
+pair input registers in the channels in red, the window's staging slots in
+green, the stripe queue in yellow and the inferred groups in pink, with
+their gates as larger marks.
+
+Targets and figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the recorded sign-off of run 42, ``make GRADE=lp
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 85b62e1. The
+first full pass is run 39, the bench checks run 38, and the steps runs 40
+and 41.
+
+=================================================  ==================================================
+target                                             release 1.6
+=================================================  ==================================================
+setup at SS                                        +8.7 ps func and mbist, +4,722.3 ps shift
+hold at FF                                         +9.1 ps in every mode
+macro path setup slack, at least 40 ps             480.2 ps (estimate), new gates' enables 83.7 ps
+throughput, at least 2,100 Mpixel/s                2,113.8 Mpixel/s
+MBIST, at most 12,000 cycles                       5,208 cycles
+cells, about 48,000 placed                         38,453 synthesized, 45,978 placed
+SLVT share, at most 25%                            3.1% final
+scan, 16 chains within 10%                         533 to 534, shifted through
+die, at most 31,741 um2                            285.336 x 111.24 um, release 1.0's
+static IR drop per rail, 3%                        0.48% func, 0.87% mbist (estimates)
+logic power, at most 20.4 mW                       17.469 mW outside the macros, 87.373 mW in all
+power at zoom 2.0 and in mbist                     21.800 mW outside the macros, 91.672 mW in all;
+                                                   78.815 mW mbist (estimates)
+coverage, mutants                                  100% and 99.8%; 29 of 30 and 18 of 20
+spares                                             40 clusters, reach 29.1 um, 35.7 um in channels
+=================================================  ==================================================
+
+Release run
+~~~~~~~~~~~
+
+Run 43 ran from clean checkouts of commit 01b6450 with empty build folders,
+at 4 threads for the sign-off and 8 for the layout:
+
+* ``make GRADE=lp signoff SIGNOFF_FLAGS=--release`` printed ``SIGNOFF
+  PASS`` for ``rze_lp`` with the release bars (28 passed, goals 4 of 4,
+  record 18 of 18), and every own check passed, the spare, gate enable and
+  mbist power checks among them. The final DEF is run 42's
+  (``cae01b46...``).
+* ``make GRADE=lp views check-views check-views-fault`` passed at release
+  1.0's LEF and pin plan digests, with each of the seven planted view
+  faults failing the check.
+* In a second clean clone, every released build kept its digests, release
+  1.5's and the 1.2 GHz grade's among them.
+
+The commits after 01b6450 add the release records and the README's and
+these notes' figures.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS is +8.7 ps against release 1.4's +37.2 ps, because the power
+  recovery spends the slack of every path that has it down to 5 ps.
+* The window's staging slots have no check of their own. A slot gate held
+  open fails the bench's output checks, and the inferred gates rest on
+  equivalence with the RTL (run 38).
+* ``u_window.meta_q`` and ``u_recon.layout_q`` still clock while they
+  rarely change (0.27 mW together), because synthesis found no enable.
+* A step's saving under about 0.2 mW rests on one pair of builds, because
+  the layout's logic and repair move by a few tenths of a milliwatt between
+  builds of nearly the same netlist (runs 39 and 42).
+* The port slacks of the views were not compared with release 1.4's.
+* The zoom 2.0 case had no IR drop run, and ``check-views-fault`` needs a
+  layout, so CI does not run it.
 
 Release 1.5
 -----------
@@ -182,8 +301,11 @@ Open items and known weaknesses
   outside the memory test, at any port.
 * ``check-views-fault`` needs a layout, so CI does not run it. No top has
   read the views, and ``views-compare`` was not run.
-* wide/views_*.tcl and wide/views_gds.py are the released view scripts with
-  the macro's name changed, and must follow any later change to them.
+* The derivative's view scripts were copies of the released ones with the
+  macro's name changed. Since release 1.6 it takes the shared scripts in
+  views/ with its macro as a parameter, and its views rebuilt from run 35's
+  layout equal release 1.5's but for the SDCs' generator line, the SPEF date
+  and the GDS time stamps.
 
 Release 1.4
 -----------

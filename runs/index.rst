@@ -453,3 +453,14 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,272
      - `42_lp_record.rst`
+   * - 43
+     - 01b6450, tagged v1.6
+     - release 1.6 from clean clones: SIGNOFF PASS with the release bars,
+       views check, released digests
+     - +8.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,272
+     - `43_release.rst`
