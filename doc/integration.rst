@@ -422,8 +422,8 @@ clock, with that clock running. At power-up both pins must be low together for
 at least 8 ``clk_ring`` cycles (80 ns).
 
 A reset acts from the third rising edge of its clock after the pin falls. Its
-last action is at the second rising edge after the pin rises, and the first
-transfer can be taken at the third.
+last action is at the second rising edge after the pin rises. A ring byte can
+be taken at the third, and a stream beat at the fourth.
 
 A reset of one domain alone leaves the other working. The ports see this:
 

@@ -99,10 +99,13 @@ Seven buffers hold input rows. A row keeps its buffer until no later output
 line of its stripe reads it through the row map of the plan, and every buffer
 of a stripe is free after its last output line. After output line ``j`` a
 stripe thus holds its stored rows from the lowest row that line ``j+1`` reads.
+Buffers are freed in the order in which rows took them, so rows that no
+output line reads keep their buffers until the stripe before has been output.
 While a stripe is output, the writer fills the freed buffers with the rows of
 the next stripe, so row ``n`` of that stripe (from 0) has a buffer once the
 stripe before holds at most ``6 - n`` rows. Later rows take the buffers that
-their own stripe's lines free.
+their own stripe's lines free. The writer takes the first beat of a stripe
+only once the output side has started the stripe before it.
 
 The writer asks for a buffer with the first beat of a stripe and with the
 last beat of every row that another row of the stripe follows. It takes the
@@ -112,6 +115,9 @@ edge of ``clk_core`` after the later of these beats is taken:
 
 * the second beat of the row,
 * the last beat of the output line that frees a buffer for the row.
+
+Apart from these waits and a missing configuration, ``in_ready`` can be low
+for up to two cycles after an ``in_eos`` before the next stripe's first beat.
 
 Register ring
 -------------
@@ -140,12 +146,16 @@ The node passes the ring through a pipeline of one ``clk_ring`` cycle, so
 * Responses and bytes after byte 2 pass unchanged.
 
 A packet is executed only when its byte 2 arrives. A ``ring_in_sop`` starts a
-new packet at once, so a packet cut short executes nothing. Bytes before the
-first ``ring_in_sop`` after a reset pass unchanged.
+new packet at once, so a packet cut short executes nothing. Bytes already
+forwarded keep their changes, so a request for this node that is cut short
+after byte 0 leaves as the start of a response, and one for a later node with
+its hop count lowered. Bytes before the first ``ring_in_sop`` after a reset
+pass unchanged.
 
 Write status: 0x00 done, 0x01 refused because a command is open, 0x02
-refused because the address is read-only or unused, 0x03 refused because the
-COMMAND value is not exactly one known bit.
+refused because the address is read-only or unused (also while a command is
+open), 0x03 refused because the COMMAND value is not exactly one known bit.
+RING_ERRORS can be written while a command is open.
 
 Registers
 ~~~~~~~~~
@@ -211,11 +221,14 @@ register resets to zero.
   grade.
 * WRITE_REFUSED is set by every write refused with status 0x01. COMMAND
   must be exactly 0x01, 0x02 or 0x04, and an open command is checked first.
-* RESYNC is set with each beat dropped after a core reset, and LONG_STRIPE
-  when a dropped line ends.
+  BAD_ADDRESS and BAD_COMMAND are set by every write refused with 0x02 and
+  0x03. A read sets no error bit.
+* The beats dropped after a core reset set RESYNC alone. LONG_STRIPE is set
+  when a line after the first IN_HEIGHT ends.
 * STATUS, CORE_ERRORS and BIST_FAIL are copies of core state that the status
-  handshake refreshes every few ring cycles. They read zero after a ring
-  reset until the first refresh.
+  handshake refreshes. At the rated clocks it copies every 6 ``clk_ring``
+  cycles, so a copy is at most 9 ``clk_ring`` cycles older than the core's
+  state. They read zero after a ring reset until the first refresh.
 * Macro ``m`` of BIST_FAIL is the ``lo`` macro of buffer pair ``m/2`` for even
   ``m`` and the ``hi`` macro for odd ``m``. The instance names are
   ``u_linebuf.g_pair[P].u_lo.u_macro`` and ``u_linebuf.g_pair[P].u_hi.u_macro``.
@@ -246,8 +259,8 @@ the node sees the acknowledge low again. The core acts as follows:
 
 * COMMIT copies the pending registers into the two-entry stripe queue, once
   an entry is free.
-* BIST_START requests the memory test. A request while the test runs is
-  ignored.
+* BIST_START requests the memory test. A request while the test waits or
+  runs is ignored.
 * CLEAR clears CORE_ERRORS and STATUS.CLIPPED.
 
 Status crosses back by a second four-phase handshake that the node repeats
@@ -259,7 +272,8 @@ Memory test
 
 A BIST_START with no stripe partly received stops the input at once. One
 that arrives in the middle of a stripe lets that stripe be received through
-its ``in_eos`` and then stops the input. The test starts once every received
+its ``in_eos`` and then stops the input. A stripe that the writer drops after
+a core reset counts as partly received. The test starts once every received
 stripe has been output and its last beat taken, which is when the writer
 is idle, no taken stripe waits for the output side, the window is idle and
 the FIFO is empty. While it waits and runs,
