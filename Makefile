@@ -143,7 +143,7 @@ early: $(EARLY_INPUT)
 # of eight threads opens its lane while the light checks open another, to
 # keep within the machine's 15 cores.
 CI_FIRST := ci-sources
-CI_LANE_layouts := wide-place ci-lp-place place-ci eq early check-floorplan check-floorplan-faults check-depth check-vt \
+CI_LANE_layouts := wide-place ci-lp-place ci-lp-gate-slack-fault place-ci eq early check-floorplan check-floorplan-faults check-depth check-vt \
                    check-scan check-scan-fault check-macro-slack check-macro-slack-fault grade-guard-faults \
                    check-release-netlist check-release-netlist-fault
 CI_LANE_checks := check-grade-files check-grade-files-fault bench4 bench4-fault model-test check-cases check-cases-fault \
@@ -204,13 +204,17 @@ wide-place:
 	  check-floorplan-faults EQ_NETLIST=$(WIDE_PLACED).v EARLY_INPUT=$(WIDE_PLACED).def CHECK_DEF=$(WIDE_PLACED).def
 
 # The power recovery level's layout through global placement, with
-# equivalence, the early sign-off and the floorplan check on that database,
-# its bench with the gate assertions and mutants, and its planted gates
+# equivalence, the early sign-off, the floorplan check and the planted case
+# of the gate enable check on that database, its bench with the gate
+# assertions and mutants, and its planted gates
 LP_PLACED := build/lp/pnr/5_global_place
 
-.PHONY: ci-lp-place ci-lp-bench ci-lp-gate-faults
+.PHONY: ci-lp-place ci-lp-gate-slack-fault ci-lp-bench ci-lp-gate-faults
 ci-lp-place:
 	$(GRADE_MAKE) GRADE=lp place-ci eq early check-floorplan check-floorplan-faults CHECK_DEF=$(LP_PLACED).def
+
+ci-lp-gate-slack-fault:
+	$(GRADE_MAKE) GRADE=lp check-gate-slack-fault
 
 ci-lp-bench:
 	$(GRADE_MAKE) GRADE=lp bench

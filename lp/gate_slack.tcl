@@ -50,6 +50,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# PLANTED CASE
+# The fault run gives the net into one pair address gate's enable the delay
+# GATE_PLANT_NS, which must leave that enable under the limit.
+if {[info exists ::env(GATE_PLANT_NS)]} {
+  set planted [lindex [dict get $pins address] 0]
+  set planted_driver [get_pins -of_objects [get_nets -of_objects $planted] -filter "direction == output"]
+  set planted_delay [expr {$::env(GATE_PLANT_NS) * 1e-9 / [sta::unit_scale time]}]
+  set_assigned_delay -scene slow -net -from $planted_driver -to $planted $planted_delay
+  puts "gate slack $mode: planted [get_full_name $planted], driven by [get_full_name $planted_driver], net delay $::env(GATE_PLANT_NS) ns"
+}
+
 # SLACK
 # The worst path of every enable pin at SS, the group's worst with its
 # start, and the pins under the limit. The memory test holds the pair gates'
@@ -107,4 +118,7 @@ close $report
 close $figures
 report_checks -path_delay max -scenes slow -to $timed -group_path_count 5 \
   > $pnr_dir/${stage}_${mode}_gates_paths.rpt
-puts "gate slack $mode: [expr {$failed ? "some enables under $limit_ps ps" : "every enable at $limit_ps ps or more"}]"
+if {$failed} {
+  error "gate slack $mode: FAIL, some enables under $limit_ps ps"
+}
+puts "gate slack $mode: every enable at $limit_ps ps or more"

@@ -204,11 +204,23 @@ GATE_MODES := func mbist
 gate-slack: $(PNR_DIR)/$(GATE_STAGE).odb
 	@for mode in $(GATE_MODES); do \
 	  echo "$(GATE_STAGE)_$${mode}_gates: log in $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log"; \
-	  STAGE=$(GATE_STAGE) MODE=$$mode $(PNR_ENV) $(PNR) lp/gate_slack.tcl \
+	  STAGE=$(GATE_STAGE) MODE=$$mode $(if $(GATE_PLANT_NS),GATE_PLANT_NS=$(GATE_PLANT_NS)) $(PNR_ENV) $(PNR) lp/gate_slack.tcl \
 	    > $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log 2>&1 || \
 	    { tail -n 40 $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; exit 1; }; \
 	  grep '^gate slack' $(PNR_DIR)/$(GATE_STAGE)_$${mode}_gates.log; \
 	done
+
+# The planted case delays the net into one pair address gate's enable by
+# 0.9 ns on the globally placed database, which CI builds. The check must
+# fail in func with that group under the limit.
+GATE_FAULT_LOG := $(PNR_DIR)/gate_slack_fault.txt
+
+.PHONY: check-gate-slack-fault
+check-gate-slack-fault: $(PNR_DIR)/5_global_place.odb
+	! $(MAKE) --no-print-directory gate-slack GATE_STAGE=5_global_place GATE_PLANT_NS=0.9 > $(GATE_FAULT_LOG) 2>&1
+	grep -m 1 '^gate slack func: planted ' $(GATE_FAULT_LOG)
+	grep -m 1 '^gate slack func address: .*, [1-9][0-9]* under 40 ps$$' $(GATE_FAULT_LOG)
+	grep -m 1 'gate slack func: FAIL, some enables under 40 ps' $(GATE_FAULT_LOG)
 
 # MACRO CLOCK TAPS
 # Each pair's tap offset at FF and SS at the tree and on the final layout,
