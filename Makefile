@@ -12,7 +12,9 @@ TOP := rze
 # GRADE=spare release 1.3 (release 1.2 with spare cells) and GRADE=metal
 # release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares) and
 # GRADE=wide the derivative with seven 256x128 line-buffer macros, and
-# GRADE=lp release 1.6, release 1.4's function with clock gates. Each
+# GRADE=lp release 1.6, release 1.4's function with clock gates, and
+# GRADE=lpfix, widefix and fastfix release 1.7, the three delivered designs
+# with the ring valid and status word fixes of fix/. Each
 # grade has its own design description, constraints, sign-off configuration
 # and build folder, so the grades' databases stand side by side. The fast grade's files are written by scripts/grade_files.py, and
 # its layout settings stand in flow/grade_fast.tcl.
@@ -65,8 +67,38 @@ BUILD := build/lp
 PNR_DIR := $(BUILD)/pnr
 GRADE_TCL := lp/settings.tcl
 SIGNOFF_VARS := -D lp_build=$(BUILD)
+else ifeq ($(GRADE),lpfix)
+DESIGN := design_lpfix.json
+SDC_DIR := constraints
+SIGNOFF_CONFIG := signoff/rze_lpfix.toml
+BUILD := build/lpfix
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL := lp/settings.tcl
+SIGNOFF_VARS := -D lp_build=$(BUILD)
+FIX_BASE := lp
+FIX_BASE_DESIGN := design_lp.json
+LP_TB_PATCHES := lp/tb.patch fix/tb_lp.patch
+else ifeq ($(GRADE),widefix)
+DESIGN := design_widefix.json
+SDC_DIR := constraints_wide
+SIGNOFF_CONFIG := signoff/rze_widefix.toml
+BUILD := build/widefix
+PNR_DIR := $(BUILD)/pnr
+GRADE_TCL := wide/settings.tcl
+FIX_BASE := wide
+FIX_BASE_DESIGN := design_wide.json
+WIDE_TB_PATCHES := wide/tb.patch fix/tb_wide.patch
+IR_DIRS := build/signoff/rze_widefix/ir $(BUILD)/signoff-mbist/ir
+else ifeq ($(GRADE),fastfix)
+DESIGN := design_fastfix.json
+SDC_DIR := constraints_fast
+SIGNOFF_CONFIG := signoff/rze_fastfix.toml
+BUILD := build/fastfix
+GRADE_TCL := flow/grade_fast.tcl
+FIX_BASE := fast
+FIX_BASE_DESIGN := design_fast.json
 else
-$(error GRADE is released, fast, eco, spare, metal, wide or lp, not $(GRADE))
+$(error GRADE is released, fast, eco, spare, metal, wide, lp, lpfix, widefix or fastfix, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -105,6 +137,15 @@ else ifeq ($(GRADE),wide)
 include wide/wide.mk
 else ifeq ($(GRADE),lp)
 include lp/lp.mk
+else ifeq ($(GRADE),lpfix)
+include fix/fix.mk
+include lp/lp.mk
+else ifeq ($(GRADE),widefix)
+include fix/fix.mk
+include wide/wide.mk
+else ifeq ($(GRADE),fastfix)
+include fix/fix.mk
+include flow/flow.mk
 else
 include flow/flow.mk
 endif

@@ -2,10 +2,11 @@
 # The bench is release 1.4's patched copy with lp/tb.patch applied after
 # metal/tb.patch, in a copy under this grade's build folder, so that tb/ and
 # metal/ stay as released. The patch adds the checks of the gated pair input
-# registers at the macro pins.
+# registers at the macro pins. A grade built on this one adds its own patch
+# after it (LP_TB_PATCHES).
 LP_TB_SRC := $(BUILD)/src/tb
 LP_TB_NEXT := $(BUILD)/src/tb_next
-LP_TB_PATCH := lp/tb.patch
+LP_TB_PATCHES ?= lp/tb.patch
 RELEASED_TB_SRC := build/metal/src/tb
 LP_TB_FILES := rze_tb.sv rze_tb_pkg.sv fakeram_256x64.sv
 
@@ -14,7 +15,7 @@ lp-tb-start:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
 
 $(BUILD)/src/tb.md5: lp-tb-start FORCE
-	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(LP_TB_FILES)) $(wildcard $(LP_TB_PATCH)),)
+	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(LP_TB_FILES)) $(wildcard $(LP_TB_PATCHES)),)
 
 # The copy is patched in a scratch folder and replaces the last copy only
 # when the patch applies cleanly.
@@ -22,9 +23,11 @@ $(BUILD)/src/tb.done: $(BUILD)/src/tb.md5
 	@rm -rf $(LP_TB_NEXT)
 	@mkdir -p $(LP_TB_NEXT)/tb $(LP_TB_SRC)
 	@cp -p $(addprefix $(RELEASED_TB_SRC)/,$(LP_TB_FILES)) $(LP_TB_NEXT)/tb/
-	@if [ -s $(LP_TB_PATCH) ]; then \
-	  cd $(LP_TB_NEXT) && patch --quiet --no-backup-if-mismatch -p1 --fuzz=0 < $(CURDIR)/$(LP_TB_PATCH); \
-	fi
+	@for tb_patch in $(LP_TB_PATCHES); do \
+	  if [ -s $$tb_patch ]; then \
+	    (cd $(LP_TB_NEXT) && patch --quiet --no-backup-if-mismatch -p1 --fuzz=0 < $(CURDIR)/$$tb_patch) || exit 1; \
+	  fi; \
+	done
 	@for file in $(LP_TB_NEXT)/tb/*; do \
 	  cmp -s $$file $(LP_TB_SRC)/$$(basename $$file) || cp $$file $(LP_TB_SRC)/; \
 	done

@@ -1,10 +1,11 @@
 # DERIVATIVE BENCH
 # The bench is release 1.4's patched copy with wide/tb.patch applied after
 # metal/tb.patch, in a copy under this grade's build folder, so that tb/ and
-# metal/ stay as released. The macro model stands whole in wide/tb.
+# metal/ stay as released. The macro model stands whole in wide/tb. A grade
+# built on this one adds its own patch after it (WIDE_TB_PATCHES).
 WIDE_TB_SRC := $(BUILD)/src/tb
 WIDE_TB_NEXT := $(BUILD)/src/tb_next
-WIDE_TB_PATCH := wide/tb.patch
+WIDE_TB_PATCHES ?= wide/tb.patch
 RELEASED_TB_SRC := build/metal/src/tb
 WIDE_TB_FILES := rze_tb.sv rze_tb_pkg.sv
 
@@ -13,7 +14,7 @@ wide-tb-start:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
 
 $(BUILD)/src/tb.md5: wide-tb-start FORCE
-	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(WIDE_TB_FILES)) $(WIDE_TB_PATCH),)
+	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(WIDE_TB_FILES)) $(WIDE_TB_PATCHES),)
 
 # The copy is patched in a scratch folder and replaces the last copy only
 # when the patch applies cleanly.
@@ -21,7 +22,11 @@ $(BUILD)/src/tb.done: $(BUILD)/src/tb.md5
 	@rm -rf $(WIDE_TB_NEXT)
 	@mkdir -p $(WIDE_TB_NEXT)/tb $(WIDE_TB_SRC)
 	@cp -p $(addprefix $(RELEASED_TB_SRC)/,$(WIDE_TB_FILES)) $(WIDE_TB_NEXT)/tb/
-	@cd $(WIDE_TB_NEXT) && patch --quiet --no-backup-if-mismatch -p1 --fuzz=0 < $(CURDIR)/$(WIDE_TB_PATCH)
+	@for tb_patch in $(WIDE_TB_PATCHES); do \
+	  if [ -s $$tb_patch ]; then \
+	    (cd $(WIDE_TB_NEXT) && patch --quiet --no-backup-if-mismatch -p1 --fuzz=0 < $(CURDIR)/$$tb_patch) || exit 1; \
+	  fi; \
+	done
 	@for file in $(WIDE_TB_NEXT)/tb/*; do \
 	  cmp -s $$file $(WIDE_TB_SRC)/$$(basename $$file) || cp $$file $(WIDE_TB_SRC)/; \
 	done
