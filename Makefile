@@ -8,13 +8,12 @@ TOP := rze
 
 # SPEED GRADE
 # GRADE=released builds release 1.0's design at 1.0625 GHz, GRADE=fast the
-# speed grade 1.2 GHz, GRADE=eco release 1.2 (the white-level clip),
-# GRADE=spare release 1.3 (release 1.2 with spare cells) and GRADE=metal
-# release 1.4 (STATUS.CLIPPED, made in metal on release 1.3's spares) and
-# GRADE=wide the derivative with seven 256x128 line-buffer macros, and
-# GRADE=lp release 1.6, release 1.4's function with clock gates, and
-# GRADE=lpfix, widefix and fastfix release 1.7, the three delivered designs
-# with the ring valid and status word fixes of fix/. Each
+# speed grade 1.2 GHz, GRADE=wide the derivative with seven 256x128
+# line-buffer macros, GRADE=lp release 1.6 (release 1.4's function with clock
+# gates), and GRADE=lpfix, widefix and fastfix release 1.7, the three
+# delivered designs with the ring valid and status word fixes of fix/. The
+# layout stages of releases 1.2 to 1.4 (eco/, spare/ and metal/) are not
+# built here; their patches make release 1.4's sources. Each
 # grade has its own design description, constraints, sign-off configuration
 # and build folder, so the grades' databases stand side by side. The fast grade's files are written by scripts/grade_files.py, and
 # its layout settings stand in flow/grade_fast.tcl.
@@ -31,27 +30,6 @@ SDC_DIR := constraints_fast
 SIGNOFF_CONFIG := signoff/rze_fast.toml
 BUILD := build/fast
 GRADE_TCL := flow/grade_fast.tcl
-else ifeq ($(GRADE),eco)
-DESIGN := design_eco.json
-SDC_DIR := constraints
-SIGNOFF_CONFIG := signoff/rze_eco.toml
-BUILD := build/eco
-PNR_DIR := $(BUILD)/pnr
-GRADE_TCL :=
-else ifeq ($(GRADE),spare)
-DESIGN := design_eco.json
-SDC_DIR := constraints
-SIGNOFF_CONFIG := signoff/rze_spare.toml
-BUILD := build/spare
-PNR_DIR := $(BUILD)/pnr
-GRADE_TCL :=
-else ifeq ($(GRADE),metal)
-DESIGN := design_metal.json
-SDC_DIR := constraints
-SIGNOFF_CONFIG := signoff/rze_metal.toml
-BUILD := build/metal
-PNR_DIR := $(BUILD)/pnr
-GRADE_TCL :=
 else ifeq ($(GRADE),wide)
 DESIGN := design_wide.json
 SDC_DIR := constraints_wide
@@ -94,11 +72,11 @@ DESIGN := design_fastfix.json
 SDC_DIR := constraints_fast
 SIGNOFF_CONFIG := signoff/rze_fastfix.toml
 BUILD := build/fastfix
-GRADE_TCL := flow/grade_fast.tcl
+GRADE_TCL := fix/grade_fast.tcl
 FIX_BASE := fast
 FIX_BASE_DESIGN := design_fast.json
 else
-$(error GRADE is released, fast, eco, spare, metal, wide, lp, lpfix, widefix or fastfix, not $(GRADE))
+$(error GRADE is released, fast, wide, lp, lpfix, widefix or fastfix, not $(GRADE))
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -127,13 +105,8 @@ endef
 include tools/tools.mk
 include tools/sim.mk
 include tools/bench4.mk
-ifeq ($(GRADE),eco)
-include eco/eco.mk
-else ifeq ($(GRADE),spare)
-include spare/spare.mk
-else ifeq ($(GRADE),metal)
-include metal/metal.mk
-else ifeq ($(GRADE),wide)
+include metal/sources.mk
+ifeq ($(GRADE),wide)
 include wide/wide.mk
 else ifeq ($(GRADE),lp)
 include lp/lp.mk
@@ -150,7 +123,6 @@ else
 include flow/flow.mk
 endif
 include scripts/checks.mk
-include scripts/pictures.mk
 include scripts/power.mk
 include model/cases.mk
 
@@ -189,8 +161,8 @@ CI_LANE_layouts := wide-place ci-lp-place ci-lp-gate-slack-fault place-ci eq ear
                    check-release-netlist check-release-netlist-fault
 CI_LANE_checks := check-grade-files check-grade-files-fault bench4 bench4-fault model-test check-cases check-cases-fault \
                   check-depth-fault check-vt-fault check-views-fault check-frozen-sources check-frozen-sources-fault \
-                  check-spares-fault check-trim-fault wide-spares-fault power-breakdown-fault bench eco-bench
-CI_LANE_benches := metal-bench wide-bench wide-bench-fault ci-lp-bench ci-lp-gate-faults
+                  check-spares-fault wide-spares-fault power-breakdown-fault bench
+CI_LANE_benches := fast-bench wide-bench wide-bench-fault ci-lp-bench ci-lp-gate-faults fix-tests-faults
 CI_LANES := layouts checks benches
 CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
@@ -202,66 +174,69 @@ ci:
 # Every make call stamps the patched sources again, and two lanes doing so at
 # once clash over the stamp. Under CI_SOURCES_MADE, which the lanes set, a
 # grade's make therefore takes them as made by ci-sources.
-CI_SOURCES := eco-src metal-src wide-src wide-tb-src lp-tb-start lp-tb-src
+CI_SOURCES := eco-src metal-src wide-src wide-tb-start wide-tb-src lp-tb-start lp-tb-src fix-src fix-rtl-start
 GRADE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory $(if $(CI_SOURCES_MADE),$(addprefix -o ,$(CI_SOURCES)))
 
-# Release 1.2's and 1.4's patched RTL and bench, and the derivative's and the
-# power recovery level's benches
+# Release 1.4's patched RTL and bench, and release 1.7's patched RTL and
+# benches. CI runs the delivered designs, which are release 1.7's.
 .PHONY: ci-sources
 ci-sources:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=wide wide-src wide-tb-src
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=lp lp-tb-src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory metal-src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=widefix fix-src wide-tb-src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=lpfix fix-src lp-tb-src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=fastfix fix-src
 
-# The ECO grade's bench, coverage and mutants, on the patched RTL and bench
-.PHONY: eco-bench
-eco-bench:
-	$(GRADE_MAKE) GRADE=eco bench
+# The 1.2 GHz grade's bench, coverage and mutants, and the new tests of
+# release 1.7 on each base's RTL, where they must fail
+.PHONY: fast-bench fix-tests-faults
+fast-bench:
+	$(GRADE_MAKE) GRADE=fastfix bench
 
-# The metal fix's bench, coverage and mutants, on its patched RTL and bench
-.PHONY: metal-bench
-metal-bench:
-	$(GRADE_MAKE) GRADE=metal bench
+fix-tests-faults:
+	$(GRADE_MAKE) GRADE=lpfix fix-tests-fault
+	$(GRADE_MAKE) GRADE=widefix fix-tests-fault
+	$(GRADE_MAKE) GRADE=fastfix fix-tests-fault
 
 # The derivative's bench, coverage and mutants, and its row-start fault
 .PHONY: wide-bench wide-bench-fault
 wide-bench:
-	$(GRADE_MAKE) GRADE=wide bench
+	$(GRADE_MAKE) GRADE=widefix bench
 
 wide-bench-fault:
-	$(GRADE_MAKE) GRADE=wide rowstart-fault
+	$(GRADE_MAKE) GRADE=widefix rowstart-fault
 
 # The derivative's spare check on its small case and planted faults
 .PHONY: wide-spares-fault
 wide-spares-fault:
-	$(GRADE_MAKE) GRADE=wide check-spares-fault-wide
+	$(GRADE_MAKE) GRADE=widefix check-spares-fault-wide
 
 # The derivative's layout through global placement, with equivalence, the
 # early sign-off, and the floorplan check and its faults on that database
-WIDE_PLACED := build/wide/pnr/5_global_place
+WIDE_PLACED := build/widefix/pnr/5_global_place
 
 .PHONY: wide-place
 wide-place:
-	$(GRADE_MAKE) GRADE=wide place-ci eq early check-floorplan \
+	$(GRADE_MAKE) GRADE=widefix place-ci eq early check-floorplan \
 	  check-floorplan-faults EQ_NETLIST=$(WIDE_PLACED).v EARLY_INPUT=$(WIDE_PLACED).def CHECK_DEF=$(WIDE_PLACED).def
 
 # The power recovery level's layout through global placement, with
 # equivalence, the early sign-off, the floorplan check and the planted case
 # of the gate enable check on that database, its bench with the gate
 # assertions and mutants, and its planted gates
-LP_PLACED := build/lp/pnr/5_global_place
+LP_PLACED := build/lpfix/pnr/5_global_place
 
 .PHONY: ci-lp-place ci-lp-gate-slack-fault ci-lp-bench ci-lp-gate-faults
 ci-lp-place:
-	$(GRADE_MAKE) GRADE=lp place-ci eq early check-floorplan check-floorplan-faults CHECK_DEF=$(LP_PLACED).def
+	$(GRADE_MAKE) GRADE=lpfix place-ci eq early check-floorplan check-floorplan-faults CHECK_DEF=$(LP_PLACED).def
 
 ci-lp-gate-slack-fault:
-	$(GRADE_MAKE) GRADE=lp check-gate-slack-fault
+	$(GRADE_MAKE) GRADE=lpfix check-gate-slack-fault
 
 ci-lp-bench:
-	$(GRADE_MAKE) GRADE=lp bench
+	$(GRADE_MAKE) GRADE=lpfix bench
 
 ci-lp-gate-faults:
-	$(GRADE_MAKE) GRADE=lp lp-gate-faults
+	$(GRADE_MAKE) GRADE=lpfix lp-gate-faults
 
 # OWN CHECKS
 # Each check has a small bad input in tests/cases on which it must fail.

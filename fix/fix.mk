@@ -9,15 +9,14 @@ FIX_SRC := $(BUILD)/src
 FIX_RTL_PATCH := fix/rtl_$(FIX_BASE).patch
 FIX_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_BASE_DESIGN)"))["files"]))')
 
-# The derivative's unchanged modules are release 1.4's patched copies, which
-# the metal grade writes into its own build folder.
+# The derivative's unchanged modules are release 1.4's patched copies
+# (metal/sources.mk).
 ifeq ($(FIX_BASE),wide)
 FIX_RTL_START := fix-rtl-start
 endif
 
 .PHONY: fix-src fix-rtl-start
-fix-rtl-start:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
+fix-rtl-start: metal-src
 
 $(FIX_SRC)/rtl.md5: $(FIX_RTL_START) FORCE
 	$(call content_stamp,$(FIX_BASE_RTL) $(FIX_RTL_PATCH),)
@@ -68,3 +67,36 @@ fix-src: $(FIX_SRC)/tb.done
 
 bench bench4 signoff power-mbist power-run power-run-zoom register-activity: fix-src
 endif
+
+# NEW TESTS ON THE BASE RTL
+# The tests of fix/tb_BASE.patch run on the base's own RTL, where they must
+# fail: the ring test with its own error lines, and the status test on the
+# ring node's assertion, which a copy of the base's ring node takes from the
+# fixed one.
+FIX_FAULT_DIR := $(BUILD)/fix-faults
+FIX_FAULT_NODE := $(FIX_FAULT_DIR)/rze_ring_node.sv
+FIX_FAULT_RTL = $(patsubst %/rze_ring_node.sv,$(FIX_FAULT_NODE),$(FIX_BASE_RTL))
+FIX_TB_DONE_lp := lp-tb-src
+FIX_TB_DONE_wide := wide-tb-src
+FIX_TB_DONE_fast := $(FIX_SRC)/tb.done
+
+.PHONY: fix-tests-fault
+fix-tests-fault: BENCH4_DIR := $(FIX_FAULT_DIR)
+
+fix-tests-fault: $(FIX_SRC)/rtl.done $(FIX_TB_DONE_$(FIX_BASE))
+	@mkdir -p $(FIX_FAULT_DIR)
+	grep -q '^  assign ring_out_valid = out_valid_q & ~rst;$$' $(filter %/rze_ring_node.sv,$(FIX_BASE_RTL))
+	sed -n '/^  \/\/ The copy register is no synchronizer/,/^`endif$$/p' $(FIX_SRC)/rtl/rze_ring_node.sv \
+	  > $(FIX_FAULT_DIR)/assertion.sv
+	test $$(grep -c 'status word changed while the ring node sees its acknowledge' $(FIX_FAULT_DIR)/assertion.sv) -eq 1
+	sed '/^endmodule$$/e cat $(FIX_FAULT_DIR)/assertion.sv' $(filter %/rze_ring_node.sv,$(FIX_BASE_RTL)) > $(FIX_FAULT_NODE)
+	@printf '%s\n' tb/kit_cells.sv $(FIX_FAULT_RTL) $(BENCH4_FILES) > $(FIX_FAULT_DIR)/files.f
+	$(call BENCH4_SIM,$(FIX_FAULT_DIR)/files.f,ring_reset_edge,$(FIX_FAULT_DIR)/ring_reset_edge.log) || true
+	grep -m 1 '^ERROR .*ring reset .* after E0: E3 samples valid 0 .*expected the byte taken at E2' $(FIX_FAULT_DIR)/ring_reset_edge.log
+	grep '^BENCH FAIL: ring_reset_edge, 8 errors' $(FIX_FAULT_DIR)/ring_reset_edge.log
+	status=0; $(call BENCH4_SIM,$(FIX_FAULT_DIR)/files.f,status_core_reset,$(FIX_FAULT_DIR)/status_core_reset.log) || status=$$?; \
+	  test $$status -ne 0 || grep -q '^BENCH FAIL' $(FIX_FAULT_DIR)/status_core_reset.log
+	grep -m 1 'status word changed while the ring node sees its acknowledge' $(FIX_FAULT_DIR)/status_core_reset.log
+
+# The four-state bench adds the new tests.
+BENCH4_RUNS := $(BENCH4_RUNS) ring_reset_edge status_core_reset

@@ -11,8 +11,7 @@ RELEASED_TB_SRC := build/metal/src/tb
 LP_TB_FILES := rze_tb.sv rze_tb_pkg.sv fakeram_256x64.sv
 
 .PHONY: lp-tb-start lp-tb-src
-lp-tb-start:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
+lp-tb-start: metal-src
 
 $(BUILD)/src/tb.md5: lp-tb-start FORCE
 	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(LP_TB_FILES)) $(wildcard $(LP_TB_PATCHES)),)

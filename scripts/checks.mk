@@ -474,23 +474,3 @@ check-spares-fault-small:
 	$(call spare_fault,unparsed_component,reach,2)
 	grep -q '^spare reach check: FAIL, .*/unparsed_component/spare.def:22: unparsed in COMPONENTS: _0302_ ' \
 	  $(SPARE_FAULT_DIR)/unparsed_component.txt
-
-# TIE TRIM
-# Release 1.4 trims tie nets back to the pins that they keep. On the small
-# case the branch to the freed pin must go and the rest stay; where that
-# branch runs on M6, which the fix holds, the trim must refuse.
-TRIM_CASE := tests/cases/metal
-TRIM_FAULT_DIR := $(CHECKS_DIR)/trim_faults
-TRIM = $(PYTHON) metal/trim.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --pins $(TRIM_CASE)/trim.pins
-
-.PHONY: check-trim-fault
-check-trim-fault:
-	@rm -rf $(TRIM_FAULT_DIR)
-	@mkdir -p $(TRIM_FAULT_DIR)
-	$(TRIM) --def $(TRIM_CASE)/trim_good.def --output $(TRIM_FAULT_DIR)/good.def --report $(TRIM_FAULT_DIR)/good.txt
-	grep -qx 'tie: 2 of 5 statements removed, 1 freed pins' $(TRIM_FAULT_DIR)/good.txt
-	grep -qx '  NEW M2 ( 3000 1000 ) ( 6000 \* )' $(TRIM_FAULT_DIR)/good.txt
-	! $(TRIM) --def $(TRIM_CASE)/trim_held.def --output $(TRIM_FAULT_DIR)/held.def --report $(TRIM_FAULT_DIR)/held.txt \
-	  > $(TRIM_FAULT_DIR)/held.log
-	cat $(TRIM_FAULT_DIR)/held.log
-	grep -q "^trim: FAIL, trimming would remove .* on the held layers \['M6'\]" $(TRIM_FAULT_DIR)/held.log

@@ -10,8 +10,7 @@ RELEASED_TB_SRC := build/metal/src/tb
 WIDE_TB_FILES := rze_tb.sv rze_tb_pkg.sv
 
 .PHONY: wide-tb-start wide-tb-src
-wide-tb-start:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
+wide-tb-start: metal-src
 
 $(BUILD)/src/tb.md5: wide-tb-start FORCE
 	$(call content_stamp,$(addprefix $(RELEASED_TB_SRC)/,$(WIDE_TB_FILES)) $(WIDE_TB_PATCHES),)

@@ -1,10 +1,8 @@
 # SOURCES
-# The unchanged modules are release 1.4's patched copies, which the metal
-# grade writes into its own build folder. The changed modules stand in
-# wide/rtl.
+# The unchanged modules are release 1.4's patched copies in build/metal/src
+# (metal/sources.mk). The changed modules stand in wide/rtl.
 .PHONY: wide-src
-wide-src:
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory GRADE=metal metal-src
+wide-src: metal-src
 
 $(filter build/metal/%,$(RTL_FILES)): wide-src
 
