@@ -56,6 +56,7 @@ SIGNOFF_VARS := -D lp_build=$(BUILD)
 FIX_BASE := lp
 FIX_BASE_DESIGN := design_lp.json
 LP_TB_PATCHES := lp/tb.patch fix/tb_lp.patch
+SPARE_MAP := fix/spare_map_lp.csv
 else ifeq ($(GRADE),widefix)
 DESIGN := design_widefix.json
 SDC_DIR := constraints_wide
@@ -66,6 +67,7 @@ GRADE_TCL := wide/settings.tcl
 FIX_BASE := wide
 FIX_BASE_DESIGN := design_wide.json
 WIDE_TB_PATCHES := wide/tb.patch fix/tb_wide.patch
+SPARE_MAP := fix/spare_map_wide.csv
 IR_DIRS := build/signoff/rze_widefix/ir $(BUILD)/signoff-mbist/ir
 else ifeq ($(GRADE),fastfix)
 DESIGN := design_fastfix.json

@@ -53,7 +53,7 @@ macro-table:
 # chain file itself gives the strips, less the end stages beside the scan
 # pins, and the chains need only keep within 10% of each other. The map is
 # written from the final database by wide/spare_map.tcl.
-SPARE_MAP := wide/spare_map.csv
+SPARE_MAP ?= wide/spare_map.csv
 SPARE_STRIPS = $(SPARE_CHAINS)
 SPARE_BASE_DEF :=
 SPARE_START_DEF :=
