@@ -464,3 +464,15 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,272
      - `43_release.rst`
+   * - 44
+     - 5a4da2b, clean clones
+     - release 1.7's recorded sign-offs of lpfix, widefix and fastfix, SIGNOFF
+       PASS each; views, own checks (the spare maps of lpfix and widefix
+       followed in 35e2a18), planted faults of the new tests
+     - +44.9, +34.0, +28.5
+     - 0
+     - +5.6, +8.3, +10.5
+     - 0
+     - 0
+     - 7,389, 8,278, 8,045
+     - `44_fix_record.rst`

@@ -44,6 +44,21 @@ rze_fast,setup_slack_ns,0.023514
 rze_fast,synth_cells,42462
 rze_fast,timed_endpoints,53605
 rze_fast,wire_length_um,338193
+rze_fastfix,bench_mbist_cycles,5223
+rze_fastfix,bench_throughput_mpps,2387.8
+rze_fastfix,cell_area_um2,8045.1
+rze_fastfix,core_area_um2,30730.1
+rze_fastfix,die_area_um2,31740.8
+rze_fastfix,excepted_endpoints,1654
+rze_fastfix,exceptions,13
+rze_fastfix,hold_slack_ns,0.010525
+rze_fastfix,max_delays_ns,10.833
+rze_fastfix,period_ns,0.833
+rze_fastfix,power_mw,105.401
+rze_fastfix,setup_slack_ns,0.028502
+rze_fastfix,synth_cells,42649
+rze_fastfix,timed_endpoints,53605
+rze_fastfix,wire_length_um,349129
 rze_lp,bench_mbist_cycles,5208
 rze_lp,bench_throughput_mpps,2113.8
 rze_lp,cell_area_um2,7272.12
@@ -60,6 +75,22 @@ rze_lp,setup_slack_ns,0.008661
 rze_lp,synth_cells,38453
 rze_lp,timed_endpoints,54542
 rze_lp,wire_length_um,305010
+rze_lpfix,bench_mbist_cycles,5208
+rze_lpfix,bench_throughput_mpps,2113.8
+rze_lpfix,cell_area_um2,7389.09
+rze_lpfix,core_area_um2,30730.1
+rze_lpfix,die_area_um2,31740.8
+rze_lpfix,excepted_endpoints,1378
+rze_lpfix,exceptions,13
+rze_lpfix,hold_slack_ns,0.005602
+rze_lpfix,logic_power_mw,18.3105
+rze_lpfix,max_delays_ns,10.941
+rze_lpfix,period_ns,0.941
+rze_lpfix,power_mw,88.2145
+rze_lpfix,setup_slack_ns,0.044851
+rze_lpfix,synth_cells,38554
+rze_lpfix,timed_endpoints,54542
+rze_lpfix,wire_length_um,308240
 rze_metal,bench_mbist_cycles,5208
 rze_metal,bench_throughput_mpps,2113.8
 rze_metal,cell_area_um2,7936.01
@@ -105,3 +136,18 @@ rze_wide,setup_slack_ns,0.047293
 rze_wide,synth_cells,43590
 rze_wide,timed_endpoints,57413
 rze_wide,wire_length_um,344880
+rze_widefix,bench_mbist_cycles,5208
+rze_widefix,bench_throughput_mpps,2113.8
+rze_widefix,cell_area_um2,8278.28
+rze_widefix,core_area_um2,31318.4
+rze_widefix,die_area_um2,32549.1
+rze_widefix,excepted_endpoints,1914
+rze_widefix,exceptions,13
+rze_widefix,hold_slack_ns,0.008304
+rze_widefix,max_delays_ns,10.941
+rze_widefix,period_ns,0.941
+rze_widefix,power_mw,94.1161
+rze_widefix,setup_slack_ns,0.034031
+rze_widefix,synth_cells,44125
+rze_widefix,timed_endpoints,57413
+rze_widefix,wire_length_um,348984
