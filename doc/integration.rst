@@ -353,6 +353,42 @@ chains are the level's own.
 outline, the level's final netlist and final DEF, and the LEF and pin plan to
 release 1.0's content digests (tests/cases/views_release.txt).
 
+Release 1.7
+-----------
+
+Release 1.7 mends the ring node's output valid and the status handshake in
+the three delivered designs, each built again from RTL: ``GRADE=lpfix``
+replaces release 1.6, ``GRADE=widefix`` the derivative of release 1.5 and
+``GRADE=fastfix`` the 1.2 GHz grade of release 1.1. Each keeps its base's
+ports, outline, pins, macros, modes, port budgets and BIST_FAIL map, so the
+chip's floorplan and its routing to the block stay as they are. The base
+layers are new in each, so the change reaches every mask of the block. The
+views come from ``make GRADE=... views``, and ``check-views`` holds them to
+the base's LEF and pin plan. Against its base the integrator sees the
+following:
+
+==================  ============================================================
+item                release 1.7 against its base
+==================  ============================================================
+``ring_out_valid``  high for the byte taken at the second ``clk_ring`` edge
+                    after ``rst_ring_n`` falls, as for every byte before the
+                    reset acts, and low from the third edge through the reset
+STATUS after a      the old or the new word, each whole, until the next
+core reset          refresh. The status handshake keeps running through a core
+                    reset alone and restarts only with a ring reset
+LEF, pin plan       equal to the base's
+netlist             the same ports and macro instances, with new cells and
+                    names
+chain file, spare   new, from the new layout (``scan_chains.csv``,
+map                 ``fix/spare_map_lp.csv``, ``fix/spare_map_wide.csv``)
+SPEF, Liberty       from the new layout. The port slacks were not compared
+                    with the base's views
+==================  ============================================================
+
+The figures of each design are in doc/releases.rst (Release 1.7), from the
+recorded sign-offs of run 44. The level's logic draws 18.3 mW in the workload
+against the limit of 20.4 mW, 0.8 mW more than release 1.6's (estimates).
+
 Pins
 ----
 

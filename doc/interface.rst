@@ -265,7 +265,8 @@ the node sees the acknowledge low again. The core acts as follows:
 
 Status crosses back by a second four-phase handshake that the node repeats
 without pause. The core holds its status word still while its acknowledge is
-high.
+high. From release 1.7 the handshake is reset with the ring alone, so a core
+reset leaves it running and a copy is always a whole status word.
 
 Memory test
 ~~~~~~~~~~~

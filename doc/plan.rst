@@ -342,7 +342,11 @@ Clocks, resets and test
   enable is ``scan_en``.
 * Configuration crosses into the core by a four-phase request and
   acknowledge handshake, and status crosses back the same way. Both are
-  described in the interface specification.
+  described in the interface specification. From release 1.7 the core side
+  of the status handshake is reset by the ring reset in the core domain, not
+  by the core reset, and its word has no reset and loads as the
+  acknowledge rises, so a core reset alone never changes the word while the
+  ring node copies it.
 * Sixteen scan chains are stitched by location after the first global
   placement, the longest within 10% of the shortest, and no chain ends on a
   synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out``

@@ -10,24 +10,133 @@ frozen. The 1.2 GHz grade is release 1.1 and has none of these changes.
 Release 1.5 is a derivative with one 256x128 macro for each line buffer,
 built from RTL with release 1.4's function and a layout of its own. Release
 1.6 rebuilds release 1.4 from RTL with clock gates, in release 1.0's outline
-and pins, with less power in its logic.
+and pins, with less power in its logic. Release 1.7 mends the ring node's
+output valid and the status handshake in the three designs that are
+delivered, release 1.6, the derivative and the 1.2 GHz grade, and builds
+each again from RTL.
 
-=======  ========  ====  ===========================  ===============  ===========
-release  commit    tag   grade, build                 figures          release run
-=======  ========  ====  ===========================  ===============  ===========
-1.6      01b6450   v1.6  1.0625 GHz, ``GRADE=lp``     run 42, 85b62e1  run 43
-1.5      0718e8b   v1.5  derivative, ``GRADE=wide``   run 35, 83e38e7  run 36
-1.4      53ed209   v1.4  1.0625 GHz, ``GRADE=metal``  run 28, 5c63f4e  run 29
-1.3      e5705cf   v1.3  1.0625 GHz, ``GRADE=spare``  run 25, a50f278  run 26
-1.2      d249fc9   v1.2  1.0625 GHz, ``GRADE=eco``    run 22, 5779fe4  run 23
-1.1      efa331d   v1.1  1.2 GHz, ``GRADE=fast``      run 18, 869ecbb  runs 19, 20
-1.0      9530a60   v1.0  1.0625 GHz, plain ``make``   run 13, 9530a60  run 14
-=======  ========  ====  ===========================  ===============  ===========
+=======  ========  ====  ===============================  ===============  ===========
+release  commit    tag   grade, build                     figures          release run
+=======  ========  ====  ===============================  ===============  ===========
+1.7      see 1.7   v1.7  1.0625 GHz, ``GRADE=lpfix``      run 44, 5a4da2b  run 45
+                         derivative, ``GRADE=widefix``
+                         1.2 GHz, ``GRADE=fastfix``
+1.6      01b6450   v1.6  1.0625 GHz, ``GRADE=lp``         run 42, 85b62e1  run 43
+1.5      0718e8b   v1.5  derivative, ``GRADE=wide``       run 35, 83e38e7  run 36
+1.4      53ed209   v1.4  1.0625 GHz, ``GRADE=metal``      run 28, 5c63f4e  run 29
+1.3      e5705cf   v1.3  1.0625 GHz, ``GRADE=spare``      run 25, a50f278  run 26
+1.2      d249fc9   v1.2  1.0625 GHz, ``GRADE=eco``        run 22, 5779fe4  run 23
+1.1      efa331d   v1.1  1.2 GHz, ``GRADE=fast``          run 18, 869ecbb  runs 19, 20
+1.0      9530a60   v1.0  1.0625 GHz, plain ``make``       run 13, 9530a60  run 14
+=======  ========  ====  ===============================  ===============  ===========
 
 Setup is given at SS and hold at FF, with 5% OCV and the SDC's uncertainty
 (30 ps setup, 10 ps hold). The runs are listed in runs/index.rst. Power, IR
 drop and every path through a macro rest on the macro's typical-only view and
 the locked power per macro, so they are estimates.
+
+Release 1.7
+-----------
+
+Release 1.7 is tagged ``v1.7``. It holds three designs, each a delivered
+design with two faults of the shared RTL mended and built again from RTL by
+its base's flow, with its base's ports, outline, pins, modes and limits:
+
+===========  =================  ==========================================
+design       build              base
+===========  =================  ==========================================
+1.0625 GHz   ``GRADE=lpfix``    release 1.6, the power recovery level
+derivative   ``GRADE=widefix``  release 1.5, seven 256x128 line buffers
+1.2 GHz      ``GRADE=fastfix``  release 1.1
+===========  =================  ==========================================
+
+The faults, present in releases 1.0 to 1.6:
+
+* The ring node masked ``ring_out_valid`` with its synchronized reset, so the
+  byte taken at the second ``clk_ring`` edge after ``rst_ring_n`` fell left
+  with its data and sop but no valid. Release 1.7 drives the valid from its
+  register, which the reset clears from the third edge.
+* A core reset cleared the status word and its acknowledge on one core edge,
+  while the ring node could still see the acknowledge high and copy the word,
+  so a STATUS read after a core reset could show a mix of old and cleared
+  bits, for example BIST_DONE without BIST_PASS. Release 1.7 resets the
+  core side of the status handshake with the ring reset in the core domain,
+  loads the word only as the acknowledge rises and gives it no reset.
+
+Release 1.6's gate enable check (``check-gate-slack``) also could not fail:
+it reported enables under 40 ps but left with success. It fails now, and a
+planted case shows it in CI. Release 1.6's recorded enables met the bound
+(83.7 ps).
+
+Build
+~~~~~
+
+Each design's RTL and bench are copies of its base's with
+``fix/rtl_BASE.patch`` and ``fix/tb_BASE.patch`` applied (fix/fix.mk), and
+the base's flow builds it into ``build/lpfix``, ``build/widefix`` or
+``build/fastfix``. The 1.2 GHz design adds one placement setting
+(fix/grade_fast.tcl). The level and the derivative have their own spare maps
+(``fix/spare_map_lp.csv``, ``fix/spare_map_wide.csv``).
+
+=============================================  ==================================================
+target                                         what it does
+=============================================  ==================================================
+``make GRADE=lpfix``                           the design's layout to GDS, and likewise
+                                               ``widefix`` and ``fastfix``
+``make GRADE=lpfix signoff``                   its whole sign-off, the mbist power run and the
+                                               own checks
+``make GRADE=lpfix views check-views``         the hand-off views and their check
+``make GRADE=lpfix fix-tests-fault``           the new tests on the base's RTL, where they must
+                                               fail
+=============================================  ==================================================
+
+The released grades still build, with their own digests. The layout stages of
+releases 1.2 to 1.4 (eco/, spare/ and metal/) are no longer needed by the
+delivered designs. They stand outside the build and CI and run at commit
+01b6450 (tag ``v1.6``), whose release run rebuilt their digests. Their
+patches still make release 1.4's RTL and bench (metal/sources.mk).
+
+Targets and figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the recorded sign-offs of run 44, from clean clones of
+commit 5a4da2b. The bases' figures are in their sections.
+
+=====================================  ===================  ===================  ===================
+target                                 lpfix                widefix              fastfix
+=====================================  ===================  ===================  ===================
+setup at SS, func and mbist            +44.9 ps             +34.0 ps             +28.5 ps
+setup at SS, shift                     +4,725.5 ps          +4,483.0 ps          +4,526.2 ps
+hold at FF                             +5.6 ps              +8.3 ps              +10.5 ps
+macro path slack, at least 40 ps       499.2 ps             480.8 ps             365.5 ps
+throughput                             2,113.8 Mpixel/s     2,113.8 Mpixel/s     2,387.8 Mpixel/s
+MBIST, at most 12,000 cycles           5,208                5,208                5,223
+cells, synthesized and placed          38,554, 46,174       44,125, 55,244       42,649, 53,051
+SLVT share, at most 25%                3.9%                 1.2%                 1.6%
+scan, 16 chains within 10%             533 to 534           567 to 568           523 to 524
+static IR drop, func and mbist         0.60%, 0.82%         0.42%, 0.46%         0.67%, 0.87%
+power, workload and mbist              88.2 mW, 79.0 mW     94.1 mW, 84.9 mW     105.4 mW, 94.4 mW
+power outside the macros               18.310 mW, limit     24.122 mW            26.075 mW
+                                       20.4 mW
+coverage, lines and branches           99.8%, 99.6%         99.8%, 99.6%         99.8%, 99.6%
+mutants, all and control               29 of 30, 18 of 20   29 of 30, 18 of 20   30 of 30, 18 of 20
+DRC, LVS                               0 beyond the stock,  the same             the same
+                                       clean
+=====================================  ===================  ===================  ===================
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The status test's whole-word check cannot fail in a zero-delay simulation.
+  The ring node's assertion, which netlists leave out, is what catches a word
+  that changes while the node sees the acknowledge.
+* The status word has no reset, so it is unknown until the first handshake
+  after power-up. The node's copy reads zero until then.
+* The level's logic draws 0.841 mW more than release 1.6's, with 36.2 ps
+  more setup slack. The cause was not looked into.
+* The level's power breakdowns, zoom 2.0 case, tap offsets and worst paths
+  were not run on the new layout, and no view's port slacks were compared
+  with its base's.
 
 Release 1.6
 -----------
