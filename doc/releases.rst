@@ -18,7 +18,7 @@ each again from RTL.
 =======  ========  ====  ===============================  ===============  ===========
 release  commit    tag   grade, build                     figures          release run
 =======  ========  ====  ===============================  ===============  ===========
-1.7      see 1.7   v1.7  1.0625 GHz, ``GRADE=lpfix``      run 44, 5a4da2b  run 45
+1.7      bf109ab   v1.7  1.0625 GHz, ``GRADE=lpfix``      run 44, 5a4da2b  run 45
                          derivative, ``GRADE=widefix``
                          1.2 GHz, ``GRADE=fastfix``
 1.6      01b6450   v1.6  1.0625 GHz, ``GRADE=lp``         run 42, 85b62e1  run 43
@@ -38,7 +38,7 @@ the locked power per macro, so they are estimates.
 Release 1.7
 -----------
 
-Release 1.7 is tagged ``v1.7``. It holds three designs, each a delivered
+Release 1.7 is commit bf109ab, tagged ``v1.7``. It holds three designs, each a delivered
 design with two faults of the shared RTL mended and built again from RTL by
 its base's flow, with its base's ports, outline, pins, modes and limits:
 
@@ -123,6 +123,19 @@ mutants, all and control               29 of 30, 18 of 20   29 of 30, 18 of 20  
 DRC, LVS                               0 beyond the stock,  the same             the same
                                        clean
 =====================================  ===================  ===================  ===================
+
+Release run
+~~~~~~~~~~~
+
+Run 45 ran from clean checkouts of commit bf109ab with empty build folders.
+``make GRADE=lpfix|widefix|fastfix signoff SIGNOFF_FLAGS=--release`` printed
+``SIGNOFF PASS`` for each with the release bars (28 passed, record 18 of 18
+for lpfix and 17 of 17 for the others), and every own check passed. The
+views check and the planted faults of the new tests passed for each. The
+netlists and final DEFs are run 44's. In two more clean clones of the tag,
+releases 1.0, 1.1, 1.5 and 1.6 kept their digests.
+
+The commits after bf109ab add the release record and these notes' commit.
 
 Open items and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -476,3 +476,15 @@ standard cells and taps in um2, macros not counted. Runs 1 to 14 are of the
      - 0
      - 7,389, 8,278, 8,045
      - `44_fix_record.rst`
+   * - 45
+     - bf109ab, tagged v1.7
+     - release 1.7 from clean clones: SIGNOFF PASS with the release bars for
+       lpfix, widefix and fastfix, views checks, planted faults of the new
+       tests, released digests
+     - +44.9, +34.0, +28.5
+     - 0
+     - +5.6, +8.3, +10.5
+     - 0
+     - 0
+     - 7,389, 8,278, 8,045
+     - `45_release.rst`

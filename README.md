@@ -50,19 +50,21 @@ are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-* **Release 1.7, tagged `v1.7`**, holds the three delivered designs, each
-  signed off with `SIGNOFF PASS` in its recorded run (run 44): the 1.0625
+* **Release 1.7, commit bf109ab, tagged `v1.7`**, holds the three delivered
+  designs, each signed off with `SIGNOFF PASS` and the release bars from
+  clean checkouts (release run 45, figures from run 44): the 1.0625
   GHz design (`GRADE=lpfix`, replacing release 1.6, commit 01b6450), the
   derivative (`GRADE=widefix`, replacing release 1.5, commit 0718e8b) and
   the 1.2 GHz design (`GRADE=fastfix`, replacing release 1.1, commit
-  efa331d). Its release run is run 45.
+  efa331d). Every own check, the views checks and the planted faults of
+  the new tests passed.
 * Releases 1.0 to 1.6 keep two faults that release 1.7 mends: the byte taken
   at the second ring edge after `rst_ring_n` falls leaves without its valid,
   and a core reset can change the status word while the ring node copies it
   (doc/releases.rst, Release 1.7).
-* The released grades still build with their digests. The ECO, spare and
-  metal stages of releases 1.2 to 1.4 stand outside the build and CI and run
-  at commit 01b6450 (tag `v1.6`).
+* Releases 1.0, 1.1, 1.5 and 1.6 still build at the tag with their digests
+  (run 45). The ECO, spare and metal stages of releases 1.2 to 1.4 stand
+  outside the build and CI and run at commit 01b6450 (tag `v1.6`).
 * `signoff/pending` holds one row, `metal-tap-timing`, release 1.4's first
   item below.
 
